@@ -1,0 +1,125 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work from the requirements
+and the plan alone, by working concrete cases through it. A second set of cases
+was later raised against the plan. Each row below is a case that failed on the
+plan as written, the change that answers it and the test or run that covers
+it. The review's figures were recomputed from the plan and from the kit's
+Liberty and LEF files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The lane read stream visits every ring bank every third cycle, so a chip
+       arriving for ring index 1,200 (bank 0) can meet the read of chip 300
+       (bank 0). About 22 of the 68 chips that arrive during a slot's passes
+       collide in each partition. At the jump between data fields (chips 358
+       and 496, both bank 1) the wait is two cycles.
+     - high
+     - Reads have priority. The chip waits in a one-word write buffer, at most
+       two cycles, and a read of the buffered chip is served from the buffer.
+     - Ring assertions (no read and write on one bank in one cycle, no wait
+       over two cycles) and the ``ring_sweep`` bench run.
+   * - R2
+     - A pass is 718 cycles, not 704, since the delay line refills at each data
+       field. The first goal of 99,000 lane-cycles failed at 18 lanes with no
+       overhead at all.
+     - medium
+     - The goal is cycles per pass, at most 780, for every lane count from 6
+       to 20. The estimates of a pass leave the partition as soon as they are
+       stored, so the covariance update overlaps the later passes.
+     - ``FIGURE refine_cycles`` and ``refine_passes`` of the ``workload`` run
+       against the goal ``refine_cycles_per_pass``.
+   * - R3
+     - With the FIFO pointers at 13, a short core reset cleared only the read
+       pointer and the core re-read 13 words of an 8-word FIFO. A read of a
+       core register during core reset froze the bus or returned stale data.
+     - high
+     - Each crossing sees both resets, synchronised into its own domain. The
+       FIFO clears both pointers on either reset and drops samples without an
+       overflow flag while its link side sees the core reset. Core registers
+       answer ERROR during core reset.
+     - ``reset_link``, ``reset_core``, ``reset_fabric`` and ``reset_min`` runs.
+   * - R4
+     - With only valid, ready and data, a slot of 21 words let the next slot's
+       first word complete it, and every later slot stayed one word out of step.
+     - high
+     - ``dec_last`` marks a slot's last word and the first word carries the slot
+       number. Short, long, stale and late slots are dropped with a status bit
+       and ``ahb_irq``, and the code generator resynchronises at the next
+       ``dec_last``.
+     - ``framing`` run (21 and 23 words, stale number, late slot, reset of the
+       joint detector in mid-slot).
+   * - R5
+     - A user absent after reset has R = 0, so w becomes zero and stays zero
+       after the user appears. Uncleared memories leave w unknown in
+       four-state simulation.
+     - high
+     - w starts as a unit vector, an update below the floor keeps w and marks
+       the user invalid, and the covariance and vector memories are swept
+       after every core reset.
+     - ``dir_restart`` run and the reference model's tests (a user joining
+       after reset, a user absent for many slots).
+   * - R6
+     - The SRAMs need up to 1.05 ns of hold on data and mask and 0.85 ns on the
+       address at the slow corner, against about 0.32 ns of clock to output,
+       on about 1,200 inputs.
+     - medium
+     - Wrappers launch the macro inputs on the falling edge. The SRAM clock
+       pins are taken about 0.4 ns early to widen the read path.
+     - First clock-tree run of each level, with setup and hold on every macro
+       pin at the slow and fast corners (not yet run).
+   * - C1
+     - A user whose old w is (1,...,1)/sqrt(8) meets a new terminal with h
+       proportional to (1,-1,1,-1,1,-1,1,-1). R w is zero, w is kept, and the
+       user stays invalid for as long as it stays in that direction. Every
+       fixed start vector has such directions.
+     - high
+     - When the norm of R w is below the floor but the largest diagonal entry
+       of R is not, w restarts from the column of R at that entry. The user is
+       invalid only when the diagonal is also below the floor.
+     - ``dir_restart`` run and the model's restart test.
+   * - C2
+     - ``link_rst_n`` rises just after a clock edge and the front end sends chip
+       0 at the next edge. The link side is still in reset there, chip 0 is
+       lost, chip 1 becomes chip 0, and every later slot is one chip late.
+     - high
+     - ``smp_valid`` and ``smp_data`` pass three registers without reset before
+       the link side, longer than its reset release.
+     - ``reset_link`` run, which sends chip 0 in the first cycle after release.
+   * - C3
+     - The joint detector holds ``tap_ready`` low for 2,000 cycles after a
+       refined run. The next midamble run would overwrite the tap stores before
+       the refined taps have left.
+     - high
+     - A run starts only when the previous record has left in full, and the
+       ring deadline is checked when a refined run starts, so a late slot is
+       dropped with its status bit.
+     - ``stalls`` run (``tap_ready`` low for 2,000 cycles).
+   * - C4
+     - The last rising-edge flip-flop of a chain followed by a falling-edge one
+       copies one bit into both on every shift, so the rising-edge flip-flop's
+       capture is never observed.
+     - medium
+     - The falling-edge registers come first in each chain, next to
+       ``scan_in``. The scan shift simulation checks that each chain's delay
+       equals its exact number of flip-flops.
+     - Scan stitching order and the scan shift simulation (not yet built).
+   * - C5
+     - A core reset alone returns the core's copy of the configuration to its
+       reset values while the register file keeps the software's values. An
+       ``hclk`` reset alone does the reverse.
+     - medium
+     - After either reset the whole register file is sent through the bridge
+       again, and the core joins the sample stream only once that copy is
+       complete.
+     - ``reset_core`` and ``reset_fabric`` runs, which check the thresholds in
+       use after each reset.

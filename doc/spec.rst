@@ -1,0 +1,538 @@
+Ericetum-SCT specification
+==========================
+
+Ericetum-SCT tracks the uplink spatial channel of one TD-SCDMA carrier for an
+eight-antenna base station. For every timeslot it estimates 8 taps for each of
+16 users on every antenna, first from the midamble and then again from the data
+chips that the joint detector has decided. From the refined taps it keeps an
+8x8 spatial covariance for every user and tracks each user's direction vector.
+The block is built in IHP SG13G2 as four identical hardened partitions
+(``sct_partition``) under one top level (``sct_top``). The chip carries three
+such blocks, one per carrier.
+
+This document is the specification that the RTL, the reference model and the
+testbench are written from. Port and register details are in the interface
+description (doc/interface.rst).
+
+Rates
+-----
+
+The core clock runs at 128 MHz, exactly 100 cycles per chip at 1.28 Mcps. A
+timeslot of 864 chips lasts 86,400 core cycles. Chips within a slot are numbered
+0 to 863.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chips
+     - content
+   * - 0 to 351
+     - data field 1 (symbols 0 to 21 of every user)
+   * - 352 to 495
+     - midamble, of which chips 368 to 495 form the 128-chip estimation window
+   * - 496 to 847
+     - data field 2 (symbols 22 to 43)
+   * - 848 to 863
+     - guard period
+
+The sample ring of each partition holds 1,536 chips. Chip 0 of a slot is
+overwritten when the 1,537th chip counted from it arrives, 672 chips (67,200
+cycles) after the slot's last chip.
+
+A refinement pass reads the ring once per cycle. Each data field needs 352
+reads for its chips and 7 more to fill the delay line, so a pass lasts
+2 x (352 + 7) = 718 cycles. A midamble pass reads the 128-chip window with a
+cyclic wrap of 7 chips, 135 reads. With ``LANES`` lanes per antenna a run takes
+``PASSES = ceil(128 / LANES)`` passes: 8 passes, 5,744 read cycles, at the
+planned 16 lanes. The throughput goal is at most 780 cycles per pass, measured
+from the first decision word of a slot accepted to the last refined tap word of
+that slot on ``tap_``.
+
+Sizing
+------
+
+``LANES`` is set in the package ``sct_pkg`` and may be 6 to 20. It is chosen at
+the first synthesis so that four partitions and the top together come nearest
+130,000 cells. Everything else follows from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+   * - ``PASSES``
+     - ceil(128 / LANES)
+   * - ``RUN_CHIPS``
+     - ceil(PASSES x 718 / 100) + 2, the ring chips that can arrive during a refinement run
+
+Slot framing
+------------
+
+Sample link
+~~~~~~~~~~~
+
+The sample link carries samples only, one chip of all eight antennas per valid
+cycle of ``link_clk``. A slot is 864 consecutive valid chips. The first valid
+chip after ``link_rst_n`` is released is chip 0 of a slot, which the digital
+front end guarantees. ``smp_valid`` is low while ``link_rst_n`` is low, and the
+front end may send chip 0 in the first ``link_clk`` cycle after release.
+
+Antenna ``a`` occupies ``smp_data[24a+23:24a]``, with the in-phase sample in the
+low 12 bits and the quadrature sample in the high 12 bits, both two's
+complement.
+
+The link side of the FIFO numbers chips modulo 864 from the first valid chip
+after its own reset and passes a slot-start bit with chip 0. The core side
+joins the stream at the first slot-start bit after the core domain leaves reset
+and the configuration has been copied (see Registers and resets), and while
+``CTRL.RUN`` is set. Chips before that are discarded. The first joined slot is
+slot number 0, and slot numbers count modulo 65,536.
+
+Decisions
+~~~~~~~~~
+
+Each slot's decisions are 23 words on ``dec_``: one header word and 22 words of
+2-bit symbols, the last flagged by ``dec_last``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - content
+   * - 0 (header)
+     - [15:0]
+     - slot number
+   * - 0
+     - [31:16]
+     - user mask, bit ``u`` set when user ``u`` is present
+   * - 0
+     - [63:32]
+     - ignored
+   * - 1 + w, w = 0 to 21
+     - [2(16j+u)+1 : 2(16j+u)]
+     - symbol 2w + j of user u, j = 0 or 1
+
+A symbol ``d`` is the exponent of j in the decided QPSK symbol, 0 to 3.
+
+The code generator checks each slot and drops it, without refinement, when:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - condition
+     - status bit
+   * - short
+     - ``dec_last`` on a word before word 22
+     - ``STATUS.SHORT``
+   * - long
+     - word 22 without ``dec_last``; the words up to and including the next ``dec_last`` are discarded
+     - ``STATUS.LONG``
+   * - stale
+     - the slot number is not the slot whose midamble record was sent last, or that slot has already been refined or dropped
+     - ``STATUS.STALE``
+   * - late
+     - at the start of its refinement the ring could be overwritten before the run ends (see Scheduling)
+     - ``STATUS.LATE``
+
+A dropped slot keeps its midamble record as its only record, and its
+covariances and direction vectors are not updated. Every drop raises
+``ahb_irq`` when enabled in ``IRQ_EN``. After a short or long slot the code
+generator resynchronises at the next ``dec_last``, so the word after it is read
+as a header.
+
+The joint detector's slowest allowed turnaround: the last decision word of slot
+N is offered no later than chip 536 of slot N+1 (1,400 chips after chip 0 of
+slot N). The workload test uses this turnaround.
+
+Tap records
+~~~~~~~~~~~
+
+Records leave on ``tap_`` (128 bits). Each begins with a header word and ends
+with ``tap_last``. ``tap_data`` is zero while ``tap_valid`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - content
+   * - header
+     - [15:0] slot number, [16] kind (0 midamble, 1 refined), [47:32] user mask (refined; 0xFFFF for midamble), other bits 0
+   * - 1 + 16u + 2k + h
+     - tap k of user u, antennas 4h to 4h+3; antenna a at [32(a-4h)+31 : 32(a-4h)] as {Q, I}, 16 bits each
+   * - 257 + 2u + h (refined)
+     - direction vector of user u, antennas 4h to 4h+3; antenna a as {imaginary, real}, 16 bits each (Q1.14)
+   * - 289 (refined)
+     - trailer: [15:0] direction valid mask, [31:16] user mask, [47:32] slot number, other bits 0
+
+A midamble record has 257 words, with ``tap_last`` on word 256. A refined
+record has 290 words, with ``tap_last`` on the trailer. The 16-bit tap values
+are bits [23:8] of the 24-bit estimates, after thresholding.
+
+Code chips
+----------
+
+All chips are powers of j. A lane multiplies the received sample by the
+conjugate of the code chip, which is a sign change and an I/Q swap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - exponent e
+     - chip
+     - accumulated I
+     - accumulated Q
+   * - 0
+     - 1
+     - I
+     - Q
+   * - 1
+     - j
+     - Q
+     - -I
+   * - 2
+     - -1
+     - -I
+     - -Q
+   * - 3
+     - -j
+     - -Q
+     - I
+
+Data chip n (0 to 351) of a field, for user u, has the exponent
+
+    e = (d + 2 (ovsf(u, q) xor scr(q)) + n) mod 4,
+
+where q = n mod 16, d is the user's symbol number 22f + floor(n/16) of field f,
+ovsf(u, q) is the parity of the bitwise AND of u and q (the Walsh code of
+length 16), and scr(q) is bit q of ``SCRAMBLE``.
+
+Midamble chip n (0 to 127) of the window, for user u, has the exponent
+
+    e = (2 b((n + 8u) mod 128) + n) mod 4,
+
+where b(i) is bit i of the basic midamble (``MIDAMBLE0`` to ``MIDAMBLE3``).
+
+Estimates
+---------
+
+Let r(c) be the received sample of one antenna at slot chip c, as a complex
+number with 12-bit parts. The refined estimate of tap k (0 to 7) of user u is
+
+    h = sum over f = 0, 1 and n = 0 .. 351 of r(F_f + n + k) conj(chip_u(n)),
+
+with F_0 = 0 and F_1 = 496. The midamble estimate is
+
+    h = sum over n = 0 .. 127 of r(368 + ((n + k) mod 128)) conj(mchip_u(n)).
+
+Both are exact 24-bit sums for I and Q (they cannot overflow). Each pair
+p = 8u + k is served by one lane per antenna.
+
+Thresholding
+~~~~~~~~~~~~
+
+For each estimate, with I16 and Q16 its bits [23:8] (arithmetic shift):
+
+- the power is p = I16^2 + Q16^2, unsigned 32 bits,
+- the threshold is t = (noise x THRESH) >> 4, where ``THRESH`` is an unsigned
+  4.4 value and noise is the estimate of that antenna and run kind,
+- the estimate is kept if p >= t and set to zero otherwise.
+
+The noise estimate of an antenna is held for each run kind, midamble and
+refined. At the end of a run it becomes the mean power of that run's 128
+estimates of the antenna, before thresholding: floor(sum of p / 128). It is 0
+after reset, so the first run of each kind keeps every tap. ``THRESH`` is taken
+at the start of each run.
+
+Covariance
+~~~~~~~~~~
+
+After every refined run each user's covariance R is updated from the
+thresholded refined taps. With h_i(k) the 16-bit tap k of antenna i, set to
+zero for users absent from the slot's user mask:
+
+    S_ij = sum over k = 0..7 of h_i(k) conj(h_j(k))                 (exact)
+    R_ij <- sat24( R_ij - (R_ij >>> s) + (S_ij >>> 10) )          real and imaginary parts apart
+
+for the 36 entries i <= j, where s is ``COV_SHIFT`` (0 to 15), >>> is an
+arithmetic shift and sat24 saturates to the signed 24-bit range. An absent
+user's covariance therefore decays. Entry e numbers the pairs in the order
+(0,0), (0,1) .. (0,7), (1,1) .. (7,7). Entry E = 36u + e lies in bank E mod 3
+(``u_cov0`` to ``u_cov2``) at row floor(E/3), as {imaginary [47:24], real
+[23:0]}. A read-modify-write of an entry takes at most six cycles from read
+issue to write, and each entry is touched once per refined run. R is cleared
+after every core reset.
+
+Direction tracking
+~~~~~~~~~~~~~~~~~~
+
+Once the covariances of all 16 users are updated, each user's direction vector
+w (eight Q1.14 complex values, 16-bit parts) is updated by one step of the
+power method:
+
+1. y_i = sum over j of R_ij w_j, with R_ij = conj(R_ji) for i > j (exact, 43
+   bits a part).
+2. m = the largest of |Re y_i| and |Im y_i| over all i (the L-infinity norm of
+   the parts).
+3. If m >= FLOOR x 2^14, y is normalised (step 5) and the user is marked valid.
+4. Otherwise, with d the largest diagonal Re R_ii and i* the lowest antenna that
+   has it: if d >= FLOOR, y is recomputed from the unit vector, y_j = R_ji* x
+   2^14, normalised and marked valid. If d < FLOOR too, w is kept and the user
+   is marked invalid.
+5. Normalisation: with L the bit length of m, y' = y >>> (L - 16) (or y << (16 -
+   L) when L < 16) and m' likewise, so 2^15 <= m' < 2^16. The reciprocal is
+   r = floor(2^30 / m'), and w_i = (y'_i x r) >>> 16 for each part.
+
+``FLOOR`` is the register ``DIR_FLOOR``. After every core reset each w is
+(16384, 0, 0, 0, 0, 0, 0, 0), so w is never zero. Step 4 lets a user restart
+from its strongest antenna when the old w is orthogonal to the new channel.
+Vector w of user u lies in ``u_dirvec`` at rows 4u to 4u+3, row 4u+m holding
+antennas 2m and 2m+1 as {im(2m+1), re(2m+1), im(2m), re(2m)}.
+
+Units and pipeline
+------------------
+
+Partition ``sct_partition`` serves antennas 2N and 2N+1 as ``u_partN``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``sct_ring``
+     - writes one 48-bit chip word per 100 cycles and reads one per cycle for the lanes, over three 512x64 banks by chip index modulo 3
+   * - ``sct_delay_line``
+     - the last 8 chip words read, so a lane takes any tap delay from one read stream
+   * - ``sct_lane``
+     - complex accumulate of one (antenna, pair); sign and swap select and the accumulate take one cycle
+   * - ``sct_tap_power``
+     - power, noise estimate and threshold of every estimate
+   * - ``sct_tap_store``
+     - the 256 thresholded estimates of the run in a 256x64, streamed out on ``est_`` as pairs complete
+   * - ``sct_part_ctrl``
+     - lane assignment, pass end and dump sequencing
+
+Top ``sct_top``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``sct_link_fifo``
+     - asynchronous FIFO, 8 words of 193 bits, Gray-coded pointers
+   * - ``sct_sample_dist``
+     - splits each chip into four pair words and pipelines them to the partitions
+   * - ``sct_code_gen``
+     - decision intake and framing, run scheduling, ring positions, code chip broadcast
+   * - ``sct_cov_update``
+     - covariance update, eight complex multipliers, three 256x48 banks
+   * - ``sct_dir_track``
+     - power-method step with one complex multiply-accumulate and a reciprocal, 64x64
+   * - ``sct_chan_out``
+     - records onto ``tap_``
+   * - ``sct_ahb_slave``, ``sct_reg_bridge``
+     - register file on ``hclk`` and the handshake into the core domain
+
+Ring
+~~~~
+
+Ring index x (0 to 1535) lies in bank x mod 3 at row floor(x/3); the ring
+address on ``chip_addr`` is {bank[1:0], row[8:0]}. A partition writes the chips
+it receives at consecutive ring indices from 0, starting with the first chip
+that carries the slot-start bit after its reset. Reads have priority. An
+incoming chip waits in a one-word write buffer until its bank is not being
+read, which is at most two cycles, and a read of the buffered chip is served
+from the buffer. If a chip arrives while the buffer is still full the older
+chip is written no later and the partition raises ``sts_overrun`` for one
+cycle; this cannot happen with the read pattern below.
+
+Passes and lanes
+~~~~~~~~~~~~~~~~
+
+The code generator drives the passes of all four partitions at once over
+``chip_``. Each valid cycle carries one ring read address and the code chips of
+all 16 users for the chip that the lanes accumulate in that cycle, with
+``chip_acc`` (accumulate), ``chip_first`` (first accumulate of the pass) and
+``chip_last`` (last accumulate of the pass). The partition delays the codes and
+flags to meet the read data.
+
+In pass j of a run, lane l of each antenna serves pair p = j x LANES + l if
+p < 128, with user floor(p/8) and tap p mod 8. The lane takes tap delay k from
+the delay line and the code of its user, both selected one or more cycles ahead
+of the accumulate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass kind
+     - reads (slot chips)
+     - accumulates
+   * - refined
+     - 0 to 358, then 496 to 854, back to back
+     - reads 7 to 358 and 503 to 854 of the pass, code chip n = read chip - 7 (field 1) or - 503 (field 2)
+   * - midamble
+     - 368 + (i mod 128) for i = 0 to 134
+     - reads i = 7 to 134, code chip n = i - 7
+
+After its last accumulate every lane copies its sum to a hold register, and the
+hold registers are shifted through ``sct_tap_power`` into the tap store while
+the next pass runs. Pair p of antenna 2N+a is stored at row 128a + p as
+{kept [48], Q [47:24], I [23:0]}.
+
+Estimates leave on ``est_`` in pair order, antenna 2N then 2N+1 for each pair,
+as soon as the pair's pass has been stored, 256 words a run with ``est_last``
+on the last. Tap-store writes have priority over the reads for ``est_``.
+
+Scheduling
+~~~~~~~~~~
+
+The code generator counts the chips that leave the FIFO after joining and
+keeps their ring positions. A run starts only when the previous run's record
+has left on ``tap_`` in full, so a run never overwrites taps that have not been
+sent. Then, in this order:
+
+1. A refined run, if a complete decision slot is held for the slot whose
+   midamble record was sent last. With w the number of chips received since
+   (and including) that slot's chip 0, the run starts if w + RUN_CHIPS <= 1536;
+   otherwise the slot is dropped as late.
+2. A midamble run, for the latest slot whose chip 495 has been received and
+   whose midamble has not been estimated. If chip 495 of the next slot arrives
+   first, the older slot's midamble is skipped and ``STATUS.MISSED`` is set.
+
+A slot's refinement is never preempted, and the next midamble pass waits for
+it. ``dec_ready`` is low while the decision buffer holds a slot that is waiting
+for its refinement or being refined, and is high again after the run's last
+read.
+
+Covariance and direction
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top joins the four partitions' ``est_`` streams, two words from each per
+pair, and passes every pair's eight-antenna vector to ``sct_chan_out``, and for
+a refined run to ``sct_cov_update``. The covariance unit buffers one user's
+eight taps and updates one entry per cycle. Read issue to write is four cycles,
+and the entry order keeps the read and the write of one cycle in different
+banks. ``sct_dir_track`` runs once all 16 users are updated, reading R and w
+and writing w, and hands the vectors and the valid mask to ``sct_chan_out`` for
+the end of the record.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - level
+     - content
+   * - ``u_ring0`` to ``u_ring2``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - partition
+     - ring banks, 48 bits used
+   * - ``u_tapstore``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - partition
+     - thresholded estimates, 49 bits used
+   * - ``u_cov0`` to ``u_cov2``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - top
+     - covariance entries, 192 rows used
+   * - ``u_dirvec``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - top
+     - direction vectors
+
+Every macro sits in a wrapper ``sct_sram_*`` that ties the BIST inputs off,
+ties ``A_DLY`` high and the unused data and mask bits low. The wrapper launches
+the macro's inputs from registers on the falling clock edge and captures its
+output in a register at its pins on the rising edge. A request presented at the
+wrapper in cycle t therefore reaches the macro at the rising edge that ends
+cycle t, and its read data is at the wrapper's output from cycle t + 2. The
+wrapper's request inputs must come straight from registers, since they have
+half a period. The covariance and vector memories are cleared by a sweep after
+every core reset, before the first slot is joined.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - core
+     - ``core_clk``
+     - 7.8125 ns
+     - partitions and most of the top
+   * - sample link
+     - ``link_clk``
+     - 32.552 ns
+     - write side of the sample-link FIFO
+   * - fabric
+     - ``hclk``
+     - 10.0 ns
+     - AHB-Lite slave and its register file
+
+The three clocks are mutually asynchronous. Each has an active-low reset,
+asserted asynchronously and released through a two-flop synchroniser
+(``sct_reset_sync``) in its own domain. Each crossing also sees the reset of
+the other domain, synchronised into its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+     - minimum length
+   * - ``link_rst_n``
+     - Clears the FIFO's write side and, through the core domain's copy, its read side. Chips in flight are lost. The core side rejoins at the next slot-start bit. Taps, covariances and direction vectors are kept.
+     - 16 ``link_clk`` periods
+   * - ``core_rst_n``
+     - Clears the core domain: partitions, code generator, covariance and vector memories (by sweep), configuration copy. The FIFO clears both pointers and drops samples without an overflow flag while its link side sees the core reset. Core-domain registers answer ERROR on AHB. The register file is then copied again before the first slot is joined.
+     - 16 ``link_clk`` periods
+   * - ``hresetn``
+     - Clears the register file to its reset values and the bridge's ``hclk`` half. The core side clears its half of the handshake, then receives the reset values through the bridge.
+     - 16 ``hclk`` periods
+
+While the core domain is in reset ``dec_ready`` and ``tap_valid`` are low. The
+sample link cannot be stalled, so the link side delays ``smp_valid`` and
+``smp_data`` through three registers without reset, longer than its reset
+release takes, and a chip sent in the first cycle after release is kept. A
+reset is at least the minimum length for every clock that sees it, so every
+synchroniser and the input registers are flushed.
+
+There are two modes, ``func`` and ``shift``. In ``shift`` every clock runs at
+40 ns, ``scan_en`` and ``test_mode`` are 1, and every clock gate is open through
+its test enable. ``test_mode`` also takes each synchronised reset straight from
+its pin. Scan chains never mix clock domains. Each partition has three chains
+and the top four of its own (two core, one link, one fabric), on
+``scan_in[15:0]`` and ``scan_out[15:0]``: chain 3N+c is chain c of ``u_partN``,
+and chains 12 to 15 are the top's. The falling-edge registers of the SRAM
+wrappers come first in their chains, next to ``scan_in``.
+
+Registers and resets
+--------------------
+
+The register file sits on ``hclk``. Configuration registers are copied into the
+core domain through the bridge, after every write and, in full, after either
+reset; the core joins the sample stream only once the copy is complete after
+its own reset. Status registers live in the core domain and are read through
+the bridge. The map, access rules and response timing are in the interface
+description.
+
+Timing
+------
+
+Sign-off is at the slow corner (1.08 V, 125 C) for setup and at the slow and
+fast corners for hold, with 5% OCV, 250 ps setup and 50 ps hold uncertainty. Two
+timings are fixed: the lane accumulate with its sign and swap select is one
+cycle, and a covariance read-modify-write takes at most six cycles from read
+issue to write (four in this design). Every multiplier has at least two
+pipeline stages. All partition ports are registered next to their pins on both
+sides, and long wires between the top and the partitions get a register about
+every 1.2 mm.
