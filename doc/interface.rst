@@ -250,7 +250,7 @@ with no wait state.
    * - 0x010
      - ``DIR_FLOOR``
      - RW
-     - 0x10
+     - 0x100
      - [15:0] direction floor
    * - 0x014
      - ``SCRAMBLE``

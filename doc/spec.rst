@@ -130,7 +130,7 @@ The code generator checks each slot and drops it, without refinement, when:
      - word 22 without ``dec_last``; the words up to and including the next ``dec_last`` are discarded
      - ``STATUS.LONG``
    * - stale
-     - the slot number is not the slot whose midamble record was sent last, or that slot has already been refined or dropped
+     - the slot number is neither of the two slots whose midamble records were sent last, or that slot has already been refined or dropped
      - ``STATUS.STALE``
    * - late
      - at the start of its refinement the ring could be overwritten before the run ends (see Scheduling)
@@ -257,7 +257,12 @@ zero for users absent from the slot's user mask:
 
 for the 36 entries i <= j, where s is ``COV_SHIFT`` (0 to 15), >>> is an
 arithmetic shift and sat24 saturates to the signed 24-bit range. An absent
-user's covariance therefore decays. Entry e numbers the pairs in the order
+user's covariance therefore decays. The user mask acts on the covariance only;
+the record carries the thresholded taps of every user. Since the shift rounds
+down, a positive part below 2^s never decays to zero, and a departed user
+keeps a residual covariance with parts below 2^s. ``DIR_FLOOR`` must therefore
+be above 16 (2^s - 1), so that such a residual is judged absent (the reset
+values, s = 3 and 256, meet this). Entry e numbers the pairs in the order
 (0,0), (0,1) .. (0,7), (1,1) .. (7,7). Entry E = 36u + e lies in bank E mod 3
 (``u_cov0`` to ``u_cov2``) at row floor(E/3), as {imaginary [47:24], real
 [23:0]}. A read-modify-write of an entry takes at most six cycles from read
@@ -275,9 +280,10 @@ power method:
    bits a part).
 2. m = the largest of |Re y_i| and |Im y_i| over all i (the L-infinity norm of
    the parts).
-3. If m >= FLOOR x 2^14, y is normalised (step 5) and the user is marked valid.
+3. If m >= max(FLOOR x 2^14, 1), y is normalised (step 5) and the user is
+   marked valid.
 4. Otherwise, with d the largest diagonal Re R_ii and i* the lowest antenna that
-   has it: if d >= FLOOR, y is recomputed from the unit vector, y_j = R_ji* x
+   has it: if d >= max(FLOOR, 1), y is recomputed from the unit vector, y_j = R_ji* x
    2^14, normalised and marked valid. If d < FLOOR too, w is kept and the user
    is marked invalid.
 5. Normalisation: with L the bit length of m, y' = y >>> (L - 16) (or y << (16 -
@@ -393,10 +399,12 @@ keeps their ring positions. A run starts only when the previous run's record
 has left on ``tap_`` in full, so a run never overwrites taps that have not been
 sent. Then, in this order:
 
-1. A refined run, if a complete decision slot is held for the slot whose
-   midamble record was sent last. With w the number of chips received since
-   (and including) that slot's chip 0, the run starts if w + RUN_CHIPS <= 1536;
-   otherwise the slot is dropped as late.
+1. A refined run, if a complete decision slot is held for one of the two
+   slots whose midamble records were sent last and that slot has not been
+   refined or dropped. With w the number of chips received since (and
+   including) that slot's chip 0, the run starts if w + RUN_CHIPS <= 1536;
+   otherwise the slot is dropped as late. Two slots are kept because the
+   decisions of slot N may arrive after the midamble record of slot N+1.
 2. A midamble run, for the latest slot whose chip 495 has been received and
    whose midamble has not been estimated. If chip 495 of the next slot arrives
    first, the older slot's midamble is skipped and ``STATUS.MISSED`` is set.
