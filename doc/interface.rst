@@ -278,6 +278,11 @@ with no wait state.
      - 0
      - [15:0] slot of the last midamble record, [31:16] slot of the last refined record
 
+The slave's own reset is released through a two-flop synchroniser, so it
+takes transfers from the third ``hclk`` cycle after ``hresetn`` rises. During
+reset and idle ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. The
+fabric's reset controller releases the bus master no earlier.
+
 Configuration (``CTRL`` to ``MIDAMBLE3``) is copied to the core domain after
 every write, and all of it after either reset. The core takes ``THRESH`` at the
 start of each run, ``SCRAMBLE`` and the midamble at the start of each run, and

@@ -333,7 +333,7 @@ Top ``sct_top``:
    * - ``sct_code_gen``
      - decision intake and framing, run scheduling, ring positions, code chip broadcast
    * - ``sct_cov_update``
-     - covariance update, eight complex multipliers, three 256x48 banks
+     - covariance update, four complex multipliers, three 256x48 banks
    * - ``sct_dir_track``
      - power-method step with one complex multiply-accumulate and a reciprocal, 64x64
    * - ``sct_chan_out``
@@ -420,7 +420,7 @@ Covariance and direction
 The top joins the four partitions' ``est_`` streams, two words from each per
 pair, and passes every pair's eight-antenna vector to ``sct_chan_out``, and for
 a refined run to ``sct_cov_update``. The covariance unit buffers one user's
-eight taps and updates one entry per cycle. Read issue to write is four cycles,
+eight taps and updates one entry every two cycles, four taps a cycle. Read issue to write is four cycles,
 and the entry order keeps the read and the write of one cycle in different
 banks. ``sct_dir_track`` runs once all 16 users are updated, reading R and w
 and writing w, and hands the vectors and the valid mask to ``sct_chan_out`` for
@@ -504,7 +504,7 @@ the other domain, synchronised into its own.
      - Clears the core domain: partitions, code generator, covariance and vector memories (by sweep), configuration copy. The FIFO clears both pointers and drops samples without an overflow flag while its link side sees the core reset. Core-domain registers answer ERROR on AHB. The register file is then copied again before the first slot is joined.
      - 16 ``link_clk`` periods
    * - ``hresetn``
-     - Clears the register file to its reset values and the bridge's ``hclk`` half. The core side clears its half of the handshake, then receives the reset values through the bridge.
+     - Clears the register file to its reset values and the bridge's ``hclk`` half. The core side clears its half of the handshake, then receives the reset values through the bridge. Since ``CTRL.RUN`` resets to 0, the core then leaves the sample stream until software sets it again.
      - 16 ``hclk`` periods
 
 While the core domain is in reset ``dec_ready`` and ``tap_valid`` are low. The
