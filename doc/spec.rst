@@ -520,7 +520,7 @@ its test enable. ``test_mode`` also takes each synchronised reset straight from
 its pin. Scan chains never mix clock domains. Each partition has three chains
 and the top four of its own (two core, one link, one fabric), on
 ``scan_in[15:0]`` and ``scan_out[15:0]``: chain 3N+c is chain c of ``u_partN``,
-and chains 12 to 15 are the top's. The falling-edge registers of the SRAM
+and chains 12 to 15 are the top's (12 and 13 on ``core_clk``, 14 on ``link_clk``, 15 on ``hclk``). The falling-edge registers of the SRAM
 wrappers come first in their chains, next to ``scan_in``.
 
 Registers and resets
