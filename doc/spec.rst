@@ -43,8 +43,9 @@ A refinement pass reads the ring once per cycle. Each data field needs 352
 reads for its chips and 7 more to fill the delay line, so a pass lasts
 2 x (352 + 7) = 718 cycles. A midamble pass reads the 128-chip window with a
 cyclic wrap of 7 chips, 135 reads. With ``LANES`` lanes per antenna a run takes
-``PASSES = ceil(128 / LANES)`` passes: 8 passes, 5,744 read cycles, at the
-planned 16 lanes. The throughput goal is at most 780 cycles per pass, measured
+``PASSES = ceil(128 / LANES)`` passes. The lane count was set to 8 at the
+first synthesis (planned 16), so a refined run is 16 passes and 11,488 read
+cycles. The throughput goal is at most 780 cycles per pass, measured
 from the first decision word of a slot accepted to the last refined tap word of
 that slot on ``tap_``.
 
@@ -53,7 +54,8 @@ Sizing
 
 ``LANES`` is set in the package ``sct_pkg`` and may be 6 to 20. It is chosen at
 the first synthesis so that four partitions and the top together come nearest
-130,000 cells. Everything else follows from it:
+130,000 cells, which gave 8 (run record "Sizing of the lane count"). Everything
+else follows from it:
 
 .. list-table::
    :header-rows: 1

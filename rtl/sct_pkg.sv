@@ -1,7 +1,7 @@
 package sct_pkg;
 
   // sizing
-  localparam int LANES = 16;
+  localparam int LANES = 8;
   localparam int PAIRS = 128;
   localparam int PASSES = (PAIRS + LANES - 1) / LANES;
 

@@ -15,18 +15,11 @@ module sct_sram_256x48 (
   logic [47:0] macro_dout;
   logic          read_pending;
 
-  // inputs launched on the falling edge: half a period of hold into the macro
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      req_fall <= 1'b0;
-      write_fall <= 1'b0;
-    end else begin
-      req_fall <= req;
-      write_fall <= write;
-    end
-  end
-
+  // Inputs are launched on the falling edge for half a period of hold into the macro.
+  // They need no reset, since req is low during reset and is copied at the first falling edge.
   always_ff @(negedge clk) begin
+    req_fall <= req;
+    write_fall <= write;
     addr_fall <= addr;
     wdata_fall <= wdata;
   end
