@@ -1,0 +1,44 @@
+# clock from the tester
+set shift_period 40.0
+
+create_clock -name core_clk -period $shift_period [get_ports core_clk]
+
+set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# shift mode: scan_en selects the chains and opens every clock gate through its test enable
+set_case_analysis 1 [get_ports scan_en]
+
+# port drive and load
+# The views for the top are written without drivers, which would count into every arc.
+if {![info exists ::writing_views] || !$::writing_views} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.020 [all_outputs]
+
+# The top gives its own scan pins a quarter of the tester's period and reaches the partition over a wire of up to
+# about 3 mm, so the partition keeps 40% of the period on each side, as in functional mode.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set budget [expr {0.4 * $shift_period}]
+
+# reset, chip stream, chip broadcast, configuration and estimates
+set block_inputs [get_ports {core_rst_n smp_* chip_* cfg_* est_ready}]
+set block_outputs [get_ports {est_valid est_last est_data[*] sts_*}]
+set_input_delay {*}$core -max $budget $block_inputs
+set_input_delay {*}$core -min 0.0 $block_inputs
+set_output_delay {*}$core -max $budget $block_outputs
+set_output_delay {*}$core -min 0.0 $block_outputs
+
+# scan chains
+set scan_inputs [get_ports {test_mode scan_in[*]}]
+set_input_delay {*}$core -max $budget $scan_inputs
+set_input_delay {*}$core -min 0.0 $scan_inputs
+set_output_delay {*}$core -max $budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
