@@ -1,0 +1,177 @@
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(KIT)/lef/sg13g2_tech.lef
+SC_LEF := $(KIT)/lef/sg13g2_stdcell.lef
+SLOW_LIB := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place check-floorplan FORCE
+.PHONY: part-synth part-floorplan part-place part-abstract top-synth top-floorplan top-place
+all: place
+
+synth: part-synth top-synth
+floorplan: part-floorplan top-floorplan
+place: part-place top-place
+check-floorplan: part-check-floorplan top-check-floorplan
+
+RTL := $(wildcard rtl/*.sv)
+
+# stamps: a stamp is rewritten only when the content of its inputs changes,
+# so that a stage reruns on a real change and not on a newer date
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+macro_files = $(foreach m,$(2),$(KIT)/$(1)/$(m)$(3))
+macro_libs = $(foreach m,$(1),$(abspath $(MACRO_LIB_DIR))/$(m)$(2))
+
+# SRAM views: the kit gives the output pins' capacitance limit in farads
+# where the file's unit is pF, which no wire can meet
+MACRO_LIB_DIR := build/kit
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+	RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+SRAM_VIEWS := $(foreach m,$(SRAMS),$(foreach c,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,\
+	$(MACRO_LIB_DIR)/$(m)_$(c).lib))
+
+$(MACRO_LIB_DIR)/%.lib: $(KIT)/lib/%.lib
+	@mkdir -p $(@D)
+	sed -e 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< > $@
+
+# flow stages of one level: $(1) level folder, $(2) configuration
+flow_call = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(PNR_ENV) \
+	MACRO_LIB_DIR=$(abspath $(MACRO_LIB_DIR)) BLOCK_VIEW_DIR=$(abspath build/sct_partition/results) \
+	DESIGN_CONFIG=$(abspath $(2)) WORK_HOME=$(abspath $(1)) \
+	RESULTS_DIR=$(abspath $(1))/results LOG_DIR=$(abspath $(1))/logs \
+	REPORTS_DIR=$(abspath $(1))/reports OBJECTS_DIR=$(abspath $(1))/objects
+
+FLOORPLAN_STEPS := do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+PLACE_STEPS := do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+FLOOR_SCRIPTS := flow/platform.mk flow/floorplan.tcl flow/pin_registers.tcl flow/tracks.tcl flow/fastroute.tcl \
+	flow/tapcell.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS := flow/scan_stitch.tcl flow/release.tcl flow/repair_place.tcl flow/report_place.tcl
+
+# pins are fixed by the floorplan, so placement starts at global placement
+define place_stage
+	cp $(1)/results/2_floorplan.odb $(1)/results/3_2_place_iop.odb
+	$(call flow_call,$(1),$(2)) SDC_FILE=$(abspath $(3)) $(PLACE_STEPS)
+	$(call flow_call,$(1),$(2)) SDC_FILE=$(abspath $(3)) run \
+		RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=3_report
+	PICTURE_LEFS='$(TECH_LEF) $(SC_LEF) $(4)' PICTURE_DEF=$(1)/results/3_place.def \
+	PICTURE_FILE=$(1)/reports/place.png $(call run_view,flow/picture.tcl,$(1)/logs/picture.log)
+	cat $(1)/reports/place_summary.txt
+endef
+
+# the constraints are sourced where they lie, since they source their neighbours
+define floorplan_stage
+	mkdir -p $(1)/results
+	cp $(3) $(1)/results/1_2_yosys.v
+	echo 'source $(abspath $(4))' > $(1)/results/1_2_yosys.sdc
+	$(call flow_call,$(1),$(2)) SDC_FILE=$(abspath $(4)) $(FLOORPLAN_STEPS)
+endef
+
+# partition
+
+PART := sct_partition
+PART_DIR := build/$(PART)
+PART_CONFIG := flow/$(PART)/config.mk
+PART_SDC := constraints/$(PART).func.sdc
+PART_RTL := rtl/sct_pkg.sv rtl/$(PART).sv
+PART_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+PART_NETLIST := $(PART_DIR)/synth/$(PART).v
+
+part-synth: $(PART_NETLIST)
+part-floorplan: $(PART_DIR)/results/2_floorplan.odb
+part-place: $(PART_DIR)/results/3_place.odb
+
+$(PART_DIR)/stamps/synth: $(RTL) $(PART_RTL) $(PART_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(SRAM_VIEWS) FORCE
+	$(call stamp,$(THREADS))
+
+$(PART_NETLIST): $(PART_DIR)/stamps/synth
+	$(call run_synthesis,$(PART),$(PART_DIR)/synth,$(PART_RTL),$(PART_SDC),\
+		$(SLOW_LIB) $(call macro_libs,$(PART_MACROS),_slow_1p08V_125C.lib),\
+		$(call macro_files,lef,$(PART_MACROS),.lef),)
+
+$(PART_DIR)/stamps/floorplan: $(PART_NETLIST) $(PART_SDC) $(PART_CONFIG) $(FLOOR_SCRIPTS) $(SRAM_VIEWS) \
+		$(wildcard flow/$(PART)/*.tcl) FORCE
+	$(call stamp)
+
+$(PART_DIR)/results/2_floorplan.odb: $(PART_DIR)/stamps/floorplan
+	$(call floorplan_stage,$(PART_DIR),$(PART_CONFIG),$(PART_NETLIST),$(PART_SDC))
+
+$(PART_DIR)/stamps/place: $(PART_DIR)/results/2_floorplan.odb flow/$(PART)/place.mk \
+		$(PLACE_SCRIPTS) FORCE
+	$(call stamp)
+
+$(PART_DIR)/results/3_place.odb: $(PART_DIR)/stamps/place
+	$(call place_stage,$(PART_DIR),$(PART_CONFIG),$(PART_SDC),$(call macro_files,lef,$(PART_MACROS),.lef))
+
+# timing views and abstract of the placed partition, one session a corner
+PART_VIEW_STAGE ?= 3_place
+PART_VIEWS := $(PART_DIR)/results/$(PART).lef $(foreach c,slow fast typ,$(PART_DIR)/results/$(PART)_$(c).lib)
+
+part-abstract: $(PART_VIEWS)
+
+$(PART_DIR)/stamps/abstract: $(PART_DIR)/results/$(PART_VIEW_STAGE).odb flow/abstract.tcl $(PART_SDC) FORCE
+	$(call stamp,$(PART_VIEW_STAGE))
+
+$(PART_VIEWS) &: $(PART_DIR)/stamps/abstract
+	for corner in slow fast typ; do \
+		$(call flow_call,$(PART_DIR),$(PART_CONFIG)) SDC_FILE=$(abspath $(PART_SDC)) \
+			VIEW_SDC=$(abspath $(PART_SDC)) ABSTRACT_SOURCE=$(PART_VIEW_STAGE) CORNERS=$$corner \
+			run RUN_SCRIPT=$(abspath flow/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+
+# top
+
+TOP := sct_top
+TOP_DIR := build/$(TOP)
+TOP_CONFIG := flow/$(TOP)/config.mk
+TOP_SDC := constraints/$(TOP).func.sdc
+TOP_RTL := rtl/sct_pkg.sv rtl/$(TOP).sv
+TOP_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+TOP_NETLIST := $(TOP_DIR)/synth/$(TOP).v
+
+top-synth: $(TOP_NETLIST)
+top-floorplan: $(TOP_DIR)/results/2_floorplan.odb
+top-place: $(TOP_DIR)/results/3_place.odb
+
+$(TOP_DIR)/stamps/synth: $(RTL) $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(SRAM_VIEWS) \
+		$(PART_DIR)/results/$(PART)_slow.lib FORCE
+	$(call stamp,$(THREADS))
+
+$(TOP_NETLIST): $(TOP_DIR)/stamps/synth
+	$(call run_synthesis,$(TOP),$(TOP_DIR)/synth,$(TOP_RTL),$(TOP_SDC),\
+		$(SLOW_LIB) $(call macro_libs,$(TOP_MACROS),_slow_1p08V_125C.lib) \
+		$(abspath $(PART_DIR)/results/$(PART)_slow.lib),\
+		$(call macro_files,lef,$(TOP_MACROS),.lef) $(abspath $(PART_DIR)/results/$(PART).lef),$(PART))
+
+$(TOP_DIR)/stamps/floorplan: $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(FLOOR_SCRIPTS) $(SRAM_VIEWS) \
+		$(wildcard flow/$(TOP)/*.tcl) $(PART_VIEWS) FORCE
+	$(call stamp)
+
+$(TOP_DIR)/results/2_floorplan.odb: $(TOP_DIR)/stamps/floorplan
+	$(call floorplan_stage,$(TOP_DIR),$(TOP_CONFIG),$(TOP_NETLIST),$(TOP_SDC))
+
+$(TOP_DIR)/stamps/place: $(TOP_DIR)/results/2_floorplan.odb flow/$(TOP)/place.mk \
+		$(PLACE_SCRIPTS) FORCE
+	$(call stamp)
+
+$(TOP_DIR)/results/3_place.odb: $(TOP_DIR)/stamps/place
+	$(call place_stage,$(TOP_DIR),$(TOP_CONFIG),$(TOP_SDC),\
+		$(call macro_files,lef,$(TOP_MACROS),.lef) $(abspath $(PART_DIR)/results/$(PART).lef))
+
+# floorplan and scan targets held against the placed design
+
+.PHONY: part-check-floorplan top-check-floorplan
+part-check-floorplan: $(PART_DIR)/results/3_place.odb
+	python3 scripts/check_floorplan.py --level $(PART) --build $(PART_DIR) --config $(PART_CONFIG)
+
+top-check-floorplan: $(TOP_DIR)/results/3_place.odb
+	python3 scripts/check_floorplan.py --level $(TOP) --build $(TOP_DIR) --config $(TOP_CONFIG)
+
+FORCE:

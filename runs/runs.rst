@@ -1,0 +1,275 @@
+Runs
+====
+
+Every run below stopped after detailed placement, so there is no routing and
+no DRC count yet. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV,
+0.25 ns setup uncertainty, ideal clocks and wires estimated from the
+placement. WNS is the worst setup slack of all paths. Data WNS leaves out the
+paths from ports and partition pins into the falling-edge SRAM input registers
+(resets, scan enable and scan data), which have half a period against a port
+budget of 40% (see part_place_final). Hold is the worst hold slack over both
+corners. Overflow counts the gcell edges over their capacity in a global
+route at a uniform layer adjustment of 0.3 (all with free tracks), with the
+tracks missing in brackets. Area is that of all cells and macros in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ns)
+     - data WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+     - record
+   * - P1
+     - partition
+     - place
+     - -0.328
+     - -0.328
+     - -19.8
+     - 0.100
+     - 107 (117)
+     - not routed
+     - 1,250,681
+     - 37,123
+     - part_sram_capture
+   * - P2
+     - partition
+     - place
+     - -1.836
+     - -0.606
+     - -368.0
+     - 0.090
+     - not read
+     - not routed
+     - 1,248,536
+     - 36,962
+     - part_sram_capture
+   * - P3
+     - partition
+     - place
+     - -2.188
+     - -0.997
+     - -327.2
+     - 0.087
+     - not read
+     - not routed
+     - 1,248,533
+     - 36,784
+     - part_sram_capture
+   * - P4
+     - partition
+     - place
+     - -9.362
+     - -9.362
+     - -711.5
+     - 0.087
+     - not read
+     - not routed
+     - 1,247,027
+     - 36,639
+     - part_inverter_chains
+   * - P5
+     - partition
+     - place
+     - -3.259
+     - 0.101
+     - -439.6
+     - 0.087
+     - not read
+     - not routed
+     - 1,228,083
+     - 34,863
+     - part_inverter_chains
+   * - P6
+     - partition
+     - place
+     - -6.316
+     - -5.077
+     - -1291.4
+     - 0.087
+     - not read
+     - not routed
+     - 1,233,040
+     - 35,306
+     - part_inverter_chains
+   * - P7
+     - partition
+     - place
+     - -2.879
+     - -0.248
+     - -481.1
+     - 0.087
+     - 3831 (6887)
+     - not routed
+     - 1,232,196
+     - 34,072
+     - part_band_regions
+   * - P8
+     - partition
+     - place
+     - -3.504
+     - -0.302
+     - -456.4
+     - 0.087
+     - 778 (1224)
+     - not routed
+     - 1,232,577
+     - 34,103
+     - part_band_regions
+   * - P9
+     - partition
+     - place
+     - -3.091
+     - -1.151
+     - -522.6
+     - 0.087
+     - 653 (1070)
+     - not routed
+     - 1,232,147
+     - 34,086
+     - part_inverter_chains
+   * - P10
+     - partition
+     - place
+     - -1.400
+     - 0.261
+     - -291.8
+     - 0.087
+     - 856 (1368)
+     - not routed
+     - 1,227,232
+     - 34,143
+     - part_inverter_chains
+   * - P11
+     - partition
+     - place
+     - -1.175
+     - 0.266
+     - -252.6
+     - 0.087
+     - 858 (1333)
+     - not routed
+     - 1,226,482
+     - 34,059
+     - part_outline
+   * - P12
+     - partition
+     - place
+     - -1.200
+     - 0.249
+     - -247.7
+     - 0.086
+     - not read
+     - not routed
+     - 995,859
+     - 21,800
+     - part_outline
+   * - P13
+     - partition
+     - place
+     - -1.113
+     - 0.264
+     - -238.3
+     - 0.088
+     - 3 (3)
+     - not routed
+     - 994,836
+     - 21,624
+     - part_place_final
+   * - T1
+     - top
+     - place
+     - -2.473
+     - 0.241
+     - -163.3
+     - 0.092
+     - 2186 (4369)
+     - not routed
+     - 9,577,795
+     - 66,378
+     - top_channel
+   * - T2
+     - top
+     - place
+     - -3.660
+     - -0.003
+     - -513.2
+     - 0.098
+     - 181 (202)
+     - not routed
+     - 9,578,689
+     - 66,084
+     - top_channel
+   * - T3
+     - top
+     - place
+     - -4.192
+     - -0.023
+     - -504.6
+     - 0.092
+     - 597 (698)
+     - not routed
+     - 9,576,735
+     - 66,286
+     - top_halo_rows
+   * - T4
+     - top
+     - place
+     - -2.453
+     - 0.616
+     - -309.0
+     - 0.091
+     - 597 (877)
+     - not routed
+     - 9,578,618
+     - 65,833
+     - part_inverter_chains
+   * - T5
+     - top
+     - place
+     - -1.892
+     - 0.444
+     - -275.2
+     - 0.091
+     - 210 (220)
+     - not routed
+     - 9,401,738
+     - 65,058
+     - part_outline
+   * - T6
+     - top
+     - place
+     - -1.739
+     - -0.586
+     - -269.4
+     - 0.089
+     - 1273 (1637)
+     - not routed
+     - 7,955,632
+     - 65,383
+     - top_place_final
+   * - T7
+     - top
+     - place
+     - -2.633
+     - 0.312
+     - -321.4
+     - 0.091
+     - 585 (746)
+     - not routed
+     - 7,957,450
+     - 65,495
+     - top_place_final
+
+The outline changes between runs are recorded in part_outline. The top's area
+includes the four partitions as placed views
+(1,800 x 1,115.1 um each in T1 to T4, 1,750.08 x 1,122.66 um in T5 and
+1,621.92 x 986.58 um from T6 on). P12, P13 and T6 on have ``LANES`` at 8, the
+runs before them at 16. P12 placed the smaller partition on P11's outline.
