@@ -87,8 +87,11 @@ The link side of the FIFO numbers chips modulo 864 from the first valid chip
 after its own reset and passes a slot-start bit with chip 0. The core side
 joins the stream at the first slot-start bit after the core domain leaves reset
 and the configuration has been copied (see Registers and resets), and while
-``CTRL.RUN`` is set. Chips before that are discarded. The first joined slot is
-slot number 0, and slot numbers count modulo 65,536.
+``CTRL.RUN`` is set. Chips before that are discarded. The first slot joined
+after a core reset is slot number 0, and slot numbers count modulo 65,536. A
+link reset, or ``CTRL.RUN`` cleared, makes the core leave the stream at once
+and rejoin at a later slot start. The slot count then goes on, the partial
+slot is abandoned, and ring positions continue where they were.
 
 Decisions
 ~~~~~~~~~
@@ -139,7 +142,10 @@ The code generator checks each slot and drops it, without refinement, when:
      - ``STATUS.LATE``
 
 A dropped slot keeps its midamble record as its only record, and its
-covariances and direction vectors are not updated. Every drop raises
+covariances and direction vectors are not updated. A short or long slot whose
+header names a slot awaiting refinement closes that slot, so a later complete
+slot with the same number is stale. The stale and late checks are made when
+the scheduler is next free, and ``dec_ready`` stays low until then. Every drop raises
 ``ahb_irq`` when enabled in ``IRQ_EN``. After a short or long slot the code
 generator resynchronises at the next ``dec_last``, so the word after it is read
 as a header.
@@ -406,7 +412,9 @@ sent. Then, in this order:
    refined or dropped. With w the number of chips received since (and
    including) that slot's chip 0, the run starts if w + RUN_CHIPS <= 1536;
    otherwise the slot is dropped as late. Two slots are kept because the
-   decisions of slot N may arrive after the midamble record of slot N+1.
+   decisions of slot N may arrive after the midamble record of slot N+1. The
+   run also waits until chip 854 of the slot has arrived, in case the joint
+   detector answers early.
 2. A midamble run, for the latest slot whose chip 495 has been received and
    whose midamble has not been estimated. If chip 495 of the next slot arrives
    first, the older slot's midamble is skipped and ``STATUS.MISSED`` is set.
