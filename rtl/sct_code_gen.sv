@@ -197,8 +197,12 @@ module sct_code_gen
     end else begin
       if (dec_ready) begin
         in_valid <= dec_valid;
+      end else if (consume) begin
+        in_valid <= 1'b0;
       end
-      dec_ready <= ~buf_full_next;
+      // Ready drops for a cycle after each last word, so that no word of the next slot
+      // waits in the input register while the buffer fills.
+      dec_ready <= ~buf_full_next & ~(dec_valid & dec_ready & dec_last);
     end
   end
 
