@@ -23,6 +23,11 @@ set_case_analysis 0 [get_ports test_mode]
 # input registers that a port cannot reach in half a period at functional speed.
 set_case_analysis 0 [get_ports scan_en]
 
+# With scan_en held at 0 every scan flop takes its functional input, so scan data is never captured in this
+# mode; the timer still checks the scan data pins. Equivalence with scan_en at 0 proves that scan_in reaches
+# no register, and shift mode times these paths at the tester's period.
+set_false_path -from [get_ports {scan_in[*]}]
+
 # port drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

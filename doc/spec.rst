@@ -543,6 +543,81 @@ its own reset. Status registers live in the core domain and are read through
 the bridge. The map, access rules and response timing are in the interface
 description.
 
+Floorplan
+---------
+
+The outline is rectangular at 1.2 wide to 1 high. The partitions were sized
+from the first synthesis at 8 lanes for 63% utilization including their
+SRAMs, and the top's strip for 63% of its cells and SRAMs (run record
+"Partition and die outline from synthesis"). The plan's 1,550 x 1,065 um
+partition would have been 78% full with the first netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place (um, from the die's southwest corner)
+     - orientation
+   * - die
+     - 0 to 3,363.84 by 0 to 2,803.2
+     -
+   * - ``u_part0``
+     - southwest, 1,621.92 x 986.58
+     - N
+   * - ``u_part3``
+     - southeast
+     - MY
+   * - ``u_part1``
+     - northwest
+     - MX
+   * - ``u_part2``
+     - northeast
+     - R180
+   * - top strip
+     - between the two rows of partitions, 750 high
+     -
+
+The channel between the partitions of a row and the margins at the die edge
+are 40 um and hold only wires, the clock trunk and repeaters. Partition widths
+are a multiple of the 0.48 um site and heights a multiple of the 3.78 um row,
+so mirrored copies keep the top's track grid.
+
+Inside a partition (drawn for ``u_part0``) the four SRAMs stand in one column
+along the west edge, ring banks from the south and the tap store at the north,
+each with a band of logic under its pin edge (68 um, where the plan had 80 um,
+since the column takes the whole height). The registers and gates at each
+SRAM's pins are placed under the pins. The lanes and the rest fill the region
+east of the column, and the pins lie on the north edge with ``core_clk`` at the
+east end, so that the four clock pins meet near the die center after
+mirroring. The top's strip holds, from west to east, the FIFO and distribution
+next to the sample-link pins, the AHB slave and bridge, the covariance and
+direction units with their SRAMs in pairs on both sides of the center channel,
+and the code generator and channel output next to the joint detector's pins.
+The scan pins lie next to ``core_clk`` at the southwest corner, since the
+center channel cannot carry both the AHB-Lite and the scan wires.
+
+Signals are routed on Metal1 to Metal5. Power uses Metal1 rails, Metal5 straps
+over the SRAMs (crossing their Metal4 supply pins) and TopMetal1 straps, which
+are a partition's supply pins. The top adds TopMetal2 straps over the whole die,
+joined to the partitions' TopMetal1 by vias only, and a ring on TopMetal1 and
+TopMetal2. TopMetal2 lines wider than 5 um keep 5 um from a parallel neighbour
+over 50 um (TM2.bR). The 3% static IR-drop limit is shared as 1.5% in a
+partition and 1.5% in the top.
+
+Clock tree
+----------
+
+``core_clk`` enters at the southwest corner. A buffered trunk on Metal4 and
+Metal5 with its own wide rule runs up the west margin and along the strip to a
+tap point at the die center, from which short branches reach the four
+partitions' clock pins and a tree spreads along the strip. Each partition has
+its own tree from its pin, and the top's tree is balanced against the
+partitions' latency from their timing views. The SRAM clock pins are taken
+about 0.4 ns early to widen the read path. Insertion delay from the
+``core_clk`` port to any register or macro clock pin is at most 5.1 ns and skew
+at most 0.7 ns at every corner, across the hierarchy. ``link_clk`` and ``hclk``
+have small local trees.
+
 Timing
 ------
 
