@@ -209,7 +209,7 @@ module sct_ahb_slave (
 
   always_ff @(posedge floor_clk or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
-      dir_floor <= 16'h0010;
+      dir_floor <= 16'h0100;
     end else begin
       dir_floor <= ahb_hwdata[15:0];
     end

@@ -122,7 +122,7 @@ module sct_reg_bridge (
 
   always_ff @(posedge floor_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      cfg_dir_floor <= 16'h0010;
+      cfg_dir_floor <= 16'h0100;
     end else begin
       cfg_dir_floor <= data[15:0];
     end
