@@ -21,8 +21,12 @@ define run_synthesis
 	grep -E 'FLOW-040|FLOW-042|FLOW-046' $(2)/synth.log || true
 endef
 
-# layout steps run the flow scripts on the router
-PNR_ENV = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+# layout steps run the flow scripts on the router; its tree builder takes a
+# limit on skew beside OpenROAD's options; without one it spends skew on
+# timing, and the routed partition's registers spread over 0.31 ns, against
+# 0.20 with 0.08
+CLOCK_SKEW_LIMIT ?= 0.08
+PNR_ENV = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) CTS_TOOL_ARGS='-max_skew $(CLOCK_SKEW_LIMIT)'
 
 # a script of OpenROAD commands on the router, $(1) script, $(2) log
 define run_pnr
