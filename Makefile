@@ -6,13 +6,17 @@ SLOW_LIB := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place check-floorplan FORCE
-.PHONY: part-synth part-floorplan part-place part-abstract top-synth top-floorplan top-place
-all: place
+.PHONY: all synth floorplan place cts route gds check-floorplan FORCE
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-gds part-abstract
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-gds
+all: gds
 
 synth: part-synth top-synth
 floorplan: part-floorplan top-floorplan
 place: part-place top-place
+cts: part-cts top-cts
+route: part-route top-route top-check-grid
+gds: part-gds top-gds
 check-floorplan: part-check-floorplan top-check-floorplan
 
 RTL := $(wildcard rtl/*.sv)
@@ -42,7 +46,7 @@ $(MACRO_LIB_DIR)/%.lib: $(KIT)/lib/%.lib
 
 # flow stages of one level: $(1) level folder, $(2) configuration
 flow_call = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(PNR_ENV) \
-	MACRO_LIB_DIR=$(abspath $(MACRO_LIB_DIR)) BLOCK_VIEW_DIR=$(abspath build/sct_partition/results) \
+	MACRO_LIB_DIR=$(abspath $(MACRO_LIB_DIR)) BLOCK_VIEW_DIR=$(abspath $(PART_DIR)/results) \
 	DESIGN_CONFIG=$(abspath $(2)) WORK_HOME=$(abspath $(1)) \
 	RESULTS_DIR=$(abspath $(1))/results LOG_DIR=$(abspath $(1))/logs \
 	REPORTS_DIR=$(abspath $(1))/reports OBJECTS_DIR=$(abspath $(1))/objects
@@ -54,6 +58,10 @@ PLACE_STEPS := do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place d
 FLOOR_SCRIPTS := flow/platform.mk flow/floorplan.tcl flow/pin_registers.tcl flow/tracks.tcl flow/fastroute.tcl \
 	flow/tapcell.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/release.tcl flow/repair_place.tcl flow/report_place.tcl
+CTS_SCRIPTS := flow/clock_prepare.tcl flow/clock_finish.tcl flow/shift_hold.tcl flow/report_clock.tcl \
+	flow/report_macros.tcl
+ROUTE_SCRIPTS := flow/route_prepare.tcl flow/report_route.tcl flow/report_macros.tcl flow/report_shift.tcl flow/report_latency.tcl \
+	flow/picture.tcl
 
 # pins are fixed by the floorplan, so placement starts at global placement
 define place_stage
@@ -64,6 +72,36 @@ define place_stage
 	PICTURE_LEFS='$(TECH_LEF) $(SC_LEF) $(4)' PICTURE_DEF=$(1)/results/3_place.def \
 	PICTURE_FILE=$(1)/reports/place.png $(call run_view,flow/picture.tcl,$(1)/logs/picture.log)
 	cat $(1)/reports/place_summary.txt
+endef
+
+# clock tree, timing repair behind it in both modes, and the report on the
+# tree and the macro pins; $(1) level folder, $(2) configuration, $(3) functional
+# and $(4) shift constraints
+define cts_stage
+	$(call flow_call,$(1),$(2)) FLOW_SDC=$(abspath $(3)) do-4_1_cts
+	$(call flow_call,$(1),$(2)) SHIFT_SDC=$(abspath $(4)) run \
+		RUN_SCRIPT=$(abspath flow/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold
+	$(call flow_call,$(1),$(2)) run RUN_SCRIPT=$(abspath flow/report_clock.tcl) RUN_LOG_NAME_STEM=4_report
+	cat $(1)/reports/cts_macros.txt
+endef
+
+# global route with repair, detailed route with antenna repair, fill cells,
+# extraction and the level's reports; $(3) functional constraints, $(4) the
+# LEFs for the picture, $(5) shift constraints
+define route_stage
+	$(call flow_call,$(1),$(2)) do-5_1_grt
+	$(call flow_call,$(1),$(2)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow_call,$(1),$(2)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call flow_call,$(1),$(2)) run RUN_SCRIPT=$(abspath flow/report_route.tcl) RUN_LOG_NAME_STEM=6_report_route
+	$(call flow_call,$(1),$(2)) SHIFT_SDC=$(abspath $(5)) run \
+		RUN_SCRIPT=$(abspath flow/report_shift.tcl) RUN_LOG_NAME_STEM=6_report_shift
+	for corner in slow typ fast; do \
+		$(call flow_call,$(1),$(2)) FLOW_SDC=$(abspath $(3)) CORNERS=$$corner run \
+			RUN_SCRIPT=$(abspath flow/report_latency.tcl) RUN_LOG_NAME_STEM=6_report_clock_$$corner || exit 1; \
+	done
+	PICTURE_LEFS='$(TECH_LEF) $(SC_LEF) $(4)' PICTURE_DEF=$(1)/results/6_final.def \
+	PICTURE_FILE=$(1)/reports/route.png $(call run_view,flow/picture.tcl,$(1)/logs/picture_route.log)
+	cat $(1)/reports/route_summary.txt $(1)/reports/route_shift_summary.txt $(1)/reports/route_clock_*.txt
 endef
 
 # the constraints are sourced where they lie, since they source their neighbours
@@ -77,9 +115,10 @@ endef
 # partition
 
 PART := sct_partition
-PART_DIR := build/$(PART)
+PART_DIR ?= build/$(PART)
 PART_CONFIG := flow/$(PART)/config.mk
 PART_SDC := constraints/$(PART).func.sdc
+PART_SHIFT_SDC := constraints/$(PART).shift.sdc
 PART_RTL := rtl/sct_pkg.sv rtl/$(PART).sv
 PART_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 PART_NETLIST := $(PART_DIR)/synth/$(PART).v
@@ -110,13 +149,35 @@ $(PART_DIR)/stamps/place: $(PART_DIR)/results/2_floorplan.odb flow/$(PART)/place
 $(PART_DIR)/results/3_place.odb: $(PART_DIR)/stamps/place
 	$(call place_stage,$(PART_DIR),$(PART_CONFIG),$(PART_SDC),$(call macro_files,lef,$(PART_MACROS),.lef))
 
-# timing views and abstract of the placed partition, one session a corner
-PART_VIEW_STAGE ?= 3_place
+part-cts: $(PART_DIR)/results/4_cts.odb
+part-route: $(PART_DIR)/results/6_final.odb
+part-gds: $(PART_DIR)/results/6_final.gds
+
+$(PART_DIR)/stamps/cts: $(PART_DIR)/results/3_place.odb $(PART_SDC) $(PART_SHIFT_SDC) $(PART_CONFIG) flow/platform.mk \
+		$(CTS_SCRIPTS) FORCE
+	$(call stamp,$(CLOCK_SKEW_LIMIT))
+
+$(PART_DIR)/results/4_cts.odb: $(PART_DIR)/stamps/cts
+	$(call cts_stage,$(PART_DIR),$(PART_CONFIG),$(PART_SDC),$(PART_SHIFT_SDC))
+
+$(PART_DIR)/stamps/route: $(PART_DIR)/results/4_cts.odb $(PART_CONFIG) flow/platform.mk $(ROUTE_SCRIPTS) FORCE
+	$(call stamp)
+
+$(PART_DIR)/results/6_final.odb: $(PART_DIR)/stamps/route
+	$(call route_stage,$(PART_DIR),$(PART_CONFIG),$(PART_SDC),$(call macro_files,lef,$(PART_MACROS),.lef),$(PART_SHIFT_SDC))
+
+$(PART_DIR)/results/6_final.gds: $(PART_DIR)/results/6_final.odb
+	$(call flow_call,$(PART_DIR),$(PART_CONFIG)) do-gds
+
+# timing views and abstract of the routed partition, one session a corner;
+# PART_VIEW_STAGE=3_place gives views of the placement for a quick top
+PART_VIEW_STAGE ?= 6_final
 PART_VIEWS := $(PART_DIR)/results/$(PART).lef $(foreach c,slow fast typ,$(PART_DIR)/results/$(PART)_$(c).lib)
 
 part-abstract: $(PART_VIEWS)
 
-$(PART_DIR)/stamps/abstract: $(PART_DIR)/results/$(PART_VIEW_STAGE).odb flow/abstract.tcl $(PART_SDC) FORCE
+$(PART_DIR)/stamps/abstract: $(PART_DIR)/results/$(PART_VIEW_STAGE).odb flow/abstract.tcl $(PART_SDC) \
+		$(wildcard $(PART_DIR)/results/$(PART_VIEW_STAGE)_*.spef) FORCE
 	$(call stamp,$(PART_VIEW_STAGE))
 
 $(PART_VIEWS) &: $(PART_DIR)/stamps/abstract
@@ -129,9 +190,10 @@ $(PART_VIEWS) &: $(PART_DIR)/stamps/abstract
 # top
 
 TOP := sct_top
-TOP_DIR := build/$(TOP)
+TOP_DIR ?= build/$(TOP)
 TOP_CONFIG := flow/$(TOP)/config.mk
 TOP_SDC := constraints/$(TOP).func.sdc
+TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
 TOP_RTL := rtl/sct_pkg.sv rtl/$(TOP).sv
 TOP_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 TOP_NETLIST := $(TOP_DIR)/synth/$(TOP).v
@@ -165,6 +227,34 @@ $(TOP_DIR)/results/3_place.odb: $(TOP_DIR)/stamps/place
 	$(call place_stage,$(TOP_DIR),$(TOP_CONFIG),$(TOP_SDC),\
 		$(call macro_files,lef,$(TOP_MACROS),.lef) $(abspath $(PART_DIR)/results/$(PART).lef))
 
+top-cts: $(TOP_DIR)/results/4_cts.odb
+top-route: $(TOP_DIR)/results/6_final.odb
+top-gds: $(TOP_DIR)/results/6_final.gds
+
+$(TOP_DIR)/stamps/cts: $(TOP_DIR)/results/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) constraints/$(TOP).crossings.sdc \
+		$(TOP_CONFIG) flow/platform.mk $(CTS_SCRIPTS) $(wildcard flow/$(TOP)/clock_*.tcl) FORCE
+	$(call stamp,$(CLOCK_SKEW_LIMIT))
+
+$(TOP_DIR)/results/4_cts.odb: $(TOP_DIR)/stamps/cts
+	$(call cts_stage,$(TOP_DIR),$(TOP_CONFIG),$(TOP_SDC),$(TOP_SHIFT_SDC))
+
+$(TOP_DIR)/stamps/route: $(TOP_DIR)/results/4_cts.odb $(TOP_CONFIG) flow/platform.mk $(ROUTE_SCRIPTS) $(wildcard flow/$(TOP)/route_*.tcl) FORCE
+	$(call stamp)
+
+$(TOP_DIR)/results/6_final.odb: $(TOP_DIR)/stamps/route
+	$(call route_stage,$(TOP_DIR),$(TOP_CONFIG),$(TOP_SDC),\
+		$(call macro_files,lef,$(TOP_MACROS),.lef) $(abspath $(PART_DIR)/results/$(PART).lef),$(TOP_SHIFT_SDC))
+
+$(TOP_DIR)/results/6_final.gds: $(TOP_DIR)/results/6_final.odb $(PART_DIR)/results/6_final.gds
+	$(call flow_call,$(TOP_DIR),$(TOP_CONFIG)) do-gds
+
+# the kit's wide-line spacing on TopMetal2 (TM2.bR), measured on the top's grid
+.PHONY: top-check-grid
+top-check-grid: $(TOP_DIR)/results/6_final.odb
+	CHECK_DB=$(TOP_DIR)/results/6_final.odb CHECK_LAYER=TopMetal2 CHECK_WIDE=5 CHECK_SPACING=5 CHECK_RUN=50 \
+	CHECK_REPORT=$(TOP_DIR)/reports/tm2_spacing.rpt $(call run_pnr,flow/check_wide_spacing.tcl,$(TOP_DIR)/logs/tm2_spacing.log)
+	tail -1 $(TOP_DIR)/reports/tm2_spacing.rpt
+
 # floorplan and scan targets held against the placed design
 
 .PHONY: part-check-floorplan top-check-floorplan
@@ -175,3 +265,42 @@ top-check-floorplan: $(TOP_DIR)/results/3_place.odb
 	python3 scripts/check_floorplan.py --level $(TOP) --build $(TOP_DIR) --config $(TOP_CONFIG)
 
 FORCE:
+
+# checks run on every landing; the last line counts them
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# scan shift through every chain of the routed netlists, and the four-state
+# reset simulation of the RTL and the synthesized netlists
+
+include tools/sim.mk
+
+CHECK_DIR := build/checks
+
+.PHONY: scan-check part-scan-check top-scan-check reset-check part-reset-check top-reset-check
+scan-check: part-scan-check top-scan-check
+reset-check: part-reset-check top-reset-check
+
+part-scan-check:
+	python3 scripts/scan_shift.py --top $(PART) --netlist $(PART_DIR)/results/6_final.v \
+		--work $(CHECK_DIR)/$(PART)/scan_shift --simulate '$(SIM_RUN)'
+
+top-scan-check:
+	python3 scripts/scan_shift.py --top $(TOP) --netlist $(TOP_DIR)/results/6_final.v $(PART_DIR)/results/6_final.v \
+		--work $(CHECK_DIR)/$(TOP)/scan_shift --simulate '$(SIM_RUN)'
+
+part-reset-check:
+	python3 scripts/reset_x.py --top $(PART) --rtl rtl --work $(CHECK_DIR)/$(PART)/reset_rtl --simulate '$(SIM_RUN)'
+	python3 scripts/reset_x.py --top $(PART) --netlist $(PART_NETLIST) \
+		--work $(CHECK_DIR)/$(PART)/reset_synth --simulate '$(SIM_RUN)'
+
+top-reset-check:
+	python3 scripts/reset_x.py --top $(TOP) --rtl rtl --work $(CHECK_DIR)/$(TOP)/reset_rtl --simulate '$(SIM_RUN)'
+	python3 scripts/reset_x.py --top $(TOP) --netlist $(TOP_NETLIST) $(PART_NETLIST) \
+		--work $(CHECK_DIR)/$(TOP)/reset_synth --simulate '$(SIM_RUN)'
+
+# equivalence of each level's last netlist with its RTL
+.PHONY: equiv part-equiv top-equiv
+equiv: part-equiv top-equiv
+include tools/equiv.mk

@@ -38,3 +38,32 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/release.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_place.tcl
 export DONT_BUFFER_PORTS = 0
+
+# clock tree: the kit's fanout limit of 8 binds the leaves, and buffers 600 um
+# apart keep the tree to about eight levels across a partition
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 600
+export CTS_NDR ?= half
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+	-apply_ndr $(CTS_NDR) $(CTS_TOOL_ARGS)
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_finish.tcl
+export SRAM_CLOCK_LEAD = 0.3
+
+# timing repair runs behind the tree, once the port budgets follow it; the
+# SRAMs need the hold margin
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# routing: signals on Metal2 to Metal5, the upper clock levels on Metal4 and
+# Metal5; Metal2 is kept light for pin access where the level has room
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
+export ROUTING_ADJUSTMENTS ?= Metal2 0.5 Metal3 0.4 Metal4-Metal5 0.15
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# fill cells only: the kit's decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export USE_FILL = 0

@@ -175,7 +175,14 @@ foreach domain [lsort -unique [dict values $plan]] {
       [$inst findITerm SCD] connect $previous
       set previous [output_net $inst]
     }
-    drive_port "scan_out\[$chain\]" $previous
+    # the port gets a buffer of its own beside the last flop
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] scan_out_buffer_$chain]
+    set port_net [odb::dbNet_create $block scan_out_net_$chain]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $port_net
+    $buffer setLocation {*}[[lindex $order end] getLocation]
+    $buffer setPlacementStatus PLACED
+    drive_port "scan_out\[$chain\]" $port_net
     puts $report "$chain $domain [llength $order] [llength $fall] [[lindex $order 0] getName] [[lindex $order end] getName]"
   }
 }
@@ -186,4 +193,5 @@ foreach root [lsort -unique [concat [dict keys $rising] [dict keys $falling]]] {
     error "scan flops on $root have no chain"
   }
 }
+global_connect
 close $report

@@ -1,8 +1,8 @@
 Runs
 ====
 
-Every run below stopped after detailed placement, so there is no routing and
-no DRC count yet. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV,
+The runs P1 to P13 and T1 to T7 stopped after detailed placement, so they
+have no routing and no DRC count. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV,
 0.25 ns setup uncertainty, ideal clocks and wires estimated from the
 placement. WNS is the worst setup slack of all paths. Data WNS leaves out the
 paths from ports and partition pins into the falling-edge SRAM input registers
@@ -273,3 +273,91 @@ includes the four partitions as placed views
 (1,800 x 1,115.1 um each in T1 to T4, 1,750.08 x 1,122.66 um in T5 and
 1,621.92 x 986.58 um from T6 on). P12, P13 and T6 on have ``LANES`` at 8, the
 runs before them at 16. P12 placed the smaller partition on P11's outline.
+
+Routed runs
+-----------
+
+The runs below go through the clock tree, repair, global and detailed routing,
+antenna repair and fill cells to GDS. Timing is from the router's own
+extraction of the final layout, with the rules' capacitance raised by 12% at
+the slow corner and lowered by 12% at the fast one, propagated clocks and the
+same derates and uncertainty. WNS is setup at the slow corner, hold the worst
+hold slack at the fast corner. Overflow counts the gcell edges over their
+adjusted capacity after the last global route, DRC the router's violations
+after detailed routing. Insertion and skew are core_clk's at the slow corner
+(see clock_tree), over the whole hierarchy at the top. T8 to T10 use the views
+of the partition's routed run of their time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - insertion, skew (ns)
+     - cells
+     - record
+   * - P14
+     - partition
+     - route
+     - -0.204
+     - -0.31
+     - 0.097
+     - 0
+     - 0
+     - 1.93, 0.89
+     - 22,954
+     - clock_tree
+   * - P15
+     - partition
+     - GDS
+     - 0.427
+     - 0
+     - 0.063
+     - 0
+     - 0
+     - 1.70, 0.60
+     - 22,473
+     - route_final
+   * - T8
+     - top
+     - route
+     - -0.576
+     - -6.5
+     - 0.073
+     - 7766 tracks
+     - 36
+     - not measured
+     - 71,121
+     - top_routing
+   * - T9
+     - top
+     - route
+     - -0.285
+     - -1.45
+     - 0.084
+     - 6
+     - 0
+     - 3.23, 0.82
+     - 70,892
+     - top_routing, clock_tree
+   * - T10
+     - top
+     - GDS
+     - 0.360
+     - 0
+     - 0.070
+     - 0
+     - 0
+     - 3.29, 0.75
+     - 70,247
+     - route_final
+
+Cells count placed instances without fill cells. The negative WNS of P14, T8
+and T9 are the scan inputs' paths into the falling-edge SRAM input registers
+(see part_place_final).

@@ -25,3 +25,23 @@ export MACRO_PLACE_HALO = 10 10
 export SCAN_CHAIN_PLAN = 12 core_clk 13 core_clk 14 link_clk 15 hclk
 
 include $(LEVEL_DIR)/place.mk
+
+# clock: core_clk's own trunk from the southwest corner to the die center
+export CLOCK_TRUNK_TCL = $(LEVEL_DIR)/clock_trunk.tcl
+export CLOCK_TRUNK_CELL = sg13g2_buf_16
+export CLOCK_TRUNK_PITCH = 550
+# the trunk has its own rule; the tree's would take a rule on every level here,
+# which the strip's center column cannot carry
+export CTS_NDR = none
+
+# the routed partition's layout goes into the top's GDS
+export ADDITIONAL_GDS += $(BLOCK_VIEW_DIR)/6_final.gds
+
+# routing: diodes at the partitions' pins. The strip's center column and the
+# channel below it carry the bus and the crossings between the strip's bands
+# upright, and overflowed at the partition's adjustments (4,000 gcell edges).
+export LEVEL_ROUTE_TCL = $(LEVEL_DIR)/route_partitions.tcl
+export ROUTING_ADJUSTMENTS = Metal2 0.15 Metal3 0.2 Metal4-Metal5 0.05
+
+# the partitions' latency inside, from their own routed run
+export PARTITION_CLOCK_REPORT = $(BLOCK_VIEW_DIR)/../reports/route_clock_slow.txt

@@ -62,7 +62,10 @@ set pairs [list [lrange $covariance 0 1] [list [lindex $covariance 2] [lindex $v
 # wires and the clock's tap point keep free, so that the sample link's logic
 # has the west of the strip and the code generator and channel output the east
 set center [expr {([ord::dbu_to_microns [$die xMax]] + 0.0) / 2}]
-set gap 120.0
+# Every wire between the strip's two logic bands that does not go round the
+# pairs' outer ends crosses this gap, since the SRAMs close Metal2 and Metal4:
+# 120 um left the gap over capacity at the global route.
+set gap 240.0
 set pair_width {}
 foreach pair $pairs {
   set widest 0
@@ -73,12 +76,15 @@ foreach pair $pairs {
 }
 set places [list [on_grid [expr {$center - $gap / 2 - [lindex $pair_width 0]}] 0.48 -1] \
   [on_grid [expr {$center + $gap / 2}] 0.48 1]]
+# the two macros of a pair stand 2 um apart: abutted, the Metal4 supply pins
+# of unlike macros meet VDD on VSS at their common edge
+set split 1.0
 foreach pair $pairs x $places {
   lassign $pair lower upper
   set lower_height [ord::dbu_to_microns [[[$block findInst $lower] getMaster] getHeight]]
-  place_macro -macro_name $lower -location [list $x [expr {$middle - $lower_height}]] -orientation R0
-  place_macro -macro_name $upper -location [list $x $middle] -orientation MX
-  puts "pair $lower (R0) and $upper (MX) at x $x, back to back at y $middle"
+  place_macro -macro_name $lower -location [list $x [expr {$middle - $lower_height - $split}]] -orientation R0
+  place_macro -macro_name $upper -location [list $x [expr {$middle + $split}]] -orientation MX
+  puts "pair $lower (R0) and $upper (MX) at x $x, back to back about y $middle"
 }
 
 # the channels beside the partitions and the margins carry wires, the clock
