@@ -51,7 +51,8 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=stalls",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
       "+test=case +case=threshold",
       "+test=case +case=dir_restart",
       "+test=framing",

@@ -72,7 +72,8 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=stalls",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
       "+test=case +case=threshold",
       "+test=case +case=dir_restart",
       "+test=framing",

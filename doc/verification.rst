@@ -1,0 +1,303 @@
+Verification
+============
+
+The top level is verified by the self-checking testbench ``sct_tb``
+(tb/sct_tb.sv), which drives ``sct_top`` only at its ports. It was written from
+the specification and the interface description, not from the RTL. Expected
+records come from the reference model, which writes them with the stimulus
+into tests/cases/. The bench is meant to run unchanged on the RTL and on the
+netlists, in two-state and in four-state simulation.
+
+Stimulus and checks
+-------------------
+
+Each case folder holds the configuration, the chip words of every slot, the
+decision words of the decided slots, and the records that the model expects on
+``tap_``. The bench loads one case, writes its configuration over AHB-Lite,
+sets ``CTRL.RUN`` and sends chip 0 of the first slot once the configuration has
+been copied. Chips are sent either at the real rate (one valid cycle in 24 of
+``link_clk``) or, where a run does not measure throughput, in every cycle of
+``link_clk``. A fast run returns to the real rate from the moment it offers a
+slot's decisions until that slot's refined record has arrived, because the
+ring deadline in the code generator counts on it. It also holds the link
+before chip 480 of slot N+1 until slot N has its midamble record and its
+decisions have been taken, and before chip 600 until slot N has its refined
+record. The order of events then matches the real rate, in which the joint
+detector answers before the next midamble window closes and the ring still
+holds every slot that is being refined. The plusarg ``+fast_refine`` keeps
+the fast rate during refinements as well, up to the hold at chip 600.
+
+The joint-detector model offers a slot's decisions only after that slot's
+midamble record has arrived, and takes the slot number from that record. Its
+words are held until ``dec_ready`` takes them, with optional idle cycles
+between words. ``tap_ready`` is held high, driven at random, or held low for a
+set time. Both change at the rising edge of ``core_clk``, as
+they would from the joint detector's registers. One bus process drives every
+AHB-Lite transfer that a test hands to it, so the timed bus code is built once
+and the bench builds in about a minute.
+
+Records are collected word by word and matched to the expected ones by the
+header's kind and slot number, since records of different slots can follow in
+either order. Every expected record must arrive exactly once and bit for bit,
+and no other record may arrive. Where a run repeats one case slot over many
+link slots, the slot fields of the header and trailer are compared with the
+slot number that the design gives, and a refined record other than the first
+after a core reset is compared in its header, its taps and its trailer fields
+except the direction vectors and the valid mask, which depend on the earlier
+updates.
+
+These checks hold in every run once the resets have acted:
+
+- ``tap_data`` is zero while ``tap_valid`` is low, and a word offered on
+  ``tap_`` stays unchanged until it is taken.
+- ``dec_ready`` and ``tap_valid`` are low during a core reset.
+- ``ahb_hrdata`` is zero outside a read data phase, and every ERROR response
+  takes exactly two cycles.
+- No control output is unknown.
+
+Each run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Runs
+----
+
+The bench takes ``+test=NAME``, and ``+case=NAME`` and ``+seed=N`` where the
+run needs them. The core clock period comes from ``+period_ns``. The link clock
+runs at 32.552 ns and ``hclk`` at 10.0 ns, except in ``ring_sweep``. The wall
+times were measured one run after another on one core, with the bench built
+as sign-off builds it (Verilator 5.046, ``-O1``), in the run recorded under
+Measurements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 44 18 8
+
+   * - run
+     - plusargs
+     - what it checks
+     - covers
+     - wall time (s)
+   * - workload
+     - ``+test=workload``
+     - Slots 0 to 2 of case ``workload``. Slot 0 is sent fast, since no
+       refinement runs while it arrives, and slots 1 and 2 follow back to back
+       at the real chip rate. The decisions of slots 0 and 1 are offered at
+       chip 536 of the next slot (the slowest turnaround) and ``tap_ready`` is
+       always high. The run ends after the last chip of slot 2, whose own
+       decisions would need a fourth slot. All records, STATUS and SLOT at the
+       end. Prints ``FIGURE refine_cycles`` (core cycles from the first
+       decision word taken to the last tap word of that slot's refined record,
+       worst slot) and ``FIGURE refine_passes``.
+     - Estimates, Thresholding, Covariance, Direction tracking, Scheduling
+       (the older of two open slots), R2
+     - 7.3
+   * - stalls
+     - ``+test=stalls +seed=1``, ``+test=stalls +seed=2``
+     - The first two slots of case ``workload`` with ``tap_ready`` high in
+       60% of cycles at random and idle cycles between decision words.
+       Decisions are offered at chip 440 of the next slot, so the next
+       midamble window completes during the refinement, and ``tap_ready`` is
+       held low for 2,000 cycles after the first refined header. All records
+       must be exact and STATUS clean.
+     - Where requests meet (``tap_ready`` held low, a midamble window during a
+       refinement), C3
+     - 1.5, 2.2
+   * - threshold
+     - ``+test=case +case=threshold``
+     - Case ``threshold``, whose second slot zeroes taps under the noise
+       estimates of the first.
+     - Thresholding
+     - 1.5
+   * - dir_restart
+     - ``+test=case +case=dir_restart``
+     - Case ``dir_restart``, in which one user restarts from its strongest
+       antenna, one joins after reset and one leaves.
+     - Direction tracking, R5, C1
+     - 3.7
+   * - framing
+     - ``+test=framing``
+     - Repeats case slot 0 with ``THRESH`` 0. Slots of 21, 22 and 24 words, a
+       slot already dropped, a joint detector that restarts after 10 words, a
+       slot whose midamble record is held on ``tap_ready`` past the ring
+       deadline, and a slot offered while another is refined. Each drop must
+       raise exactly its STATUS bit and ``ahb_irq``, clear on a write of ones,
+       and leave no refined record. The slot after the drops must refine
+       exactly.
+     - Decisions, R4
+     - 3.5
+   * - ahb
+     - ``+test=ahb``
+     - ID and every reset value (``DIR_FLOOR`` 0x100), read and write of each
+       field with reserved bits reading zero, read-only and unmapped addresses,
+       ERROR for byte, halfword and doubleword sizes, back-to-back transfers
+       including a read right after a write and a core register behind a
+       configuration copy, STATUS write-one-to-clear and ``ahb_irq`` against
+       ``IRQ_EN``, ERROR for core registers during a core reset and for an
+       access that a core reset catches while it waits.
+     - Register map, Where requests meet
+     - 0.2
+   * - reset_link
+     - ``+test=reset_link``
+     - The first two slots of case ``workload``. ``link_rst_n`` alone at chip
+       30 of slot 1 while chips flow. At release a STATUS read and the
+       decisions of slot 0 are issued, and chip 0 of the resent slot is sent
+       in the first ``link_clk`` cycle. Every later record must be exact. The
+       number of the resent slot may be one or two above the last, since the
+       specification does not fix whether the cut slot uses a number.
+     - Clocks, resets and modes, R3, C2
+     - 1.9
+   * - reset_core
+     - ``+test=reset_core``
+     - The first two slots of case ``workload``. ``core_rst_n`` alone during a
+       refined record, with chips, STATUS reads and record words in flight. A
+       STATUS read and a decision slot with a stale number are issued in the
+       first cycle after release. The core must join at the next slot start
+       with the configuration of the register file and give every record of
+       the case again, numbered from 0.
+     - Clocks, resets and modes, R3, C5
+     - 2.5
+   * - reset_fabric
+     - ``+test=reset_fabric``
+     - The first two slots of case ``workload``. ``hresetn`` alone during the
+       refined record of slot 0 and a STATUS read, with the link held inside
+       slot 1. The first access that the slave can take after release, in the
+       third ``hclk`` cycle after ``hresetn`` rises, reads ID, and the
+       register file must read its reset values. ``CTRL.RUN`` is then 0, so
+       the core leaves the stream and the cut slot 1 is abandoned. The
+       refined record of slot 0 must still arrive exactly. After the
+       configuration and ``RUN`` are written again, the next link slot
+       carries case slot 1 again, and the core must rejoin there and give
+       its records exactly, numbered one or two above slot 0.
+     - Clocks, resets and modes, R3, C5
+     - 1.7
+   * - reset_min
+     - ``+test=reset_min``
+     - Repeats case slot 0 with ``THRESH`` 0. Each reset alone and all three
+       together, at exactly their minimum lengths, asserted at a point that
+       moves over successive iterations through the 16 to 24 core cycles in
+       which a chip passes the link-side registers and the FIFO, while a STATUS
+       read crosses the bridge. The link reset is swept in steps of three core
+       cycles, the core reset in steps of six, the fabric reset in steps of four
+       and all three together in steps of seven. After a fabric reset the
+       configuration and ``RUN`` are written again from the third ``hclk``
+       cycle after release and must read back. After each reset the next
+       midamble record must be exact and STATUS must show no overflow,
+       overrun or missed midamble.
+     - Clocks, resets and modes, R3
+     - 5.8
+   * - ring_sweep
+     - ``+test=ring_sweep``
+     - Repeats case slot 0 with ``THRESH`` 0 over four refinements, with
+       ``link_clk`` 0.7% slow and the decisions offered 11 core cycles later in
+       each of the first three slots. During those refinements chips arrive
+       three to seven link cycles apart at random, about 550 of them, so that
+       in all about 1,650 chips meet the read stream at scattered phases of
+       its 3-bank pattern. ``CTRL.RUN`` is then cleared at chip 600 of slot 3,
+       the core must leave the stream (STATUS joined bit clear) and rejoin at
+       slot 4, which therefore starts at ring index 120, and slot 4 is refined
+       as the older of the two open slots after the midamble record of slot 5.
+       Every refined record's taps must be exact.
+     - Ring, Slot framing (``RUN`` cleared), Scheduling, R1
+     - 3.1
+
+The twelve runs took 34.9 s together on one core. Sign-off's own bench check
+runs them side by side and sums their times as ``rtl_simulation_s``.
+
+Four-state simulation
+---------------------
+
+The runs ``workload``, ``reset_min``, ``reset_fabric``, ``reset_core``,
+``ring_sweep`` and ``framing`` were also run in the four-state simulator from
+the same files, and all passed, with the same figures as in two-state
+simulation. The bench fails on any unknown control output once the resets have
+acted.
+
+Measurements
+------------
+
+With sign-off's options and four compile jobs, the bench builds in 44 to 74 s
+on the build machine (2 to 4 s to translate, the rest to compile), against
+about 390 s before the bus transfers were moved into one process. The wall times in the table above come from one run of all
+twelve entries of the design's bench list, one after another on one core of the
+build machine. The workload run gives ``refine_cycles`` 11,575 and
+``refine_passes`` 16, which is 723.4 cycles a pass against the goal of 780.
+
+Sign-off results
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - level
+     - result
+   * - bench (12 runs)
+     - sct_top, sct_partition
+     - every run passes; the partition is tested through the top, in all four instances
+   * - coverage
+     - sct_top
+     - lines 99.1% (1,574 of 1,588), branches 98.7% (610 of 618)
+   * - mutants, all
+     - sct_top
+     - 24 of 30 caught (80%), under the bar of 26
+   * - mutants, control
+     - sct_top
+     - 16 of 20 caught (80%, 2 more proved equivalent), over the bar of 14
+
+The first mutant run left seven survivors in the draw of 30. One of them, in
+the ring position of the older of two open slots (``sent_pos0`` in the code
+generator), showed that no run refined that slot at a ring index other than a
+multiple of 32, and ``ring_sweep`` now does and catches it. The other six are
+not visible at the top's ports under the specification's schedule and clock
+rates, so no test of the top can catch them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run fails
+   * - ``sct_ring`` ``pipe_hit`` stuck at 0
+     - A read of the chip in the write buffer needs a read within two cycles of
+       that chip's arrival. Refined and midamble passes read chips that arrived
+       at least 127 cycles earlier, and the late check keeps new chips off
+       the ring indices of a slot that is being refined.
+   * - ``sct_part_ctrl`` ``dump_lane`` bit 4 inverted
+     - The dump then runs on to pair 127 and writes zeros into rows of later
+       passes, which those passes rewrite before the rows are sent. Zero words
+       add nothing to the noise estimate.
+   * - ``sct_link_fifo`` word gate open
+     - The word is rewritten at the next ``link_clk`` edge, but the core side
+       has read it about three core cycles after it was written, well inside
+       one link period.
+   * - tap store and tap power data bit 31 inverted
+     - Bit 31 is bit 7 of the quadrature estimate. Records, covariances and
+       the tap power use only bits [23:8].
+   * - ``sct_dir_track`` ``ri_low`` bit 1 stuck at 1
+     - The error of 2 in a product is shifted out by the normalisation unless
+       the norm of R w lies within two bits of 2^16. The cases have large
+       covariances and ``DIR_FLOOR`` 0x100, so no vector gets there. A case
+       with taps of a few units and ``DIR_FLOOR`` 1 would reach it.
+
+Missing and weak checks
+-----------------------
+
+- No tap power in the vectors equals its threshold exactly, so the choice
+  between p >= t and p > t is not checked.
+- No sample is near full scale, so the high bits of the noise sum (a surviving
+  control mutant in ``sct_tap_power``) and the saturation in the covariance
+  update are not reached.
+- Direction vectors are checked only for covariances far above the floor, as
+  the previous table explains.
+- The resets of ``reset_min`` are swept in steps of three to seven core cycles,
+  not in every cycle of a FIFO transfer or bridge handshake.
+- ``ring_sweep`` places chips at random, not at every phase of the read
+  pattern. No run can reach the read of a buffered chip, so that data path
+  is not checked at all. The ring's assertions check only that a read and a
+  write never meet one bank and that no write waits over two cycles.
+- The workload refines two slots at the real rate. The third slot's decisions
+  are not offered, since their turnaround would need a fourth slot.
+- Throughput is measured at the chosen ``LANES`` value of 8 only.
+- Where a cut slot may or may not use a slot number, the bench accepts both.
+- The partition has no bench of its own. Its ports are checked only through
+  the top, so a fault in its low estimate bits is not seen.
+- Gate-level runs on the synthesized and final netlists were not part of this
+  work.
