@@ -411,17 +411,32 @@ module sct_chan_out
     end
   end
 
-  // invariants
-  always @(posedge clk) begin
-    if (run_start) begin
-      a_start_idle: assert (state == IDLE);
-    end
-    if (!tap_valid) begin
-      a_tap_zero: assert (tap_data == '0);
-    end
-    if (join_fire) begin
-      a_last_aligned: assert ((&relay_last) | ~(|relay_last));
+`ifndef SYNTHESIS
+  // a register starts unknown: checks begin only after a reset has been seen
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= 1'b1;
     end
   end
+
+  // invariants
+  always @(posedge clk) begin
+    if (checks_on) begin
+      if (run_start) begin
+        a_start_idle: assert (state == IDLE);
+      end
+      if (!tap_valid) begin
+        a_tap_zero: assert (tap_data == '0);
+      end
+      if (join_fire) begin
+        a_last_aligned: assert ((&relay_last) | ~(|relay_last));
+      end
+    end
+  end
+`endif
 
 endmodule

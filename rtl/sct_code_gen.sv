@@ -593,27 +593,42 @@ module sct_code_gen
     chip_code <= code_word;
   end
 
-  // invariants
-  always @(posedge clk) begin
-    if (go) begin
-      a_run_after_record: assert (~record_busy & ~run_active);
-    end
-    if (go_refined) begin
-      a_refined_in_time: assert (32'(pick_age) + 32'(RUN_CHIPS) <= 32'(RING_CHIPS));
-      a_refined_chips_in: assert (pick_age >= FIELD2_END_AGE);
-    end
-    if (dec_ready) begin
-      a_ready_empty: assert (~buf_full);
-    end
-    if (record_done) begin
-      a_record_done_busy: assert (record_busy);
-    end
-    if (run_active) begin
-      a_pass_count: assert (pass_count <= LAST_PASS);
-    end
-    if (run_active & run_kind & field_end) begin
-      a_refined_pass_length: assert (code_chip == FIELD_LAST_CHIP);
+`ifndef SYNTHESIS
+  // a register starts unknown: checks begin only after a reset has been seen
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= 1'b1;
     end
   end
+
+  // invariants
+  always @(posedge clk) begin
+    if (checks_on) begin
+      if (go) begin
+        a_run_after_record: assert (~record_busy & ~run_active);
+      end
+      if (go_refined) begin
+        a_refined_in_time: assert (32'(pick_age) + 32'(RUN_CHIPS) <= 32'(RING_CHIPS));
+        a_refined_chips_in: assert (pick_age >= FIELD2_END_AGE);
+      end
+      if (dec_ready) begin
+        a_ready_empty: assert (~buf_full);
+      end
+      if (record_done) begin
+        a_record_done_busy: assert (record_busy);
+      end
+      if (run_active) begin
+        a_pass_count: assert (pass_count <= LAST_PASS);
+      end
+      if (run_active & run_kind & field_end) begin
+        a_refined_pass_length: assert (code_chip == FIELD_LAST_CHIP);
+      end
+    end
+  end
+`endif
 
 endmodule

@@ -501,7 +501,8 @@ module sct_cov_update (
   logic [2:0] rmw_age [3][256];
   logic       rmw_overdue;
   logic       update_busy;
-  logic       checks_on;
+  // a register starts unknown: checks begin only after a reset has been seen
+  logic       checks_on = 1'b0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

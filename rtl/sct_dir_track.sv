@@ -615,7 +615,8 @@ module sct_dir_track (
   end
 
 `ifndef SYNTHESIS
-  logic checks_on;
+  // a register starts unknown: checks begin only after a reset has been seen
+  logic checks_on = 1'b0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

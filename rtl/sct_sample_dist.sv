@@ -209,11 +209,26 @@ module sct_sample_dist (
     assign part_chip_kind[n] = chip_kind_part;
   end
 
-  // forwarded chips begin at a slot start
-  always @(posedge clk) begin
-    if (smp_valid_mid & ~smp_slot_mid) begin
-      a_forward_joined: assert (joined);
+`ifndef SYNTHESIS
+  // a register starts unknown: checks begin only after a reset has been seen
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= 1'b1;
     end
   end
+
+  // forwarded chips begin at a slot start
+  always @(posedge clk) begin
+    if (checks_on) begin
+      if (smp_valid_mid & ~smp_slot_mid) begin
+        a_forward_joined: assert (joined);
+      end
+    end
+  end
+`endif
 
 endmodule
