@@ -61,7 +61,7 @@ PLACE_SCRIPTS := flow/scan_stitch.tcl flow/release.tcl flow/repair_place.tcl flo
 CTS_SCRIPTS := flow/clock_prepare.tcl flow/clock_finish.tcl flow/shift_hold.tcl flow/report_clock.tcl \
 	flow/report_macros.tcl
 ROUTE_SCRIPTS := flow/route_prepare.tcl flow/report_route.tcl flow/report_macros.tcl flow/report_shift.tcl flow/report_latency.tcl \
-	flow/picture.tcl
+	flow/eco.tcl flow/picture.tcl
 
 # pins are fixed by the floorplan, so placement starts at global placement
 define place_stage
@@ -86,12 +86,16 @@ define cts_stage
 endef
 
 # global route with repair, detailed route with antenna repair, fill cells,
-# extraction and the level's reports; $(3) functional constraints, $(4) the
-# LEFs for the picture, $(5) shift constraints
+# extraction, the timing ECO on the extracted wires and the level's reports;
+# $(3) functional constraints, $(4) the LEFs for the picture, $(5) shift
+# constraints
 define route_stage
 	$(call flow_call,$(1),$(2)) do-5_1_grt
 	$(call flow_call,$(1),$(2)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call flow_call,$(1),$(2)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call flow_call,$(1),$(2)) run RUN_SCRIPT=$(abspath flow/report_route.tcl) RUN_LOG_NAME_STEM=6_report_route
+	$(call flow_call,$(1),$(2)) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco
+	$(call flow_call,$(1),$(2)) do-6_report
 	$(call flow_call,$(1),$(2)) run RUN_SCRIPT=$(abspath flow/report_route.tcl) RUN_LOG_NAME_STEM=6_report_route
 	$(call flow_call,$(1),$(2)) SHIFT_SDC=$(abspath $(5)) run \
 		RUN_SCRIPT=$(abspath flow/report_shift.tcl) RUN_LOG_NAME_STEM=6_report_shift
@@ -299,6 +303,31 @@ top-reset-check:
 	python3 scripts/reset_x.py --top $(TOP) --rtl rtl --work $(CHECK_DIR)/$(TOP)/reset_rtl --simulate '$(SIM_RUN)'
 	python3 scripts/reset_x.py --top $(TOP) --netlist $(TOP_NETLIST) $(PART_NETLIST) \
 		--work $(CHECK_DIR)/$(TOP)/reset_synth --simulate '$(SIM_RUN)'
+
+# flat timing of both routed levels, with the partitions as modules of the top,
+# one session of one thread for each corner and mode, four side by side. A
+# session that fails leaves no report, which the check then names.
+FLAT_DIR := $(CHECK_DIR)/flat
+FLAT_REPORTS := $(foreach run,slow_func slow_shift fast_func fast_shift,$(FLAT_DIR)/$(run).rpt)
+FLAT_LIBS_slow := $(SLOW_LIB) $(call macro_libs,$(SRAMS),_slow_1p08V_125C.lib)
+FLAT_LIBS_fast := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(call macro_libs,$(SRAMS),_fast_1p32V_m55C.lib)
+flat_word = $(word $(1),$(subst _, ,$*))
+
+.PHONY: flat-timing flat-reports
+flat-timing:
+	-$(MAKE) --no-print-directory -k -j 4 flat-reports
+	python3 scripts/check_flat.py $(FLAT_REPORTS)
+
+flat-reports: $(FLAT_REPORTS)
+
+$(FLAT_REPORTS): THREADS = 1
+$(FLAT_DIR)/%.rpt: $(SRAM_VIEWS) FORCE
+	@mkdir -p $(@D)
+	rm -f $@
+	FLAT_CORNER=$(call flat_word,1) FLAT_MODE=$(call flat_word,2) FLAT_TOP=$(TOP) FLAT_PART=$(PART) \
+	FLAT_LIBERTY='$(abspath $(FLAT_LIBS_$(call flat_word,1)))' FLAT_SDC=constraints/$(TOP).$(call flat_word,2).sdc \
+	FLAT_TOP_RESULTS=$(TOP_DIR)/results FLAT_PART_RESULTS=$(PART_DIR)/results FLAT_REPORT=$@ \
+	$(call run_pnr,flow/flat_timing.tcl,$(FLAT_DIR)/$*.log)
 
 # equivalence of each level's last netlist with its RTL
 .PHONY: equiv part-equiv top-equiv

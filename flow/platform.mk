@@ -55,6 +55,9 @@ export SRAM_CLOCK_LEAD = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
+# the ECO after routing repairs to this margin on the extracted wires, whose
+# slow corner carries 12% more capacitance than the estimates before it
+export ECO_SETUP_MARGIN = 0.05
 
 # routing: signals on Metal2 to Metal5, the upper clock levels on Metal4 and
 # Metal5; Metal2 is kept light for pin access where the level has room

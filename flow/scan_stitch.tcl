@@ -85,6 +85,21 @@ proc port_net {name} {
   return $net
 }
 
+# a point inside the core next to a port's first pin
+proc port_location {name} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  foreach bpin [[$block findBTerm $name] getBPins] {
+    set box [$bpin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [ord::microns_to_dbu 10.0])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [ord::microns_to_dbu 10.0])}]
+    return [list $x $y]
+  }
+  error "scan port $name has no pin"
+}
+
 # scan outputs are tied low until now: take each off its tie cell
 proc drive_port {name net} {
   set block [ord::get_db_block]
@@ -170,7 +185,15 @@ foreach domain [lsort -unique [dict values $plan]] {
       lappend order $keeper
     }
 
-    set previous [port_net "scan_in\[$chain\]"]
+    # the input port gets a buffer of its own beside its pin, inside the core
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] scan_in_buffer_$chain]
+    set previous [odb::dbNet_create $block scan_in_net_$chain]
+    [$buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+    [$buffer findITerm X] connect $previous
+    $buffer setLocation {*}[port_location "scan_in\[$chain\]"]
+    $buffer setPlacementStatus PLACED
+    # timing repair would take an unconstrained port buffer out again
+    $buffer setDoNotTouch 1
     foreach inst $order {
       [$inst findITerm SCD] connect $previous
       set previous [output_net $inst]
@@ -182,6 +205,7 @@ foreach domain [lsort -unique [dict values $plan]] {
     [$buffer findITerm X] connect $port_net
     $buffer setLocation {*}[[lindex $order end] getLocation]
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     drive_port "scan_out\[$chain\]" $port_net
     puts $report "$chain $domain [llength $order] [llength $fall] [[lindex $order 0] getName] [[lindex $order end] getName]"
   }

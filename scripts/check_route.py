@@ -61,15 +61,27 @@ def main():
     if summary.get("antenna_violations", "0") != "0":
         problems.append(f"{summary['antenna_violations']} antenna violations")
 
-    # router markers
-    drc_path = reports / "5_route_drc.rpt"
-    if not drc_path.exists():
-        problems.append(f"{drc_path} is missing")
+    # router markers of the full route and of the ECO's route, if it routed
+    drc_paths = [reports / "5_route_drc.rpt"]
+    eco_log = pathlib.Path(args.build) / "logs" / "6_eco.log"
+    if not eco_log.exists():
+        problems.append(f"{eco_log} is missing")
     else:
+        eco_text = eco_log.read_text()
+        rerouted = re.search(r"^eco: (\d+) nets to route again", eco_text, re.MULTILINE)
+        if rerouted:
+            print(f"{args.level} eco_rerouted_nets {rerouted.group(1)}")
+            drc_paths.append(reports / "eco_route_drc.rpt")
+        elif not re.search(r"^eco: nothing to repair", eco_text, re.MULTILINE):
+            problems.append(f"{eco_log} has neither a repair nor its absence")
+    for drc_path in drc_paths:
+        if not drc_path.exists():
+            problems.append(f"{drc_path} is missing")
+            continue
         markers = len(re.findall(r"^\s*violation type", drc_path.read_text(), re.MULTILINE | re.IGNORECASE))
-        print(f"{args.level} router_markers {markers}")
+        print(f"{args.level} router_markers {drc_path.name} {markers}")
         if markers and not listed(keys, args.level, "routing"):
-            problems.append(f"{markers} router DRC markers and no pending row lists {args.level}:routing")
+            problems.append(f"{markers} router DRC markers in {drc_path.name} and no pending row lists {args.level}:routing")
 
     for problem in problems:
         print(f"FAIL {args.level}: {problem}")
