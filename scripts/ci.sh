@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# landing checks: each step runs even when an earlier one failed, and the last line counts them
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+out=build/ci
+mkdir -p "$out"
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "== $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAILED in $((SECONDS - started)) s, last lines of $out/$name.log:"
+    tail -25 "$out/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+# reference model
+step model python3 -m pytest -q model
+
+# function: lock, design description, bench and coverage at both levels, mutants at the top
+step partition-function signoff run signoff/sct_partition.toml --only lock,design,bench,coverage --out "$out/signoff/sct_partition"
+step top-function signoff run signoff/sct_top.toml --only lock,design,bench,coverage,mutants --out "$out/signoff/sct_top"
+
+# layout at full size to GDS at both levels, then its own targets
+step layout make gds
+step floorplan-check make check-floorplan
+step partition-route-check python3 scripts/check_route.py --level sct_partition --build build/sct_partition
+step top-route-check python3 scripts/check_route.py --level sct_top --build build/sct_top
+
+# the flow's last netlists against the RTL, scan shift through every chain, reset from unknown
+step equivalence make equiv
+step scan-shift make scan-check
+step reset-unknown make reset-check
+
+# constraints and taps on the placed layouts
+step partition-early signoff run signoff/sct_partition.toml --early build/sct_partition/results/3_place.def --out "$out/signoff/sct_partition.early"
+step top-early signoff run signoff/sct_top.toml --early build/sct_top/results/3_place.def --out "$out/signoff/sct_top.early"
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
