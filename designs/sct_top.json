@@ -74,7 +74,7 @@
       "+test=workload",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=case +case=threshold",
+      "+test=case +case=threshold,levels",
       "+test=case +case=dir_restart",
       "+test=framing",
       "+test=ahb",

@@ -61,7 +61,10 @@ Runs
 ----
 
 The bench takes ``+test=NAME``, and ``+case=NAME`` and ``+seed=N`` where the
-run needs them. The core clock period comes from ``+period_ns``. The link clock
+run needs them. A case run may name several cases separated by commas. It runs
+them in order, and between two cases it asserts all three resets together for
+their minimum length and starts the next case from the reset state on the next
+link slot. The core clock period comes from ``+period_ns``. The link clock
 runs at 32.552 ns and ``hclk`` at 10.0 ns, except in ``ring_sweep``. The wall
 times were measured one run after another on one core, with the bench built
 as sign-off builds it (Verilator 5.046, ``-O1``), in the run recorded under
@@ -89,7 +92,7 @@ Measurements.
        worst slot) and ``FIGURE refine_passes``.
      - Estimates, Thresholding, Covariance, Direction tracking, Scheduling
        (the older of two open slots), R2
-     - 7.3
+     - 5.2
    * - stalls
      - ``+test=stalls +seed=1``, ``+test=stalls +seed=2``
      - The first two slots of case ``workload`` with ``tap_ready`` high in
@@ -100,19 +103,32 @@ Measurements.
        must be exact and STATUS clean.
      - Where requests meet (``tap_ready`` held low, a midamble window during a
        refinement), C3
-     - 1.5, 2.2
-   * - threshold
-     - ``+test=case +case=threshold``
+     - 1.4, 1.3
+   * - threshold, levels
+     - ``+test=case +case=threshold,levels``
      - Case ``threshold``, whose second slot zeroes taps under the noise
-       estimates of the first.
-     - Thresholding
-     - 1.5
+       estimates of the first. Then case ``levels``, whose antenna 0 is
+       silent and whose six users are so weak that no part of their
+       covariances exceeds 19, with ``COV_SHIFT`` 0 and ``DIR_FLOOR`` 1. In
+       slot 0 R w is zero, so each of them restarts from its strongest
+       antenna. In slot 1 each is tracked with the norm of R w at 16 to 21
+       bits, so the low bits of each product reach the vectors. The model
+       chooses ``THRESH`` so that a tap of each run kind in slot 1 has a
+       power exactly equal to its threshold, and at least one other tap lies
+       one below it. From slot 2 a further user is far above full scale, so
+       most samples are clipped to -2048 or 2047 and refined estimates reach
+       1,441,452 of a possible 1,441,792. The noise estimates of slot 2 then
+       zero the weak users in slot 3, whose vectors are kept and marked
+       invalid.
+     - Thresholding (p >= t), Direction tracking (restart, small
+       covariances), Estimates at full scale, all three resets together
+     - 2.9
    * - dir_restart
      - ``+test=case +case=dir_restart``
      - Case ``dir_restart``, in which one user restarts from its strongest
        antenna, one joins after reset and one leaves.
      - Direction tracking, R5, C1
-     - 3.7
+     - 3.3
    * - framing
      - ``+test=framing``
      - Repeats case slot 0 with ``THRESH`` 0. Slots of 21, 22 and 24 words, a
@@ -123,7 +139,7 @@ Measurements.
        and leave no refined record. The slot after the drops must refine
        exactly.
      - Decisions, R4
-     - 3.5
+     - 1.7
    * - ahb
      - ``+test=ahb``
      - ID and every reset value (``DIR_FLOOR`` 0x100), read and write of each
@@ -134,7 +150,7 @@ Measurements.
        ``IRQ_EN``, ERROR for core registers during a core reset and for an
        access that a core reset catches while it waits.
      - Register map, Where requests meet
-     - 0.2
+     - 0.1
    * - reset_link
      - ``+test=reset_link``
      - The first two slots of case ``workload``. ``link_rst_n`` alone at chip
@@ -144,7 +160,7 @@ Measurements.
        number of the resent slot may be one or two above the last, since the
        specification does not fix whether the cut slot uses a number.
      - Clocks, resets and modes, R3, C2
-     - 1.9
+     - 1.4
    * - reset_core
      - ``+test=reset_core``
      - The first two slots of case ``workload``. ``core_rst_n`` alone during a
@@ -154,7 +170,7 @@ Measurements.
        with the configuration of the register file and give every record of
        the case again, numbered from 0.
      - Clocks, resets and modes, R3, C5
-     - 2.5
+     - 1.9
    * - reset_fabric
      - ``+test=reset_fabric``
      - The first two slots of case ``workload``. ``hresetn`` alone during the
@@ -168,7 +184,7 @@ Measurements.
        carries case slot 1 again, and the core must rejoin there and give
        its records exactly, numbered one or two above slot 0.
      - Clocks, resets and modes, R3, C5
-     - 1.7
+     - 1.3
    * - reset_min
      - ``+test=reset_min``
      - Repeats case slot 0 with ``THRESH`` 0. Each reset alone and all three
@@ -183,7 +199,7 @@ Measurements.
        midamble record must be exact and STATUS must show no overflow,
        overrun or missed midamble.
      - Clocks, resets and modes, R3
-     - 5.8
+     - 3.1
    * - ring_sweep
      - ``+test=ring_sweep``
      - Repeats case slot 0 with ``THRESH`` 0 over four refinements, with
@@ -197,32 +213,40 @@ Measurements.
        as the older of the two open slots after the midamble record of slot 5.
        Every refined record's taps must be exact.
      - Ring, Slot framing (``RUN`` cleared), Scheduling, R1
-     - 3.1
+     - 2.6
 
-The twelve runs took 34.9 s together on one core. Sign-off's own bench check
-runs them side by side and sums their times as ``rtl_simulation_s``.
+The twelve runs took 26.3 s together on one core. Sign-off's own bench check
+runs them side by side and sums their times as ``rtl_simulation_s``, which was
+26.2 s in the run recorded under Sign-off results.
 
 Four-state simulation
 ---------------------
 
 The runs ``workload``, ``reset_min``, ``reset_fabric``, ``reset_core``,
-``ring_sweep`` and ``framing`` were also run in the four-state simulator from
-the same files, and all passed, with the same figures as in two-state
-simulation. The bench fails on any unknown control output once the resets have
-acted.
+``ring_sweep``, ``framing`` and ``threshold, levels`` were also run in the
+four-state simulator from the same files, and all passed, with the same
+figures as in two-state simulation. The bench fails on any unknown control
+output once the resets have acted.
 
 Measurements
 ------------
 
 With sign-off's options and four compile jobs, the bench builds in 44 to 74 s
 on the build machine (2 to 4 s to translate, the rest to compile), against
-about 390 s before the bus transfers were moved into one process. The wall times in the table above come from one run of all
-twelve entries of the design's bench list, one after another on one core of the
-build machine. The workload run gives ``refine_cycles`` 11,575 and
+about 390 s before the bus transfers were moved into one process. The wall
+times in the table above come from one run of all twelve entries of the
+design's bench list, one after another on one core of the build machine, with
+the bench that sign-off built in the run recorded under Sign-off results. The
+machine was shared, so a run's time can vary by a third or more between
+measurements. The workload run gives ``refine_cycles`` 11,575 and
 ``refine_passes`` 16, which is 723.4 cycles a pass against the goal of 780.
 
 Sign-off results
 ----------------
+
+The figures come from ``signoff run signoff/sct_top.toml --only
+bench,coverage,mutants -j 4`` on the present bench and RTL, with the default
+draw of mutants.
 
 .. list-table::
    :header-rows: 1
@@ -235,10 +259,10 @@ Sign-off results
      - every run passes; the partition is tested through the top, in all four instances
    * - coverage
      - sct_top
-     - lines 99.1% (1,574 of 1,588), branches 98.7% (610 of 618)
+     - lines 99.1% (1,597 of 1,611), branches 98.7% (622 of 630)
    * - mutants, all
      - sct_top
-     - 24 of 30 caught (80%), under the bar of 26
+     - 25 of 30 caught (83%), under the bar of 26
    * - mutants, control
      - sct_top
      - 16 of 20 caught (80%, 2 more proved equivalent), over the bar of 14
@@ -246,47 +270,79 @@ Sign-off results
 The first mutant run left seven survivors in the draw of 30. One of them, in
 the ring position of the older of two open slots (``sent_pos0`` in the code
 generator), showed that no run refined that slot at a ring index other than a
-multiple of 32, and ``ring_sweep`` now does and catches it. The other six are
-not visible at the top's ports under the specification's schedule and clock
-rates, so no test of the top can catch them.
+multiple of 32, and ``ring_sweep`` now does and catches it. Another,
+``ri_low`` bit 1 stuck at 1 in ``sct_dir_track``, adds 2 to a product, which
+the normalisation shifts out unless the norm of R w lies within a few bits of
+2^16. Case ``levels`` brings the norm there and catches it.
+
+The remaining survivors, five in the draw of all modules and four in the
+control draw, change nothing at the top's ports under the specification's
+schedule and clock rates, or only the cycle in which a record word leaves.
+Sign-off's own proof gave up on each of them within its time limit, so the
+reasons are given here.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no run fails
-   * - ``sct_ring`` ``pipe_hit`` stuck at 0
-     - A read of the chip in the write buffer needs a read within two cycles of
-       that chip's arrival. Refined and midamble passes read chips that arrived
-       at least 127 cycles earlier, and the late check keeps new chips off
-       the ring indices of a slot that is being refined.
-   * - ``sct_part_ctrl`` ``dump_lane`` bit 4 inverted
-     - The dump then runs on to pair 127 and writes zeros into rows of later
-       passes, which those passes rewrite before the rows are sent. Zero words
-       add nothing to the noise estimate.
-   * - ``sct_link_fifo`` word gate open
-     - The word is rewritten at the next ``link_clk`` edge, but the core side
-       has read it about three core cycles after it was written, well inside
-       one link period.
-   * - tap store and tap power data bit 31 inverted
-     - Bit 31 is bit 7 of the quadrature estimate. Records, covariances and
-       the tap power use only bits [23:8].
-   * - ``sct_dir_track`` ``ri_low`` bit 1 stuck at 1
-     - The error of 2 in a product is shifted out by the normalisation unless
-       the norm of R w lies within two bits of 2^16. The cases have large
-       covariances and ``DIR_FLOOR`` 0x100, so no vector gets there. A case
-       with taps of a few units and ``DIR_FLOOR`` 1 would reach it.
+   * - ``sct_ring`` ``pipe_hit`` stuck at 0 (``u_part1``)
+     - A read of the chip in the write buffer must come at most two cycles
+       after that chip arrives. A midamble pass reads its window at least 127
+       cycles after chip 495 has arrived and ends long before the ring comes
+       round to the window again. A refined run starts after chip 854, and the
+       late check keeps the chips that arrive during the run off the ring
+       indices of its slot. The coverage report lists the three bypass
+       registers as never loaded in any run.
+   * - ``sct_part_ctrl`` ``dump_lane`` bit 4 inverted (``u_part0``)
+     - Equivalent. The counter is loaded with 0 and then adds 1 to the
+       inverted value, so over the eight dump steps of a pass it reads 16, 1,
+       18, 3, 20, 5, 22 and 7. It meets 7 at the eighth step, exactly as
+       without the mutant, and is loaded again before the next dump.
+   * - ``sct_link_fifo`` word 3 gate open
+     - The word is then written at every ``link_clk`` edge. The core side
+       takes it at the third core edge after the edge that wrote it (two
+       synchroniser stages and the output register), at most 23.4 ns later,
+       while the next ``link_clk`` edge comes 32.55 ns after it. The read side
+       never waits, and after any reset its pointers are released before the
+       write side's. Only a link clock about 40% faster than specified would
+       show the fault.
+   * - tap store and tap power data bit 31 inverted (``u_part0``
+       ``u_tapstore``, ``u_part2`` ``u_tap_power``)
+     - Equivalent at the top. Bit 31 is bit 7 of the quadrature estimate, and
+       ``sct_chan_out`` takes only bits [47:32] and [23:8] of each
+       ``est_data`` word. The fault is seen at the partition's own ``est_``
+       port.
+   * - ``sct_dir_track`` ``scale_done`` inverted (control)
+     - Only the timing changes. The wait after scaling then ends four cycles
+       early, but each part of w has been scaled by the cycle in which its row
+       is written. The vector memory and the record get the same words, and
+       the record ends four cycles sooner for every valid user, as a run of
+       case ``dir_restart`` with this mutant showed. The specification gives
+       no latency for the direction update.
+   * - ``sct_tap_power`` ``power_total`` bit 34 never loaded (control)
+     - An estimate's high part lies between -5,632 and 5,631, so a power is at
+       most 63,438,848 and the sum over the 128 estimates of an antenna stays
+       below 2^33. Bits 33 to 38 of the sum are never set. Case ``levels``
+       brings high parts to 5,631 and the sum to bit 26.
+   * - ``sct_dir_track`` ``vec_req`` with ``state == WRITE`` stuck at 1
+       (control)
+     - The vector memory is then read in every cycle in which it is not
+       written. w takes memory data only in the cycles that carry the reads
+       issued in state LOAD, so the extra reads reach nothing.
+   * - ``sct_sram_512x64`` ``read_pending`` stuck at 1 (``u_part3``
+       ``u_ring1``, control)
+     - The macro's output changes only at a read, so the output register
+       captures the same word whenever the ring takes it.
 
 Missing and weak checks
 -----------------------
 
-- No tap power in the vectors equals its threshold exactly, so the choice
-  between p >= t and p > t is not checked.
-- No sample is near full scale, so the high bits of the noise sum (a surviving
-  control mutant in ``sct_tap_power``) and the saturation in the covariance
-  update are not reached.
-- Direction vectors are checked only for covariances far above the floor, as
-  the previous table explains.
+- The covariance update never saturates. A slot adds at most 495,616 to an
+  entry part, so saturation at 2^23 needs at least 17 slots at full scale,
+  with ``COV_SHIFT`` 15, which is more than the bench's time allows.
+- The sum of the noise estimate reaches bit 26 in case ``levels``. Its bits 33
+  to 38 cannot be set by any input.
 - The resets of ``reset_min`` are swept in steps of three to seven core cycles,
   not in every cycle of a FIFO transfer or bridge handshake.
 - ``ring_sweep`` places chips at random, not at every phase of the read

@@ -21,6 +21,8 @@ class Scene:
         self.noise = noise
         self.present = [0] * slots
         self.decided = [False] * slots
+        self.silent = []
+        self.exact_slot = None
         self.gains = [np.zeros((model.USERS, model.ANTENNAS, model.TAPS), dtype=complex) for _ in range(slots)]
 
 
@@ -109,7 +111,36 @@ def threshold(rng):
     return scene
 
 
-CASES = [("workload", workload), ("dir_restart", dir_restart), ("threshold", threshold)]
+LEVELS_USERS = ((1, 9.0), (4, 14.0), (6, 22.0), (10, 30.0), (13, 40.0), (15, 55.0))
+CLIPPED_USER = 8
+
+
+def levels(rng):
+    # weak users give covariance entries of a few units, which DIR_FLOOR 1 still tracks. Antenna 0
+    # is silent, so the first update of every user finds R w = 0 and restarts.
+    scene = Scene(4, random_config(rng, 0x10, 0, 1), noise=1.0)
+    scene.silent = [0]
+    scene.exact_slot = 1
+    for user, amplitude in LEVELS_USERS:
+        direction = steering(rng.uniform(-math.pi / 3, math.pi / 3))
+        count = int(rng.integers(1, 4))
+        delays = sorted(int(d) for d in rng.choice(model.TAPS, count, replace=False))
+        powers = [math.exp(-0.5 * position) for position in range(count)]
+        phases = rng.uniform(0.0, 2 * math.pi, count)
+        for slot in range(scene.slots):
+            place_user(scene, slot, user, amplitude, direction, delays, powers, phases)
+
+    # far above full scale from slot 2, so most samples are clipped to -2048 or 2047, and the
+    # noise estimates of slot 2 zero the weak users in slot 3
+    direction = steering(rng.uniform(-math.pi / 3, math.pi / 3))
+    phases = rng.uniform(0.0, 2 * math.pi, 2)
+    for slot in range(2, scene.slots):
+        place_user(scene, slot, CLIPPED_USER, 6000.0, direction, [0, 5], [1.0, 0.5], phases)
+    scene.decided = [True] * scene.slots
+    return scene
+
+
+CASES = [("workload", workload), ("dir_restart", dir_restart), ("threshold", threshold), ("levels", levels)]
 
 
 # transmitter and channel
@@ -171,10 +202,38 @@ def receive(scene, rng, chip_real, chip_imag):
     noise_scale = scene.noise * GAIN_SCALE
     acc_real += np.rint(rng.normal(0.0, noise_scale, acc_real.shape)).astype(np.int64)
     acc_imag += np.rint(rng.normal(0.0, noise_scale, acc_imag.shape)).astype(np.int64)
+    acc_real[:, scene.silent] = 0
+    acc_imag[:, scene.silent] = 0
     real = (acc_real + GAIN_SCALE // 2) >> 8
     imag = (acc_imag + GAIN_SCALE // 2) >> 8
     clipped = int(np.sum((real < -2048) | (real > 2047)) + np.sum((imag < -2048) | (imag > 2047)))
     return np.clip(real, -2048, 2047), np.clip(imag, -2048, 2047), clipped
+
+
+# thresholds met exactly
+
+def threshold_hits(run, thresh):
+    # taps whose power equals the threshold, and taps one below it
+    power = model.tap_power(*run["raw"])
+    equal = 0
+    below = 0
+    for antenna, noise in enumerate(run["threshold_noise"]):
+        limit = (noise * thresh) >> 4
+        if limit > 0:
+            equal += int(np.sum(power[antenna] == limit))
+            below += int(np.sum(power[antenna] == limit - 1))
+    return equal, below
+
+
+def exact_threshold(entry):
+    # noise and powers do not depend on THRESH, so it can be chosen after the run: the value
+    # nearest 1.0 at which both runs of the slot have a tap exactly at the threshold
+    runs = [entry["midamble"], entry["refined"]]
+    for thresh in sorted(range(1, 256), key=lambda value: (abs(value - 0x10), value)):
+        hits = [threshold_hits(run, thresh) for run in runs]
+        if all(equal > 0 for equal, _ in hits) and any(below > 0 for _, below in hits):
+            return thresh
+    raise ValueError("no THRESH puts a tap exactly at its threshold")
 
 
 # case files
@@ -193,6 +252,9 @@ def simulate(seed_index, scene_builder):
         else:
             decisions.append(None)
     records, trace = model.run_case(scene.config, sample_words, decisions)
+    if scene.exact_slot is not None:
+        scene.config.thresh = exact_threshold(trace[scene.exact_slot])
+        records, trace = model.run_case(scene.config, sample_words, decisions)
 
     files = {
         "config.hex": (scene.config.words(), 8),
@@ -265,6 +327,27 @@ def check_threshold(trace):
     assert np.any(kept) and not np.all(kept)
 
 
+def check_levels(scene, trace, clipped):
+    weak = [user for user, _ in LEVELS_USERS]
+    paths = [entry["refined"]["paths"] for entry in trace]
+    valid = [entry["refined"]["valid"] for entry in trace]
+    assert all(paths[0][user] == model.RESTARTED for user in weak)
+    assert all(paths[1][user] == model.TRACKED for user in weak)
+    assert paths[2][CLIPPED_USER] == model.RESTARTED and paths[3][CLIPPED_USER] == model.TRACKED
+    assert all(paths[3][user] == model.KEPT for user in weak)
+    assert valid[:3] == scene.present[:3] and valid[3] == 1 << CLIPPED_USER
+
+    # the products stay within a few bits of the normalised range, where every low bit counts
+    largest = [entry["refined"]["norms"] for entry in trace]
+    assert all(16 <= largest[1][user].bit_length() <= 21 for user in weak)
+    assert all(largest[0][user] == 0 for user in weak)
+
+    for kind in ("midamble", "refined"):
+        equal, _ = threshold_hits(trace[1][kind], scene.config.thresh)
+        assert equal > 0
+    assert clipped > 0
+
+
 def main():
     total = 0
     for index, (name, builder) in enumerate(CASES):
@@ -274,6 +357,8 @@ def main():
             check_dir_restart(scene, trace)
         if name == "threshold":
             check_threshold(trace)
+        if name == "levels":
+            check_levels(scene, trace, clipped)
         print(summary(name, scene, trace, clipped))
         total += sum(path.stat().st_size for path in (CASES_DIR / name).iterdir())
     print(f"total {total} bytes")

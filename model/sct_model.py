@@ -222,8 +222,12 @@ def start_vector():
     return [(16384, 0)] + [(0, 0)] * (ANTENNAS - 1)
 
 
+def largest_part(vector):
+    return max(max(abs(real), abs(imag)) for real, imag in vector)
+
+
 def normalise(vector):
-    largest = max(max(abs(real), abs(imag)) for real, imag in vector)
+    largest = largest_part(vector)
     length = largest.bit_length()
     if length >= 16:
         scaled = [(real >> (length - 16), imag >> (length - 16)) for real, imag in vector]
@@ -239,7 +243,7 @@ def normalise(vector):
     return result
 
 
-def direction_update(entries, vector, floor):
+def power_step(entries, vector):
     product = []
     for i in range(ANTENNAS):
         real = 0
@@ -250,7 +254,12 @@ def direction_update(entries, vector, floor):
             real += r_real * w_real - r_imag * w_imag
             imag += r_real * w_imag + r_imag * w_real
         product.append((real, imag))
-    largest = max(max(abs(real), abs(imag)) for real, imag in product)
+    return product
+
+
+def direction_update(entries, vector, floor):
+    product = power_step(entries, vector)
+    largest = largest_part(product)
 
     # a zero product is never normalised, so w cannot become zero even with a floor of 0
     if largest >= max(floor << 14, 1):
@@ -359,12 +368,15 @@ class Tracker:
 
         valid = 0
         paths = []
+        norms = []
         for user in range(USERS):
+            norms.append(largest_part(power_step(self.covariance[user], self.vectors[user])))
             vector, ok, path = direction_update(self.covariance[user], self.vectors[user], self.config.dir_floor)
             self.vectors[user] = vector
             valid |= int(ok) << user
             paths.append(path)
         self.last["paths"] = paths
+        self.last["norms"] = norms
         self.last["valid"] = valid
 
         words = [record_header(slot, REFINED, mask)] + record_taps(taps) + record_vectors(self.vectors)

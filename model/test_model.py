@@ -451,7 +451,7 @@ def test_run_order_and_counts():
 @pytest.mark.parametrize("index", range(len(make_cases.CASES)))
 def test_cases_match_generator(index):
     name, builder = make_cases.CASES[index]
-    scene, trace, _, files = make_cases.simulate(index, builder)
+    scene, trace, clipped, files = make_cases.simulate(index, builder)
     directory = make_cases.CASES_DIR / name
     for file_name, (values, digits) in files.items():
         path = directory / file_name
@@ -461,3 +461,5 @@ def test_cases_match_generator(index):
         make_cases.check_dir_restart(scene, trace)
     if name == "threshold":
         make_cases.check_threshold(trace)
+    if name == "levels":
+        make_cases.check_levels(scene, trace, clipped)

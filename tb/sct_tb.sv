@@ -123,6 +123,7 @@ module sct_tb;
   // run settings
   string test_name = "workload";
   string case_name = "workload";
+  string case_list [$];
   int seed = 1;
   real core_period = 7.8125;
   real link_period = 32.552;
@@ -1078,6 +1079,47 @@ module sct_tb;
     link_run = 1'b1;
   endtask
 
+  // all three resets together at their minimum length, so that the next case starts from the
+  // reset state, with its slot 0 on the next link slot
+  task automatic restart_all();
+    link_run = 1'b0;
+    core_wait(200);
+    jd_epoch++;
+    jd_flush();
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    hresetn = 1'b0;
+    smp_valid = 1'b0;
+    #(16 * link_period);
+    arm_count = 0;
+    offset_known = 1'b1;
+    slot_offset = 0;
+    link_gate = 1 << 30;
+    link_slot_base = link_slot;
+    @(posedge link_clk);
+    #(0.4);
+    link_rst_n = 1'b1;
+    @(posedge core_clk);
+    #(0.4);
+    core_rst_n = 1'b1;
+    @(posedge hclk);
+    #(0.4);
+    hresetn = 1'b1;
+    repeat (8) hclk_tick();
+    reg_expect(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF, "ID after the restart");
+  endtask
+
+  function automatic void split_cases(string text);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == ",") begin
+        if (i > start) case_list.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
   // natural order, with case slot c on link slot c and its decisions offered at a chip of slot c + 1
 
   task automatic jd_natural(int offer_chip, bit throttle, int skip_slot);
@@ -1765,6 +1807,9 @@ module sct_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     case_name = "workload";
     void'($value$plusargs("case=%s", case_name));
+    split_cases(case_name);
+    if (case_list.size() == 0) case_list.push_back("workload");
+    case_name = case_list[0];
     void'($value$plusargs("spacing=%d", link_fast_spacing));
     verbose = $test$plusargs("verbose");
     fast_refine = $test$plusargs("fast_refine");
@@ -1783,6 +1828,7 @@ module sct_tb;
       "framing": watchdog = 1500.0;
       "ring_sweep": watchdog = 1500.0;
       "reset_min": watchdog = 3000.0;
+      "case": watchdog = 1200.0 * case_list.size();
       default: watchdog = 1200.0;
     endcase
     $display("test %s, case %s, seed %0d, core period %0.4f ns, %0d lanes", test_name, case_name, seed, core_period,
@@ -1803,7 +1849,13 @@ module sct_tb;
     case (test_name)
       "workload": test_workload();
       "stalls": test_stalls();
-      "case": test_natural(0);
+      "case": begin
+        foreach (case_list[k]) begin
+          case_name = case_list[k];
+          if (k > 0) restart_all();
+          test_natural(0);
+        end
+      end
       "framing": test_framing();
       "ahb": test_ahb();
       "reset_link": test_reset_link();
