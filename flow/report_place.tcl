@@ -41,7 +41,7 @@ foreach path [sta::find_timing_paths -path_delay max -group_path_count 2000 -end
   }
   set data_slack [$path slack]
   puts $summary "data_setup_slack [format %.3f [expr {$data_slack * 1e9}]] $start $end"
-  report_checks -path_delay max -scenes slow -through [get_pins $start] -to [get_pins $end] \
+  report_checks -path_delay max -scenes slow -from [$path startpoint] -to [$path pin] \
     -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 \
     > $reports/place_setup_data.rpt
   break

@@ -51,7 +51,7 @@ foreach place $places {
   [$buffer findITerm A] connect $net
   assign_ndr -ndr clock_trunk -net [$net getName]
   lappend trunk_nets [$net getName]
-  set net [odb::dbNet_create $block clock_trunk_$count]
+  set net [odb::dbNet_create $block clock_trunk_net_$count]
   [$buffer findITerm X] connect $net
   incr count
 }
