@@ -76,7 +76,8 @@ Liberty and LEF files.
      - Wrappers launch the macro inputs on the falling edge. The SRAM clock
        pins are taken about 0.4 ns early to widen the read path.
      - First clock-tree run of each level, with setup and hold on every macro
-       pin at the slow and fast corners (not yet run).
+       pin at the slow and fast corners (runs P14 and T9, run record "Routed
+       runs"), and the macro pin tables of the routed levels.
    * - C1
      - A user whose old w is (1,...,1)/sqrt(8) meets a new terminal with h
        proportional to (1,-1,1,-1,1,-1,1,-1). R w is zero, w is kept, and the
@@ -112,7 +113,9 @@ Liberty and LEF files.
      - The falling-edge registers come first in each chain, next to
        ``scan_in``. The scan shift simulation checks that each chain's delay
        equals its exact number of flip-flops.
-     - Scan stitching order and the scan shift simulation (not yet built).
+     - Scan stitching order (``flow/scan_stitch.tcl``) and the scan shift
+       simulation (``make scan-check``), which fails a chain whose delay is
+       not exactly its number of flip-flops.
    * - C5
      - A core reset alone returns the core's copy of the configuration to its
        reset values while the register file keeps the software's values. An
