@@ -543,6 +543,12 @@ its own reset. Status registers live in the core domain and are read through
 the bridge. The map, access rules and response timing are in the interface
 description.
 
+A register behind a clock gate whose reset value is read before its first load
+(the configuration copies and the noise estimates, for example) keeps its gate
+open while its reset is asserted. It then takes the reset value at a clock edge
+as well, since a simulation that starts with the reset already low shows no
+falling edge.
+
 Floorplan
 ---------
 

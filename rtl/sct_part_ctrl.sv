@@ -179,7 +179,20 @@ module sct_part_ctrl
 
   assign dump_row = {dump_ant, dump_pair};
 
+`ifndef SYNTHESIS
+  // a register starts unknown: checks begin only after a reset has been seen
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // a pass is far longer than the dump of the previous one
-  assert property (@(posedge clk) disable iff (!rst_n) !(hold_load && dump_valid));
+  assert property (@(posedge clk) disable iff (!checks_on) !(hold_load && dump_valid));
+`endif
 
 endmodule

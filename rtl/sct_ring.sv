@@ -210,11 +210,24 @@ module sct_ring (
     word <= pipe_hit[4] ? bypass[4] : bank_word;
   end
 
-  // bank access checks
-  for (genvar b = 0; b < 3; b++) begin : g_bank_check
-    assert property (@(posedge clk) disable iff (!rst_n) !(read_on[b] && write_on[b]));
+`ifndef SYNTHESIS
+  // a register starts unknown: checks begin only after a reset has been seen
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= 1'b1;
+    end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(waiting && $past(waiting) && $past(waiting, 2)));
+  // bank access checks
+  for (genvar b = 0; b < 3; b++) begin : g_bank_check
+    assert property (@(posedge clk) disable iff (!checks_on) !(read_on[b] && write_on[b]));
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_on) !(waiting && $past(waiting) && $past(waiting, 2)));
+`endif
 
 endmodule

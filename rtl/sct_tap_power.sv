@@ -136,12 +136,14 @@ module sct_tap_power (
     end
   end
 
+  // the gates stay open in reset, so that a simulation whose reset shows no
+  // falling edge still clears the noise
   for (genvar k = 0; k < 2; k++) begin : g_noise
     logic [1:0][31:0] kind_noise;
 
     sct_clock_gate u_noise_gate (
       .clk(clk),
-      .enable(noise_load & (run_kind == 1'(k))),
+      .enable((noise_load & (run_kind == 1'(k))) | ~rst_n),
       .test_enable(scan_en),
       .gated_clk(noise_clk[k])
     );

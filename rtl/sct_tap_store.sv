@@ -152,6 +152,19 @@ module sct_tap_store
   assign est_data = slot_word[0][47:0];
   assign est_done = pop & est_last;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && slot_valid[DEPTH - 1] && !pop));
+`ifndef SYNTHESIS
+  // a register starts unknown: checks begin only after a reset has been seen
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_on) !(push && slot_valid[DEPTH - 1] && !pop));
+`endif
 
 endmodule
