@@ -63,15 +63,17 @@ proc nearby_nets {pin root target reach} {
     if {$net == [$pin getNet] || [$net isDoNotTouch] || [string match sram_clock_* [$net getName]]} {
       continue
     }
-    # the kit's fanout limit of 8 holds on the tree too
-    if {[llength [$net getITerms]] > 8} {
+    # the kit's fanout limit of 8 holds on the tree too, and a weak driver
+    # slows its other loads
+    if {[llength [$net getITerms]] > 8
+        || [regexp {^sg13g2_(buf|inv)_[12]$} [[[$output getInst] getMaster] getName]]} {
       continue
     }
     lassign [$output getAvgXY] found out_x out_y
     set distance [ord::dbu_to_microns [expr {abs($out_x - $pin_x) + abs($out_y - $pin_y)}]]
     if {$distance <= $reach} {
       set arrival [get_property [sta::db_to_sta_pin $output] arrival_max_rise]
-      lappend ranked [list [expr {abs($arrival - $target)}] $net $output]
+      lappend ranked [list [expr {abs($arrival - $target)}] $net $output $distance]
     }
   }
   return [lsort -real -index 0 $ranked]
@@ -91,37 +93,103 @@ proc join_net {pin net output buffer} {
     [$buffer findITerm A] disconnect
   }
   [$buffer findITerm A] connect $net
-  lassign [[$output getInst] getLocation] x y
-  $buffer setLocation $x $y
+  set driver [$output getInst]
+  lassign [$driver getLocation] x y
+  $buffer setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
   $pin connect [[$buffer findITerm X] getNet]
 }
 
-# the nearest few in arrival are tried, and the one that comes closest at
-# the pin stays
+# mean clock arrival of the registers behind a cell's output, counted from
+# the edge that triggers them; extraction puts the falling-edge registers
+# behind their inverters about 0.1 ns later than the estimate
+proc behind_mean {output inverted half_period} {
+  set total 0.0
+  set count 0
+  set front [list [list [$output getNet] $inverted]]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach item $front {
+      lassign $item net flip
+      if {$net == "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+          lappend next [list [[$inst findITerm X] getNet] $flip]
+        } elseif {[string match sg13g2_inv_* $master]} {
+          lappend next [list [[$inst findITerm Y] getNet] [expr {!$flip}]]
+        } elseif {[[$load getMTerm] getName] == "CLK"} {
+          set arrival [get_property [sta::db_to_sta_pin $load] arrival_max_rise]
+          if {$arrival != "" && $arrival != "INF"} {
+            set total [expr {$total + ($flip ? $arrival - $half_period + 0.1 : $arrival)}]
+            incr count
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+# a leaf buffer drives no other buffer
+proc leaf_buffer {inst} {
+  foreach load [[[$inst findITerm X] getNet] getITerms] {
+    if {![$load isOutputSignal] && [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# the nearest few in arrival are tried with three sizes of buffer, and the
+# one that comes closest at the pin stays
 proc settle {pin sta_pin root target reach buffer} {
   set best ""
   set best_error 1e9
-  foreach candidate [lrange [nearby_nets $pin $root [expr {$target - 0.15}] $reach] 0 39] {
+  set ranked {}
+  foreach candidate [nearby_nets $pin $root [expr {$target - 0.15}] $reach] {
+    lassign $candidate error net output distance
+    lappend ranked [list [expr {$error + 0.0001 * $distance}] $net $output]
+  }
+  # The estimate leads a wire along an SRAM's edge round the macro, where the
+  # router finds a way past it, and such joins came out up to 0.17 ns early.
+  # The buffer's estimated stage delay past its least therefore counts as
+  # error, which favours short joins that the estimate gets right.
+  set buffer_input [sta::db_to_sta_pin [$buffer findITerm A]]
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 39] {
     lassign $candidate error net output
     join_net $pin $net $output $buffer
     estimate_parasitics -placement
-    set error [expr {abs([get_property $sta_pin arrival_max_rise] - $target)}]
-    if {$error < $best_error} {
-      set best [list $net $output]
-      set best_error $error
+    foreach size {4 8 16} {
+      $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
+      set arrival [get_property $sta_pin arrival_max_rise]
+      set stage [expr {$arrival - [get_property $buffer_input arrival_max_rise]}]
+      set error [expr {abs($arrival - $target) + max(0.0, $stage - 0.15)}]
+      if {$error < $best_error} {
+        set best [list $net $output sg13g2_buf_$size]
+        set best_error $error
+      }
     }
   }
   if {$best == ""} {
-    error "no tree net within $reach um of [[$pin getInst] getName]"
+    return [list "" 1e9]
   }
-  join_net $pin {*}$best $buffer
+  join_net $pin {*}[lrange $best 0 1] $buffer
+  $buffer swapMaster [[ord::get_db] findMaster [lindex $best 2]]
   estimate_parasitics -placement
-  return [lindex $best 0]
+  return [list [lindex $best 0] $best_error]
 }
 
 set block [ord::get_db_block]
 set lead $::env(SRAM_CLOCK_LEAD)
 set sram_count 0
+set sram_buffers {}
 foreach item $::sram_clocks {
   lassign $item name old_net
   set root [$block findNet $old_net]
@@ -132,41 +200,88 @@ foreach item $::sram_clocks {
   set clock [get_clocks [[lindex $ports 0] getName]]
   set half_period [expr {[get_property $clock period] / 2}]
 
-  # The builder leaves the falling-edge registers behind their inverters
-  # later than the rest, up to 0.4 ns: each such inverter moves up the tree.
+  # The builder balances an inverter or a clock gate at its input, so the
+  # registers behind it come late: the falling-edge registers up to 0.3 ns,
+  # the top's gated groups up to 0.15. Each such cell, or the leaf buffer
+  # in front of such cells, moves up the tree by the excess of its registers
+  # over the mean, where a nearby net comes closer to the aim.
   if {![info exists settled($old_net)]} {
     set settled($old_net) 1
     set mean [mean_register_latency $clock]
     set moved 0
+    set resized 0
+    set missed 0.0
     foreach candidate [tree_nets $root] {
-      set driver [lindex $candidate 1]
       foreach iterm [[lindex $candidate 0] getITerms] {
-        set inverter [$iterm getInst]
-        if {[$iterm isOutputSignal] || ![string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
+        set cell [$iterm getInst]
+        set master [[$cell getMaster] getName]
+        if {[$iterm isOutputSignal]} {
           continue
         }
-        set latest 0.0
-        foreach load [[[$inverter findITerm Y] getNet] getITerms] {
-          if {[[$load getMTerm] getName] == "CLK"} {
-            set arrival [get_property [sta::db_to_sta_pin $load] arrival_max_rise]
-            set latest [expr {max($latest, $arrival - $half_period)}]
+        if {[string match sg13g2_inv_* $master]} {
+          set behind [behind_mean [$cell findITerm Y] 1 $half_period]
+          set allowance 0.0
+        } elseif {[string match sg13g2_buf_* $master]} {
+          set behind [behind_mean [$cell findITerm X] 0 $half_period]
+          set allowance 0.0
+        } elseif {[string match sg13g2_*lgcp_* $master] && [[$iterm getMTerm] getName] == "CLK"} {
+          # the gated groups come out 0.05 ns later again once routed
+          set behind [behind_mean [$cell findITerm GCLK] 0 $half_period]
+          set allowance 0.05
+        } else {
+          continue
+        }
+        if {$behind == ""} {
+          continue
+        }
+        set excess [expr {$behind - $mean + $allowance}]
+        if {$excess <= 0.05} {
+          continue
+        }
+        set input [sta::db_to_sta_pin $iterm]
+        set target [expr {[get_property $input arrival_max_rise] - $excess}]
+        set nearest ""
+        if {![string match sg13g2_buf_* $master] || [leaf_buffer $cell]} {
+          set nearest [lindex [nearby_nets $iterm $root $target 200] 0]
+        }
+        if {$nearest != "" && [lindex $nearest 0] < min(0.05, $excess - 0.02)} {
+          join_net $iterm [lindex $nearest 1] [lindex $nearest 2] ""
+          set missed [expr {$missed + [lindex $nearest 0]}]
+          incr moved
+          continue
+        }
+
+        # Where the nets above are full, mostly under the SRAMs' falling-edge
+        # registers, or the branch is late above its leaves, a stronger
+        # buffer or inverter takes the excess.
+        if {![regexp {^(sg13g2_(buf|inv))_[0-9]+$} $master found family]} {
+          continue
+        }
+        set output [$cell findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]]
+        set inverted [string match sg13g2_inv_* $master]
+        set best $master
+        set best_error $excess
+        foreach size {2 4 8 16} {
+          set other [[ord::get_db] findMaster ${family}_$size]
+          if {$other == "NULL"} {
+            continue
+          }
+          $cell swapMaster $other
+          set error [expr {abs([behind_mean $output $inverted $half_period] - $mean + $allowance)}]
+          if {$error < $best_error} {
+            set best ${family}_$size
+            set best_error $error
           }
         }
-        # extraction puts these branches about 0.05 ns later than the estimate
-        set excess [expr {$latest - $mean + 0.05}]
-        if {$excess > 0.07} {
-          set input [sta::db_to_sta_pin $iterm]
-          set target [expr {[get_property $input arrival_max_rise] - $excess}]
-          set nearest [lindex [nearby_nets $iterm $root $target 150] 0]
-          if {$nearest != ""} {
-            join_net $iterm [lindex $nearest 1] [lindex $nearest 2] ""
-            incr moved
-          }
+        $cell swapMaster [[ord::get_db] findMaster $best]
+        if {$best != $master} {
+          incr resized
         }
       }
     }
     estimate_parasitics -placement
-    puts "$moved clock inverters of [$root getName] moved up the tree"
+    puts "$moved clock inverters, gates and leaf buffers of [$root getName] moved up the tree,\
+      [format %.3f [expr {$moved ? $missed / $moved : 0.0}]] ns from their aim on average, $resized resized"
   }
 
   # SRAM clock pins join the tree about their lead ahead of the registers
@@ -176,16 +291,20 @@ foreach item $::sram_clocks {
   set buffer_net [odb::dbNet_create $block sram_clock_$sram_count]
   [$buffer findITerm X] connect $buffer_net
   $buffer setPlacementStatus PLACED
-  set net [settle $pin [get_pins $name/A_CLK] $root $target 1500 $buffer]
-  set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
-  puts "$name clock on [$net getName] at [format %.3f $arrival] ns, [format %.3f [expr {$target + $lead - $arrival}]] ns ahead of the registers"
+  set net [lindex [settle $pin [get_pins $name/A_CLK] $root $target 1500 $buffer] 0]
+  if {$net == ""} {
+    error "no tree net within 1500 um of $name"
+  }
+  lappend sram_buffers [list $name $buffer $clock $root]
 }
 
 # A partition's registers see the clock at its pin plus the latency inside,
 # whose mean its own run gives. The builder balances the pin against the
 # latest register inside, which left the top's registers 0.18 ns behind
 # the partitions' on average, so each pin gets the chain of buffers, from a
-# few tried, that brings the means together.
+# few tried, that brings the means together. The routed tree of the top came
+# out 0.03 to 0.1 ns later than its estimate, against the trunk and the chains
+# on short or wide wires, so the chains aim past the estimate by a margin.
 proc delay_pin {pin cells} {
   set block [ord::get_db_block]
   set net [$pin getNet]
@@ -228,8 +347,17 @@ if {[info exists ::env(PARTITION_CLOCK_REPORT)] && [file exists $::env(PARTITION
     }
   }
   close $source
-  set chains {{} sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 {sg13g2_buf_16 sg13g2_buf_16}
-    {sg13g2_buf_8 sg13g2_buf_16} {sg13g2_buf_4 sg13g2_buf_16}}
+  set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set chains {}
+  foreach first $sizes {
+    lappend chains [list $first]
+    foreach second $sizes {
+      lappend chains [list $first $second]
+      foreach third $sizes {
+        lappend chains [list $first $second $third]
+      }
+    }
+  }
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
       continue
@@ -239,12 +367,12 @@ if {[info exists ::env(PARTITION_CLOCK_REPORT)] && [file exists $::env(PARTITION
       if {$pin == "NULL" || [$pin getNet] == "NULL"} {
         continue
       }
-      set target [expr {[mean_register_latency [get_clocks $clock_name]] - $inner_mean}]
+      set target [expr {[mean_register_latency [get_clocks $clock_name]] - $inner_mean + $::env(PARTITION_CLOCK_MARGIN)}]
       set sta_pin [get_pins [$inst getName]/$clock_name]
       set before [get_property $sta_pin arrival_max_rise]
       set best {}
       set best_error [expr {abs($before - $target)}]
-      foreach chain [lrange $chains 1 end] {
+      foreach chain $chains {
         set added [delay_pin $pin $chain]
         estimate_parasitics -placement
         set error [expr {abs([get_property $sta_pin arrival_max_rise] - $target)}]
@@ -279,6 +407,38 @@ while {$removed} {
   }
 }
 global_connect
+
+# Legalizing moved the tree's drivers beside the joins' buffers, and moved
+# the estimate at an SRAM by up to 0.17 ns, which the routed tree followed.
+# On legal places each buffer's size is settled again, and a join that no
+# size brings within 0.05 ns of its aim is tried afresh.
+foreach round {1 2} {
+  detailed_placement
+  estimate_parasitics -placement
+  foreach item $sram_buffers {
+    lassign $item name buffer clock root
+    set target [expr {[mean_register_latency $clock] - $lead}]
+    set pin [[$block findInst $name] findITerm A_CLK]
+    set sta_pin [get_pins $name/A_CLK]
+    set best ""
+    set best_error 1e9
+    foreach size {4 8 16} {
+      $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
+      set error [expr {abs([get_property $sta_pin arrival_max_rise] - $target)}]
+      if {$error < $best_error} {
+        set best sg13g2_buf_$size
+        set best_error $error
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+    if {$best_error > 0.05 && $round == 1} {
+      settle $pin $sta_pin $root $target 1500 $buffer
+    }
+    set arrival [get_property $sta_pin arrival_max_rise]
+    set net [[$buffer findITerm A] getNet]
+    puts "$name clock on [$net getName] at [format %.3f $arrival] ns, [format %.3f [expr {$target + $lead - $arrival}]] ns ahead of the registers"
+  }
+}
 
 # Repair would size the tree's cells for area and undo its balance (the
 # tap store's falling-edge registers ended 0.4 ns late): the tree is held.

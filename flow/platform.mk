@@ -44,11 +44,15 @@ export DONT_BUFFER_PORTS = 0
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 600
 export CTS_NDR ?= half
+# Leaves on drive-1 buffers came out of routing up to 0.2 ns later than their
+# estimate, the latest registers of both levels, so the tree has none.
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
+	sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
-	-apply_ndr $(CTS_NDR) $(CTS_TOOL_ARGS)
+	-apply_ndr $(CTS_NDR) -buf_list {$(CTS_BUF_LIST)} $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_finish.tcl
-export SRAM_CLOCK_LEAD = 0.3
+export SRAM_CLOCK_LEAD = 0.35
 
 # timing repair runs behind the tree, once the port budgets follow it; the
 # SRAMs need the hold margin

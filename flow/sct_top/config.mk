@@ -45,3 +45,4 @@ export ROUTING_ADJUSTMENTS = Metal2 0.15 Metal3 0.2 Metal4-Metal5 0.05
 
 # the partitions' latency inside, from their own routed run
 export PARTITION_CLOCK_REPORT = $(BLOCK_VIEW_DIR)/../reports/route_clock_slow.txt
+export PARTITION_CLOCK_MARGIN = 0.05

@@ -1,0 +1,116 @@
+Core clock skew across the hierarchy (K1 to K8)
+===============================================
+
+``make flat-timing`` reads both routed levels as one netlist, with each
+partition's own parasitics under its instance, at the slow and fast corners in
+both modes, and measures ``core_clk`` from the port to every register and macro
+clock pin. On T13 (P16's partition) it gave insertion 2.521 to 3.324 ns and a
+skew of 0.804 ns at the slow corner (0.330 fast), against 0.7. The SRAM clock
+pins are taken early on purpose (R6), so the registers' own spread has to stay
+near 0.3 ns.
+
+The causes found in the trees:
+
+* The tree builder balances an inverter or a clock gate at its input, so the
+  falling-edge registers behind their inverters came up to 0.3 ns late in the
+  partition, and the registers behind the top's clock gates up to 0.15 ns.
+* Branches behind ``sg13g2_buf_1`` routed up to 0.2 ns later than their
+  estimate and held the latest registers of both levels.
+* SRAM clock buffers joined nets up to 1,100 um away along a macro edge, which
+  the estimate leads round the macro, and each buffer stood on its driver, so
+  legalizing moved the driver after the join was aimed. The SRAM lead spread
+  from 0.23 to 0.47 ns.
+* The chains in front of the partitions' clock pins fell short of their aim.
+
+The fixes, all in ``flow/clock_finish.tcl`` and the tree settings: late
+inverters, gates and leaf buffers move up to 200 um to an earlier tree net or
+are sized up, with the falling-edge registers aimed 0.1 ns early; no cell
+joins a net driven by a drive-1 or drive-2 cell, and the builder has no
+drive-1 cell (``CTS_BUF_LIST``); an SRAM buffer goes beside its driver, in
+the size of 4, 8 or 16 that comes closest, with a penalty on slow stages, and
+is aimed again after legalizing; the partition pins' chains take one to three
+buffers, aimed 0.05 ns past the estimate. The SRAM lead went from 0.3 to
+0.35 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - slow insertion (ns)
+     - slow skew (ns)
+     - fast skew (ns)
+     - partition setup slow (ns)
+     - top setup slow (ns)
+   * - T13
+     - before
+     - 2.521 to 3.324
+     - 0.804
+     - 0.330
+     - 0.354
+     - 0.067
+   * - K2
+     - cell moves, leaf sizing, nearer SRAM joins, longer chains
+     - 2.736 to 3.604
+     - 0.868
+     - 0.316
+     - 0.350
+     - 0.138
+   * - K3
+     - no joins on weak drivers, chain margin
+     - 2.781 to 3.385
+     - 0.604
+     - 0.256
+     - 0.009
+     - 0.083
+   * - K4
+     - no drive-1 buffers in the tree, SRAM buffer sizes
+     - 2.563 to 3.255
+     - 0.691
+     - 0.306
+     - 0.099
+     - 0.067
+   * - K5
+     - wire penalty on SRAM joins, three-buffer chains
+     - 2.445 to 3.088
+     - 0.643
+     - 0.283
+     - 0.134
+     - 0.010
+   * - K6
+     - stage penalty
+     - 2.428 to 3.210
+     - 0.782
+     - 0.297
+     - 0.118
+     - 0.061
+   * - K7
+     - buffer beside its driver, aimed again after legalizing, lead 0.3 ns
+     - 2.453 to 2.990
+     - 0.537
+     - 0.222
+     - 0.093
+     - 0.139
+   * - K8
+     - lead 0.35 ns
+     - 2.425 to 3.031
+     - 0.606
+     - 0.273
+     - 0.172
+     - 0.051
+
+K3 showed what the lead protects: at a lead of 0.28 ns the partition's worst
+setup fell to 0.009 ns on ``u_ring1``'s read path. K8 was kept over K7, whose
+skew margin is larger, since its leads (0.35 to 0.40 ns) are nearer the plan's
+0.4 and its read paths have 0.172 ns. In K8 the partition's registers arrive
+at 0.959 to 1.391 ns from its pin and its SRAMs at 0.854 to 0.904; the top's
+registers at 2.750 to 3.009 and the partitions' mean at 2.863, equal to the
+top's.
+
+Open: near-equal settings gave 0.54 to 0.78 ns, since routing moves branches by
+0.03 to 0.19 ns against their estimate, so the 0.094 ns of margin in K8 is not
+robust. The flat check in shift mode also reads the recovery path from
+``core_rst_n`` to the partitions' reset pins, which swung from -1.23 to
++0.47 ns over these runs (-0.583 in K8): the top's repair judges that path by
+the partition's timing view, which credits the partition's own clock latency,
+so the top's reset distribution is not held to what the partition needs.
