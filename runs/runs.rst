@@ -357,7 +357,103 @@ of the partition's routed run of their time.
      - 3.29, 0.75
      - 70,247
      - route_final
+   * - P16
+     - partition
+     - GDS
+     - 0.354
+     - 0
+     - 0.098
+     - 0
+     - 0
+     - not read
+     - 22,730
+     - signoff_part
+   * - T11
+     - top
+     - GDS
+     - -0.126
+     - -0.21
+     - 0.061
+     - 0
+     - 0
+     - not read
+     - 70,335
+     - top_eco
+   * - T12
+     - top
+     - GDS
+     - -0.108
+     - -0.20
+     - 0.050
+     - 0
+     - 0
+     - not read
+     - not read
+     - top_eco
+   * - T13
+     - top
+     - ECO
+     - 0.067
+     - 0
+     - 0.088
+     - 0
+     - 0
+     - 3.31, 0.80
+     - 70,344
+     - top_eco
+   * - P17
+     - partition
+     - GDS
+     - 0.466
+     - 0
+     - 0.078
+     - 0
+     - 0
+     - not read
+     - not read
+     - T14's views
+   * - T14
+     - top
+     - ECO
+     - 0.077
+     - 0
+     - 0.085
+     - 0
+     - 0
+     - not read
+     - not read
+     - held port buffers
+   * - P18
+     - partition
+     - GDS
+     - 0.228
+     - 0
+     - 0.068
+     - 0
+     - 0
+     - 1.55, 0.55
+     - 23,318
+     - clock_skew
+   * - T15
+     - top
+     - ECO
+     - 0.083
+     - 0
+     - 0.071
+     - 0
+     - 0
+     - 3.22, 0.61 (flat)
+     - 71,283
+     - clock_skew
 
 Cells count placed instances without fill cells. The negative WNS of P14, T8
 and T9 are the scan inputs' paths into the falling-edge SRAM input registers
 (see part_place_final).
+
+From T13 on the route stage ends in the timing ECO on the extracted wires
+(top_eco). P16 and T11 give every scan input a port buffer, P17 and T14 hold
+every port buffer and give ``test_mode`` one. P18 and T15 have the balanced
+trees (clock_skew) and the noise registers cleared in reset. T15's insertion
+and skew are from the flat check (``make flat-timing``), the others from the
+levels' own figures. T12 kept 0.15 ns of setup margin at the global route's
+repair, which was taken out again.
