@@ -270,6 +270,17 @@ top-check-floorplan: $(TOP_DIR)/results/3_place.odb
 
 FORCE:
 
+# the whole sign-off: both levels built, the partition signed off before the
+# top, whose levels check reads the partition's report, then the project's
+# own checks
+.PHONY: signoff
+signoff: gds
+	signoff run signoff/$(PART).toml --record
+	signoff run signoff/$(TOP).toml --record
+	python3 scripts/check_route.py --level $(PART) --build $(PART_DIR)
+	python3 scripts/check_route.py --level $(TOP) --build $(TOP_DIR)
+	$(MAKE) --no-print-directory check-floorplan top-check-grid scan-check reset-check equiv flat-timing
+
 # checks run on every landing; the last line counts them
 .PHONY: ci
 ci:

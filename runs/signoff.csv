@@ -1,15 +1,15 @@
 name,figure,value
 sct_partition,bench_refine_cycles,11575
 sct_partition,bench_refine_passes,16
-sct_partition,cell_area_um2,467295
+sct_partition,cell_area_um2,472531
 sct_partition,core_area_um2,1.57849e+06
 sct_partition,die_area_um2,1.60015e+06
 sct_partition,excepted_endpoints,3
 sct_partition,exceptions,3
-sct_partition,hold_slack_ns,0.094289
+sct_partition,hold_slack_ns,0.061513
 sct_partition,period_ns,7.8125
-sct_partition,power_mw,22.4311
-sct_partition,setup_slack_ns,0.369146
-sct_partition,synth_cells,18461
+sct_partition,power_mw,22.7732
+sct_partition,setup_slack_ns,0.246876
+sct_partition,synth_cells,18500
 sct_partition,timed_endpoints,20267
-sct_partition,wire_length_um,1.43674e+06
+sct_partition,wire_length_um,1.43235e+06

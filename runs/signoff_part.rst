@@ -1,5 +1,5 @@
-Partition sign-off, second and third runs
-=========================================
+Partition sign-off, second to fourth runs
+==========================================
 
 The second whole run of the partition (P15's layout with its scan port
 buffers missing, sign-off 1.6d) failed in three checks:
@@ -35,3 +35,10 @@ corners, static IR drop 0.038% (0.46 mV), 22.4 mW in the workload, coverage
 0 DRC violations, 22,730 placed cells, 64.0% utilization. The three
 randomized-start runs and the run from all ones each took the partition
 through the top's bench in all four instances.
+
+The fourth run, on P18 (the balanced tree and the noise registers cleared in
+reset, ``signoff run signoff/sct_partition.toml --record``), passed all 28
+checks: setup slack 0.247 ns and hold slack 0.062 ns over all modes and
+corners, static IR drop 0.072%, 22.8 mW in the workload, coverage 98.3% of
+lines and 99.1% of branches, mutants 86.7% and 90%, 0 DRC violations, 23,318
+placed cells, 64.4% utilization. Its figures are in ``runs/signoff.csv``.
