@@ -259,6 +259,12 @@ top-check-grid: $(TOP_DIR)/results/6_final.odb
 	CHECK_REPORT=$(TOP_DIR)/reports/tm2_spacing.rpt $(call run_pnr,flow/check_wide_spacing.tcl,$(TOP_DIR)/logs/tm2_spacing.log)
 	tail -1 $(TOP_DIR)/reports/tm2_spacing.rpt
 
+# the same rule on the top's GDS, with the partitions' layouts merged in
+PYTHON_EXE ?= python3
+.PHONY: top-check-gds
+top-check-gds: $(TOP_DIR)/results/6_final.gds
+	$(PYTHON_EXE) scripts/check_tm2_gds.py $(TOP_DIR)/results/6_final.gds --layer 134/0 --wide 5 --spacing 5 --run 50
+
 # floorplan and scan targets held against the placed design
 
 .PHONY: part-check-floorplan top-check-floorplan
@@ -279,7 +285,7 @@ signoff: gds
 	signoff run signoff/$(TOP).toml --record
 	python3 scripts/check_route.py --level $(PART) --build $(PART_DIR)
 	python3 scripts/check_route.py --level $(TOP) --build $(TOP_DIR)
-	$(MAKE) --no-print-directory check-floorplan top-check-grid scan-check reset-check equiv flat-timing
+	$(MAKE) --no-print-directory check-floorplan top-check-grid top-check-gds scan-check reset-check equiv flat-timing
 
 # checks run on every landing; the last line counts them
 .PHONY: ci

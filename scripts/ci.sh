@@ -35,6 +35,7 @@ step top-function signoff run signoff/sct_top.toml --only lock,design,bench,cove
 # layout at full size to GDS at both levels, then its own targets
 step layout make gds
 step floorplan-check make check-floorplan
+step top-tm2-gds make top-check-gds
 step partition-route-check python3 scripts/check_route.py --level sct_partition --build build/sct_partition
 step top-route-check python3 scripts/check_route.py --level sct_top --build build/sct_top
 
