@@ -313,7 +313,7 @@ proc delay_pin {pin cells} {
   foreach cell $cells {
     set index [llength [$block getInsts]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] partition_clock_$index]
-    set out [odb::dbNet_create $block partition_clock_$index]
+    set out [odb::dbNet_create $block partition_clock_net_$index]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $out
     $buffer setLocation $x $y

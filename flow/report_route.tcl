@@ -65,4 +65,16 @@ puts $summary "cells $cells"
 puts $summary "utilization [format %.3f [expr {($cell_area + $block_area) / $core_area}]]"
 puts $summary "cell_utilization [format %.3f [expr {$cell_area / ($core_area - $block_area)}]]"
 puts $summary "antenna_violations [check_antennas -report_file $reports/route_antennas.rpt]"
+# a cell and a net of one name stop netlist readers
+set net_names [dict create]
+foreach net [$block getNets] {
+  dict set net_names [$net getName] 1
+}
+set clashes {}
+foreach inst [$block getInsts] {
+  if {[dict exists $net_names [$inst getName]]} {
+    lappend clashes [$inst getName]
+  }
+}
+puts $summary "name_clashes [llength $clashes] [lrange $clashes 0 4]"
 close $summary

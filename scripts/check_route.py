@@ -58,6 +58,11 @@ def main():
             print(f"{args.level} {name} {value:+.3f} ns")
             if value < 0 and not listed(keys, args.level, "slack"):
                 problems.append(f"{name} is {value:+.3f} ns and no pending row lists {args.level}:slack")
+    clashes = [line.split()[1:] for line in summary_path.read_text().splitlines() if line.startswith("name_clashes")]
+    if not clashes:
+        problems.append(f"name_clashes missing from {summary_path}")
+    elif clashes[0][0] != "0":
+        problems.append(f"{clashes[0][0]} cells named like nets: {' '.join(clashes[0][1:])}")
     if summary.get("antenna_violations", "0") != "0":
         problems.append(f"{summary['antenna_violations']} antenna violations")
 
