@@ -635,3 +635,11 @@ issue to write (four in this design). Every multiplier has at least two
 pipeline stages. All partition ports are registered next to their pins on both
 sides, and long wires between the top and the partitions get a register about
 every 1.2 mm.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 37b499f, where the noise registers are cleared in
+reset behind an open clock gate. A later change to ``rtl/`` needs a reason
+from a sign-off report, a review or a failing test, and names it in its commit
+message.
