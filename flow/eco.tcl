@@ -1,6 +1,6 @@
-# timing ECO on the routed layout: setup and hold are read from the extracted
-# wires at both corners, repaired, and only the nets whose pins changed or
-# moved are routed again
+# timing ECO on the routed layout: slew, capacitance, setup and hold are read
+# from the extracted wires at both corners, repaired, and only the nets whose
+# pins changed or moved are routed again
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
@@ -30,8 +30,11 @@ proc pin_places {block} {
 
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
-puts [format "eco: before, worst setup %.3f ns, worst hold %.3f ns" $setup_before $hold_before]
-if {$setup_before >= $::env(ECO_SETUP_MARGIN) && $hold_before >= 0} {
+set limits_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+  + [sta::max_fanout_violation_count]}]
+puts [format "eco: before, worst setup %.3f ns, worst hold %.3f ns, %d pins over a limit" \
+  $setup_before $hold_before $limits_before]
+if {$setup_before >= $::env(ECO_SETUP_MARGIN) && $hold_before >= 0 && $limits_before == 0} {
   puts "eco: nothing to repair"
   orfs_write_db $results/6_1_fill.odb
   exit
@@ -40,6 +43,7 @@ if {$setup_before >= $::env(ECO_SETUP_MARGIN) && $hold_before >= 0} {
 set before [pin_places $block]
 remove_fillers
 global_route -start_incremental
+repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin 0 -verbose
 detailed_placement
