@@ -355,5 +355,8 @@ Missing and weak checks
 - Where a cut slot may or may not use a slot number, the bench accepts both.
 - The partition has no bench of its own. Its ports are checked only through
   the top, so a fault in its low estimate bits is not seen.
-- Gate-level runs on the synthesized and final netlists were not part of this
-  work.
+- Gate-level runs are sign-off's own: every bench run on the synthesized and
+  final netlists of each level, with the other level as RTL, from three random
+  start states and from all ones, without cell delays. They found the noise
+  registers that a closed clock gate kept from their reset in simulation
+  (runs/signoff_top1). The bench itself has no run from a random start.

@@ -445,6 +445,17 @@ of the partition's routed run of their time.
      - 3.22, 0.61 (flat)
      - 71,283
      - clock_skew
+   * - T16
+     - top
+     - ECO
+     - 0.083
+     - 0
+     - 0.071
+     - 0
+     - 0
+     - 3.22, 0.61 (flat)
+     - 71,283
+     - clock_skew
 
 Cells count placed instances without fill cells. The negative WNS of P14, T8
 and T9 are the scan inputs' paths into the falling-edge SRAM input registers
@@ -456,4 +467,6 @@ every port buffer and give ``test_mode`` one. P18 and T15 have the balanced
 trees (clock_skew) and the noise registers cleared in reset. T15's insertion
 and skew are from the flat check (``make flat-timing``), the others from the
 levels' own figures. T12 kept 0.15 ns of setup margin at the global route's
-repair, which was taken out again.
+repair, which was taken out again. T16 is T15 with the chain nets named apart
+from their buffers and the ECO's design repair, which sized up two cells
+over their capacitance limit.
