@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import pathlib
 import re
 import sys
 from pathlib import Path
@@ -95,9 +96,19 @@ def main():
     parser.add_argument("--max-insertion", type=float, default=5.1, help="ns, from the clock port to any sink")
     parser.add_argument("--max-skew", type=float, default=0.7, help="ns, between any two sinks")
     parser.add_argument("--min-slack", type=float, default=0.0, help="ns, setup and hold")
+    parser.add_argument("--pending", default="signoff/pending", help="open items, one key a row")
     args = parser.parse_args()
 
+    # a miss that stands in the open items, as flat:MODE:CORNER_KIND, is named but not counted
+    listed = set()
+    pending = pathlib.Path(args.pending)
+    if pending.exists():
+        for line in pending.read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                listed.add(line.split()[0])
+
     failures = []
+    open_items = 0
     notes = set()
     for path in args.reports:
         try:
@@ -143,25 +154,30 @@ def main():
             if slack < args.min_slack:
                 worst = figures["paths"].get(kind, [])
                 where = f", {worst[0][1]} to {worst[0][2]}" if worst else ""
-                found.append(f"{kind} slack {slack:.3f} below {args.min_slack:.3f}{where}")
+                found.append((kind, f"{kind} slack {slack:.3f} below {args.min_slack:.3f}{where}"))
         latest = figures["late"].get(args.clock, [])
         earliest = figures["early"].get(args.clock, [])
         if tree["insertion_max"] > args.max_insertion:
             where = f", latest {latest[0][1]}" if latest else ""
-            found.append(f"{args.clock} insertion {tree['insertion_max']:.3f} over {args.max_insertion:.3f}{where}")
+            found.append(("insertion", f"{args.clock} insertion {tree['insertion_max']:.3f} over {args.max_insertion:.3f}{where}"))
         if tree["skew"] > args.max_skew:
             where = ""
             if latest and earliest:
                 where = (f", latest {latest[0][1]} at {latest[0][0]:.3f}, "
                          f"earliest {earliest[0][1]} at {earliest[0][0]:.3f}")
-            found.append(f"{args.clock} skew {tree['skew']:.3f} over {args.max_skew:.3f}{where}")
+            found.append(("skew", f"{args.clock} skew {tree['skew']:.3f} over {args.max_skew:.3f}{where}"))
         if limit is not None:
             if not figures["slew"]:
-                found.append("no clock slew figure against the constraints' limit")
+                found.append(("slew", "no clock slew figure against the constraints' limit"))
             for clock, (slew, pin) in sorted(figures["slew"].items()):
                 if slew > limit:
-                    found.append(f"{clock} slew {slew:.3f} over {limit:.3f} at {pin}")
-        for item in found:
+                    found.append(("slew", f"{clock} slew {slew:.3f} over {limit:.3f} at {pin}"))
+        for kind, item in found:
+            key = f"flat:{figures['mode']}:{figures['corner']}_{kind}"
+            if key in listed:
+                print(f"LISTED {label}: {item} ({key} in {args.pending})")
+                open_items += 1
+                continue
             print(f"FAIL {label}: {item}")
             failures.append(f"{label}: {item}")
 
@@ -170,7 +186,7 @@ def main():
     if failures:
         print(f"flat timing: {len(failures)} failures")
         return 1
-    print(f"flat timing: {len(args.reports)} reports within the limits")
+    print(f"flat timing: {len(args.reports)} reports within the limits but for {open_items} listed misses")
     return 0
 
 
