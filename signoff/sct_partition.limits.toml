@@ -37,3 +37,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline at 63% utilization, fixed at RTL freeze: 1,621.92 x 986.58 um
+[[goal]]
+figure = "die_area_um2"
+max = 1600154

@@ -105,3 +105,8 @@ load_ff = 20
 figure = "refine_cycles_per_pass"
 value = "bench_refine_cycles / bench_refine_passes"
 max = 780
+
+# outline at 1.2 to 1 around the four partitions and the strip, fixed at RTL freeze: 3,363.84 x 2,803.2 um
+[[goal]]
+figure = "die_area_um2"
+max = 9429517
