@@ -55,12 +55,15 @@ FLOORPLAN_STEPS := do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_flo
 	do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 PLACE_STEPS := do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-FLOOR_SCRIPTS := flow/platform.mk flow/floorplan.tcl flow/pin_registers.tcl flow/tracks.tcl flow/fastroute.tcl \
+# wire estimates, read by every stage
+ESTIMATE_FILES := $(PNR_ESTIMATE_FILES)
+
+FLOOR_SCRIPTS := $(ESTIMATE_FILES) flow/platform.mk flow/floorplan.tcl flow/pin_registers.tcl flow/tracks.tcl flow/fastroute.tcl \
 	flow/tapcell.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/scan_stitch.tcl flow/release.tcl flow/repair_place.tcl flow/report_place.tcl
-CTS_SCRIPTS := flow/clock_prepare.tcl flow/clock_finish.tcl flow/shift_hold.tcl flow/report_clock.tcl \
+PLACE_SCRIPTS := $(ESTIMATE_FILES) flow/scan_stitch.tcl flow/release.tcl flow/repair_place.tcl flow/report_place.tcl
+CTS_SCRIPTS := $(ESTIMATE_FILES) flow/clock_prepare.tcl flow/clock_finish.tcl flow/shift_hold.tcl flow/report_clock.tcl \
 	flow/report_macros.tcl
-ROUTE_SCRIPTS := flow/route_prepare.tcl flow/report_route.tcl flow/report_macros.tcl flow/report_shift.tcl flow/report_latency.tcl \
+ROUTE_SCRIPTS := $(ESTIMATE_FILES) flow/route_prepare.tcl flow/report_route.tcl flow/report_macros.tcl flow/report_shift.tcl flow/report_latency.tcl \
 	flow/eco.tcl flow/picture.tcl
 
 # pins are fixed by the floorplan, so placement starts at global placement
