@@ -15,6 +15,10 @@ set_timing_derate -late -net_delay 1.05
 # shift mode: scan_en selects the chains and opens every clock gate through its test enable
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds the top's resets high throughout shift, because a reset in shift would clear the pattern in
+# the chains, so the partition's reset pin is constant in this mode.
+set_case_analysis 1 [get_ports core_rst_n]
+
 # port drive and load
 # The views for the top are written without drivers, which would count into every arc.
 if {![info exists ::writing_views] || !$::writing_views} {
@@ -28,8 +32,8 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set budget [expr {0.4 * $shift_period}]
 
-# reset, chip stream, chip broadcast, configuration and estimates
-set block_inputs [get_ports {core_rst_n smp_* chip_* cfg_* est_ready}]
+# chip stream, chip broadcast, configuration and estimates
+set block_inputs [get_ports {smp_* chip_* cfg_* est_ready}]
 set block_outputs [get_ports {est_valid est_last est_data[*] sts_*}]
 set_input_delay {*}$core -max $budget $block_inputs
 set_input_delay {*}$core -min 0.0 $block_inputs

@@ -20,6 +20,10 @@ set_case_analysis 1 [get_ports scan_en]
 # shift mode: test_mode takes every reset straight from its pin, past the synchronisers
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds every reset high throughout shift, because a reset in shift would clear the pattern in the
+# chains. The resets are timed in func only, where each is bounded as a crossing.
+set_case_analysis 1 [get_ports {core_rst_n link_rst_n hresetn}]
+
 # port drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

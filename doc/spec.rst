@@ -527,7 +527,11 @@ synchroniser and the input registers are flushed.
 There are two modes, ``func`` and ``shift``. In ``shift`` every clock runs at
 40 ns, ``scan_en`` and ``test_mode`` are 1, and every clock gate is open through
 its test enable. ``test_mode`` also takes each synchronised reset straight from
-its pin. Scan chains never mix clock domains. Each partition has three chains
+its pin, so the tester drives the resets directly. The tester holds
+``core_rst_n``, ``link_rst_n`` and ``hresetn`` high throughout shift, because a
+reset would clear the pattern in the chains. The resets are therefore constant
+in the ``shift`` constraints, and are timed only in ``func``, where each is
+bounded like a crossing (7.8 ns from the pin, without clock latency). Scan chains never mix clock domains. Each partition has three chains
 and the top four of its own (two core, one link, one fabric), on
 ``scan_in[15:0]`` and ``scan_out[15:0]``: chain 3N+c is chain c of ``u_partN``,
 and chains 12 to 15 are the top's (12 and 13 on ``core_clk``, 14 on ``link_clk``, 15 on ``hclk``). The falling-edge registers of the SRAM
