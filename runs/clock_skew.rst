@@ -114,3 +114,71 @@ robust. The flat check in shift mode also reads the recovery path from
 +0.47 ns over these runs (-0.583 in K8): the top's repair judges that path by
 the partition's timing view, which credits the partition's own clock latency,
 so the top's reset distribution is not held to what the partition needs.
+
+K9: estimates from the extraction rules
+---------------------------------------
+
+The tree's estimates were compared with the extracted layout at every
+register clock pin of T16 and P18 (slow corner, the same tree, estimates from
+the placement). In the partition the routed arrivals lay within -0.07 to
++0.06 ns of the estimate. At the top they lay 0.16 ns later on average and up
+to 0.34 ns later, growing by about 0.015 ns a stage down the tree, so the
+deepest branches of the strip, the direction vectors' registers among them,
+came last. The router had priced wires by the platform's layer values alone
+and a single clock wire value taken from other designs.
+
+The router now reads the kit's extraction rules in every layout stage, so
+that placement, the tree and the repairs estimate the wires that extraction
+gives. On T17 the partition's arrivals lie 0.01 to 0.06 ns after the
+estimate. The top's still lie 0.21 ns later on average (0.01 to 0.33 ns), so
+the rules are not the whole cause there. The top's clock nets are routed
+1.22 times their pin box in total, like the partition's, but single branches
+of the gated trees detour to 2.5 to 3.6 times it on Metal4 and Metal5, and the
+top's tree carries no spacing rule. This part is still open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - corner
+     - insertion (ns)
+     - skew (ns)
+     - SRAM lead, partitions (ns)
+     - SRAM lead, top (ns)
+     - flat setup, func / shift (ns)
+   * - T16 (before)
+     - slow
+     - 2.603 to 3.215
+     - 0.612
+     - 0.36
+     - 0.38
+     - 0.083 / -0.155
+   * - T16 (before)
+     - fast
+     - 1.051 to 1.276
+     - 0.226
+     - 0.15
+     - 0.16
+     - 2.742 / 4.594
+   * - T17
+     - slow
+     - 2.538 to 3.104
+     - 0.566
+     - 0.33
+     - 0.37
+     - 0.075 / 4.639
+   * - T17
+     - fast
+     - 1.011 to 1.273
+     - 0.261
+     - 0.14
+     - 0.16
+     - 2.721 / 6.582
+
+The figures come from ``make flat-timing`` on each layout. The SRAM lead is
+the mean arrival of a level's registers less that of its SRAM clock pins.
+Insertion and skew are the same in both modes, since only the resets and the
+scan enable differ. T17's shift setup is no longer the reset path: shift mode
+holds the resets high, as the tester does (specification, Clocks and resets).
+The skew of 0.566 ns lies within the specification's 0.7 ns but above the aim
+of 0.55 ns, which would leave room for the kit update.

@@ -456,6 +456,28 @@ of the partition's routed run of their time.
      - 3.22, 0.61 (flat)
      - 71,283
      - clock_skew
+   * - P19
+     - partition
+     - ECO
+     - 0.075
+     - 0
+     - 0.102
+     - 0
+     - 0
+     - 1.44, 0.53
+     - 23,104
+     - clock_skew
+   * - T17
+     - top
+     - ECO
+     - 0.168
+     - 0
+     - 0.086
+     - 0
+     - 0
+     - 3.10, 0.57 (flat)
+     - 69,756
+     - clock_skew
 
 Cells count placed instances without fill cells. The negative WNS of P14, T8
 and T9 are the scan inputs' paths into the falling-edge SRAM input registers
@@ -470,3 +492,6 @@ levels' own figures. T12 kept 0.15 ns of setup margin at the global route's
 repair, which was taken out again. T16 is T15 with the chain nets named apart
 from their buffers and the ECO's design repair, which sized up two cells
 over their capacitance limit.
+
+P19 and T17 take the router's wire estimates from the kit's extraction rules
+in every stage (clock_skew, K9), and hold the resets high in shift mode.
