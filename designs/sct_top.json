@@ -81,7 +81,7 @@
       "+test=reset_link",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5",
       "+test=ring_sweep"
     ]
   },

@@ -27,7 +27,10 @@ Liberty and LEF files.
      - Reads have priority. The chip waits in a one-word write buffer, at most
        two cycles, and a read of the buffered chip is served from the buffer.
      - Ring assertions (no read and write on one bank in one cycle, no wait
-       over two cycles) and the ``ring_sweep`` bench run.
+       over two cycles), which act in every bench run, and the ``ring_sweep``
+       run. That run meets the read stream with about 1,650 chips at random
+       phases, not at every phase, and no run reaches a read of the buffered
+       chip.
    * - R2
      - A pass is 718 cycles, not 704, since the delay line refills at each data
        field. The first goal of 99,000 lane-cycles failed at 18 lanes with no
@@ -47,7 +50,11 @@ Liberty and LEF files.
        FIFO clears both pointers on either reset and drops samples without an
        overflow flag while its link side sees the core reset. Core registers
        answer ERROR during core reset.
-     - ``reset_link``, ``reset_core``, ``reset_fabric`` and ``reset_min`` runs.
+     - ``reset_link``, ``reset_core`` and ``reset_fabric`` runs (each reset
+       alone in mid-traffic, an access in the first cycle after it ends) and
+       ``reset_min`` (each reset alone and all three together at their minimum
+       lengths, in every core cycle of a chip's passage through the FIFO and
+       of a bridge handshake, after a start from random values).
    * - R4
      - With only valid, ready and data, a slot of 21 words let the next slot's
        first word complete it, and every later slot stayed one word out of step.
@@ -56,8 +63,9 @@ Liberty and LEF files.
        number. Short, long, stale and late slots are dropped with a status bit
        and ``ahb_irq``, and the code generator resynchronises at the next
        ``dec_last``.
-     - ``framing`` run (21 and 23 words, stale number, late slot, reset of the
-       joint detector in mid-slot).
+     - ``framing`` run (slots of 21, 22 and 24 words against 23, a stale
+       number, a slot late for the ring, a joint detector that restarts after
+       10 words).
    * - R5
      - A user absent after reset has R = 0, so w becomes zero and stays zero
        after the user appears. Uncleared memories leave w unknown in
@@ -66,8 +74,9 @@ Liberty and LEF files.
      - w starts as a unit vector, an update below the floor keeps w and marks
        the user invalid, and the covariance and vector memories are swept
        after every core reset.
-     - ``dir_restart`` run and the reference model's tests (a user joining
-       after reset, a user absent for many slots).
+     - ``dir_restart`` run (a user who joins after reset and one who leaves),
+       the reference model's tests of a user below the floor and of an absent
+       user, and the four-state reset simulation (``make reset-check``).
    * - R6
      - The SRAMs need up to 1.05 ns of hold on data and mask and 0.85 ns on the
        address at the slow corner, against about 0.32 ns of clock to output,
@@ -124,5 +133,9 @@ Liberty and LEF files.
      - After either reset the whole register file is sent through the bridge
        again, and the core joins the sample stream only once that copy is
        complete.
-     - ``reset_core`` and ``reset_fabric`` runs, which check the thresholds in
-       use after each reset.
+     - ``reset_core`` run, whose records after the core reset must follow the
+       case's ``SCRAMBLE`` and midamble words, which differ from their reset
+       values. ``THRESH``, ``COV_SHIFT`` and ``DIR_FLOOR`` of that case equal
+       their reset values, so they show nothing here. ``reset_fabric`` run,
+       in which the register file must read its reset values and the core
+       must leave the stream, as the resent ``CTRL.RUN`` of 0 requires.

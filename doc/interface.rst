@@ -124,6 +124,13 @@ Top-level ports
      -
      - scan chains
 
+The direction words of a refined record leave at fixed intervals. While
+``tap_ready`` stays high over them, the two words of one user leave in
+consecutive ``core_clk`` cycles, and the first word of user u (1 to 15) leaves
+a fixed number of cycles after the second word of user u - 1: 82 when user u
+is marked invalid, 117 when its y passes the floor and 138 when it restarts
+from the strongest diagonal of R.
+
 Partition ports
 ---------------
 

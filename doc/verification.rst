@@ -51,6 +51,11 @@ These checks hold in every run once the resets have acted:
 - ``tap_data`` is zero while ``tap_valid`` is low, and a word offered on
   ``tap_`` stays unchanged until it is taken.
 - ``dec_ready`` and ``tap_valid`` are low during a core reset.
+- While ``tap_ready`` stays high over the direction words of a refined record,
+  each user's two words leave in consecutive cycles, 82, 117 or 138 cycles
+  after the previous user's (invalid, kept above the floor, restarted), as
+  the interface description gives. A valid user may take either of the last
+  two, since its path is not visible at the ports.
 - ``ahb_hrdata`` is zero outside a read data phase, and every ERROR response
   takes exactly two cycles.
 - No control output is unknown.
@@ -66,9 +71,9 @@ them in order, and between two cases it asserts all three resets together for
 their minimum length and starts the next case from the reset state on the next
 link slot. The core clock period comes from ``+period_ns``. The link clock
 runs at 32.552 ns and ``hclk`` at 10.0 ns, except in ``ring_sweep``. The wall
-times were measured one run after another on one core, with the bench built
-as sign-off builds it (Verilator 5.046, ``-O1``), in the run recorded under
-Measurements.
+times are the simulator's own CPU time of each run in the sign-off run
+recorded under Sign-off results (Verilator 5.046, ``-O1``, four runs side by
+side).
 
 .. list-table::
    :header-rows: 1
@@ -81,18 +86,18 @@ Measurements.
      - wall time (s)
    * - workload
      - ``+test=workload``
-     - Slots 0 to 2 of case ``workload``. Slot 0 is sent fast, since no
-       refinement runs while it arrives, and slots 1 and 2 follow back to back
-       at the real chip rate. The decisions of slots 0 and 1 are offered at
-       chip 536 of the next slot (the slowest turnaround) and ``tap_ready`` is
-       always high. The run ends after the last chip of slot 2, whose own
-       decisions would need a fourth slot. All records, STATUS and SLOT at the
-       end. Prints ``FIGURE refine_cycles`` (core cycles from the first
+     - Slots 0 to 3 of case ``workload``. Slot 0 is sent fast, since no
+       refinement runs while it arrives, and slots 1 to 3 follow back to back
+       at the real chip rate. The decisions of slots 0, 1 and 2 are offered at
+       chip 536 of the next slot (the slowest turnaround), so every slot that
+       the run carries up to the last is refined, and ``tap_ready`` is always
+       high. Slot 3 has no decisions in the case. All records, STATUS and SLOT
+       at the end. Prints ``FIGURE refine_cycles`` (core cycles from the first
        decision word taken to the last tap word of that slot's refined record,
        worst slot) and ``FIGURE refine_passes``.
      - Estimates, Thresholding, Covariance, Direction tracking, Scheduling
        (the older of two open slots), R2
-     - 5.2
+     - 6.5
    * - stalls
      - ``+test=stalls +seed=1``, ``+test=stalls +seed=2``
      - The first two slots of case ``workload`` with ``tap_ready`` high in
@@ -103,7 +108,7 @@ Measurements.
        must be exact and STATUS clean.
      - Where requests meet (``tap_ready`` held low, a midamble window during a
        refinement), C3
-     - 1.4, 1.3
+     - 1.0, 0.9
    * - threshold, levels
      - ``+test=case +case=threshold,levels``
      - Case ``threshold``, whose second slot zeroes taps under the noise
@@ -122,13 +127,13 @@ Measurements.
        invalid.
      - Thresholding (p >= t), Direction tracking (restart, small
        covariances), Estimates at full scale, all three resets together
-     - 2.9
+     - 2.8
    * - dir_restart
      - ``+test=case +case=dir_restart``
      - Case ``dir_restart``, in which one user restarts from its strongest
        antenna, one joins after reset and one leaves.
      - Direction tracking, R5, C1
-     - 3.3
+     - 3.0
    * - framing
      - ``+test=framing``
      - Repeats case slot 0 with ``THRESH`` 0. Slots of 21, 22 and 24 words, a
@@ -139,7 +144,7 @@ Measurements.
        and leave no refined record. The slot after the drops must refine
        exactly.
      - Decisions, R4
-     - 1.7
+     - 1.4
    * - ahb
      - ``+test=ahb``
      - ID and every reset value (``DIR_FLOOR`` 0x100), read and write of each
@@ -160,7 +165,7 @@ Measurements.
        number of the resent slot may be one or two above the last, since the
        specification does not fix whether the cut slot uses a number.
      - Clocks, resets and modes, R3, C2
-     - 1.4
+     - 1.0
    * - reset_core
      - ``+test=reset_core``
      - The first two slots of case ``workload``. ``core_rst_n`` alone during a
@@ -170,7 +175,7 @@ Measurements.
        with the configuration of the register file and give every record of
        the case again, numbered from 0.
      - Clocks, resets and modes, R3, C5
-     - 1.9
+     - 1.3
    * - reset_fabric
      - ``+test=reset_fabric``
      - The first two slots of case ``workload``. ``hresetn`` alone during the
@@ -184,22 +189,27 @@ Measurements.
        carries case slot 1 again, and the core must rejoin there and give
        its records exactly, numbered one or two above slot 0.
      - Clocks, resets and modes, R3, C5
-     - 1.3
+     - 1.0
    * - reset_min
-     - ``+test=reset_min``
-     - Repeats case slot 0 with ``THRESH`` 0. Each reset alone and all three
-       together, at exactly their minimum lengths, asserted at a point that
-       moves over successive iterations through the 16 to 24 core cycles in
-       which a chip passes the link-side registers and the FIFO, while a STATUS
-       read crosses the bridge. The link reset is swept in steps of three core
-       cycles, the core reset in steps of six, the fabric reset in steps of four
-       and all three together in steps of seven. After a fabric reset the
-       configuration and ``RUN`` are written again from the third ``hclk``
-       cycle after release and must read back. After each reset the next
-       midamble record must be exact and STATUS must show no overflow,
-       overrun or missed midamble.
-     - Clocks, resets and modes, R3
-     - 3.1
+     - ``+test=reset_min +verilator+rand+reset+2 +verilator+seed+5``
+     - Starts with every register, memory and bench variable at random values
+       (seed 5) and all three resets held from time zero for exactly their
+       minimum lengths. Then repeats case slot 0 with ``THRESH`` 0, with a
+       chip in every ``link_clk`` cycle. Each reset alone and all three
+       together, at exactly their minimum lengths, are asserted in every core
+       cycle from the ``link_clk`` edge that samples a chip, while a STATUS
+       read started at the next ``hclk`` edge crosses the bridge: 17 cycles
+       for the link, the core and all three, which covers a chip's whole
+       passage through the input registers, the FIFO and its output register
+       (at most 16 cycles), and 14 for the fabric, which the read's handshake
+       (10 to 14 core cycles) fits. The core reset comes at chip 700, with
+       FIFO words in flight and the midamble record on ``tap_``. After a
+       fabric reset the configuration and ``RUN`` are written again from the
+       third ``hclk`` cycle after release and must read back. After each
+       reset the next midamble record must be exact and STATUS must show no
+       overflow, overrun or missed midamble.
+     - Clocks, resets and modes (from a random start), R3
+     - 11.2
    * - ring_sweep
      - ``+test=ring_sweep``
      - Repeats case slot 0 with ``THRESH`` 0 over four refinements, with
@@ -213,11 +223,11 @@ Measurements.
        as the older of the two open slots after the midamble record of slot 5.
        Every refined record's taps must be exact.
      - Ring, Slot framing (``RUN`` cleared), Scheduling, R1
-     - 2.6
+     - 1.9
 
-The twelve runs took 26.3 s together on one core. Sign-off's own bench check
-runs them side by side and sums their times as ``rtl_simulation_s``, which was
-26.2 s in the run recorded under Sign-off results.
+The twelve runs took 32.2 s together, of which ``reset_min`` took 11.2 s and
+``workload`` 6.5 s. Before the per-cycle reset sweep, the random start and the
+workload's fourth slot they took 26.3 s.
 
 Four-state simulation
 ---------------------
@@ -225,28 +235,30 @@ Four-state simulation
 The runs ``workload``, ``reset_min``, ``reset_fabric``, ``reset_core``,
 ``ring_sweep``, ``framing`` and ``threshold, levels`` were also run in the
 four-state simulator from the same files, and all passed, with the same
-figures as in two-state simulation. The bench fails on any unknown control
-output once the resets have acted.
+figures as in two-state simulation. That was before the per-cycle reset
+sweep, the random start of ``reset_min``, the workload's fourth slot and the
+check of direction timing, and it was not repeated on the present bench. The
+bench fails on any unknown control output once the resets have acted.
 
 Measurements
 ------------
 
 With sign-off's options and four compile jobs, the bench builds in 44 to 74 s
 on the build machine (2 to 4 s to translate, the rest to compile), against
-about 390 s before the bus transfers were moved into one process. The wall
-times in the table above come from one run of all twelve entries of the
-design's bench list, one after another on one core of the build machine, with
-the bench that sign-off built in the run recorded under Sign-off results. The
+about 390 s before the bus transfers were moved into one process. The
 machine was shared, so a run's time can vary by a third or more between
 measurements. The workload run gives ``refine_cycles`` 11,575 and
-``refine_passes`` 16, which is 723.4 cycles a pass against the goal of 780.
+``refine_passes`` 16, which is 723.4 cycles a pass against the goal of 780,
+and each of its three refined slots took exactly 11,575 cycles.
 
 Sign-off results
 ----------------
 
 The figures come from ``signoff run signoff/sct_top.toml --only
 bench,coverage,mutants -j 4`` on the present bench and RTL, with the default
-draw of mutants.
+draw of mutants, run on 2026-12-24 from 20:36 to 20:48 UTC (verdict SIGNOFF
+PARTIAL, with the mutants open). The partition's bench line comes from
+``signoff run signoff/sct_partition.toml --only bench -j 4`` after it.
 
 .. list-table::
    :header-rows: 1
@@ -256,16 +268,17 @@ draw of mutants.
      - result
    * - bench (12 runs)
      - sct_top, sct_partition
-     - every run passes; the partition is tested through the top, in all four instances
+     - every run passes, 32.2 s of simulation in all (``rtl_simulation_s``);
+       the partition is tested through the top, in all four instances
    * - coverage
      - sct_top
-     - lines 99.1% (1,597 of 1,611), branches 98.7% (622 of 630)
+     - lines 99.1% (1,615 of 1,629), branches 98.7% (628 of 636)
    * - mutants, all
      - sct_top
      - 25 of 30 caught (83%), under the bar of 26
    * - mutants, control
      - sct_top
-     - 16 of 20 caught (80%, 2 more proved equivalent), over the bar of 14
+     - 17 of 20 caught (85%, 2 more proved equivalent), over the bar of 14
 
 The first mutant run left seven survivors in the draw of 30. One of them, in
 the ring position of the older of two open slots (``sent_pos0`` in the code
@@ -273,13 +286,23 @@ generator), showed that no run refined that slot at a ring index other than a
 multiple of 32, and ``ring_sweep`` now does and catches it. Another,
 ``ri_low`` bit 1 stuck at 1 in ``sct_dir_track``, adds 2 to a product, which
 the normalisation shifts out unless the norm of R w lies within a few bits of
-2^16. Case ``levels`` brings the norm there and catches it.
+2^16. Case ``levels`` brings the norm there and catches it. A third,
+``scale_done`` inverted in ``sct_dir_track`` (control), ended the wait after
+scaling four cycles early and changed only when the direction words leave.
+The interface description now gives those intervals, the bench checks them to
+the cycle, and every run with a valid user fails on the mutant (by 4 cycles,
+113 or 134 where 117 or 138 are due). The check was also seen to fail on a
+copy of the RTL with that one change, in runs ``dir_restart`` and
+``workload``.
 
-The remaining survivors, five in the draw of all modules and four in the
+The remaining survivors, five in the draw of all modules and three in the
 control draw, change nothing at the top's ports under the specification's
-schedule and clock rates, or only the cycle in which a record word leaves.
-Sign-off's own proof gave up on each of them within its time limit, so the
-reasons are given here.
+schedule and clock rates. Sign-off's own proof gave up on each of them within
+its time limit, so the reasons are given here. The draw of all modules
+therefore stays at 25 of 30 with tests of the specification. The two bit-31
+mutants could be caught only at the partitions' ``est_`` ports, which the top
+bench may not probe, and the FIFO mutant only with clocks outside the
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -304,22 +327,22 @@ reasons are given here.
        takes it at the third core edge after the edge that wrote it (two
        synchroniser stages and the output register), at most 23.4 ns later,
        while the next ``link_clk`` edge comes 32.55 ns after it. The read side
-       never waits, and after any reset its pointers are released before the
-       write side's. Only a link clock about 40% faster than specified would
-       show the fault.
+       has no stall, so it never leaves a word waiting. A core reset cannot
+       keep one either, because ``core_rst_n`` clears both pointers
+       asynchronously as it falls (the write side through its clear
+       synchroniser), and on release the read side starts two core cycles
+       later and the write side two link cycles later. A link reset does the
+       same. ``reset_min`` asserts the core reset in each of 17 core cycles of
+       a chip's passage, with words in flight, and the mutant survives it as
+       this predicts. Only a core clock slower than 10.85 ns, or a link clock
+       about 40% faster than specified, would show the fault.
    * - tap store and tap power data bit 31 inverted (``u_part0``
        ``u_tapstore``, ``u_part2`` ``u_tap_power``)
      - Equivalent at the top. Bit 31 is bit 7 of the quadrature estimate, and
        ``sct_chan_out`` takes only bits [47:32] and [23:8] of each
-       ``est_data`` word. The fault is seen at the partition's own ``est_``
-       port.
-   * - ``sct_dir_track`` ``scale_done`` inverted (control)
-     - Only the timing changes. The wait after scaling then ends four cycles
-       early, but each part of w has been scaled by the cycle in which its row
-       is written. The vector memory and the record get the same words, and
-       the record ends four cycles sooner for every valid user, as a run of
-       case ``dir_restart`` with this mutant showed. The specification gives
-       no latency for the direction update.
+       ``est_data`` word, while the tap power takes the high parts alone. The
+       fault is seen only at the partition's own ``est_`` port, which the top
+       bench cannot reach (see Missing and weak checks).
    * - ``sct_tap_power`` ``power_total`` bit 34 never loaded (control)
      - An estimate's high part lies between -5,632 and 5,631, so a power is at
        most 63,438,848 and the sum over the 128 estimates of an antenna stays
@@ -343,20 +366,29 @@ Missing and weak checks
   with ``COV_SHIFT`` 15, which is more than the bench's time allows.
 - The sum of the noise estimate reaches bit 26 in case ``levels``. Its bits 33
   to 38 cannot be set by any input.
-- The resets of ``reset_min`` are swept in steps of three to seven core cycles,
-  not in every cycle of a FIFO transfer or bridge handshake.
+- ``reset_min`` steps each reset in whole core cycles from a ``link_clk``
+  edge. The fraction of a core cycle between the two clocks changes from one
+  step to the next, since the periods are not in a whole ratio, but it is not
+  swept on purpose. The run starts from one random state. Sign-off puts a
+  seed option of its own ahead of the entry's, and which of the two the
+  simulator takes was not checked.
+- The direction words' intervals are checked only where ``tap_ready`` stays
+  high over them, so not in ``stalls``. A valid user is allowed either of its
+  two intervals.
 - ``ring_sweep`` places chips at random, not at every phase of the read
   pattern. No run can reach the read of a buffered chip, so that data path
   is not checked at all. The ring's assertions check only that a read and a
   write never meet one bank and that no write waits over two cycles.
-- The workload refines two slots at the real rate. The third slot's decisions
-  are not offered, since their turnaround would need a fourth slot.
 - Throughput is measured at the chosen ``LANES`` value of 8 only.
 - Where a cut slot may or may not use a slot number, the bench accepts both.
 - The partition has no bench of its own. Its ports are checked only through
-  the top, so a fault in its low estimate bits is not seen.
+  the top, so a fault in its estimate bits that ``sct_chan_out`` does not
+  take (bits [7:0] and [31:24], the low byte of each estimate) is not seen.
+  A probe of the partitions' ``est_`` ports from the top bench is not
+  possible, since sign-off's design check fails a bench that reaches inside
+  the design (``bench/inside``, seen on such a probe).
 - Gate-level runs are sign-off's own: every bench run on the synthesized and
   final netlists of each level, with the other level as RTL, from three random
   start states and from all ones, without cell delays. They found the noise
   registers that a closed clock gate kept from their reset in simulation
-  (runs/signoff_top1). The bench itself has no run from a random start.
+  (runs/signoff_top1). The bench's own random start is that of ``reset_min``.

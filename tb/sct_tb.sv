@@ -49,6 +49,13 @@ module sct_tb;
 
   localparam int REAL_SPACING = 24;
 
+  // Reset sweep windows in core cycles from the link edge that samples a chip. The chip reaches
+  // the FIFO's output register within 16 cycles, and a STATUS read started at the next hclk
+  // edge crosses the bridge and back within 14.
+  localparam int LINK_SWEEP = 17;
+  localparam int CORE_SWEEP = 17;
+  localparam int FABRIC_SWEEP = 14;
+
 
   // ports of the design
   logic core_clk = 1'b0;
@@ -190,6 +197,8 @@ module sct_tb;
   logic [128:0] cur_words [0:REF_WORDS-1];
   int cur_len = 0;
   longint unsigned cur_tap_cycle = 0;
+  longint unsigned cur_word_cycle [0:REF_WORDS-1];
+  bit cur_tail_stalled = 1'b0;
   bit tap_waiting = 1'b0;
   logic [128:0] tap_held = '0;
 
@@ -523,6 +532,26 @@ module sct_tb;
     end
   endfunction
 
+  // with tap_ready high over the direction words, each user's update takes a fixed number of
+  // cycles for its path: 82 invalid, 117 kept above the floor, 138 restarted
+  function automatic void check_direction_timing(int slot);
+    int gap;
+    int pair;
+    bit valid;
+    if (cur_tail_stalled) return;
+    for (int u = 1; u < 16; u++) begin
+      gap = int'(cur_word_cycle[257 + 2 * u] - cur_word_cycle[256 + 2 * u]);
+      pair = int'(cur_word_cycle[258 + 2 * u] - cur_word_cycle[257 + 2 * u]);
+      valid = cur_words[REF_WORDS - 1][u];
+      if (verbose) note($sformatf("refined record of slot %0d: user %0d (valid %0d) %0d cycles after user %0d",
+                                  slot, u, valid, gap, u - 1));
+      if (pair != 1 || (!valid && gap != 82) || (valid && gap != 117 && gap != 138)) begin
+        fail($sformatf("refined record of slot %0d: direction words of user %0d (valid %0d) %0d and %0d cycles after user %0d",
+                       slot, u, valid, gap, gap + pair, u - 1));
+      end
+    end
+  endfunction
+
   function automatic void take_record();
     int kind;
     int slot;
@@ -545,6 +574,7 @@ module sct_tb;
     end
     if (verbose) note($sformatf("%s record of slot %0d, %0d words", kind_name(kind), slot, cur_len));
     compare_record(found, slot);
+    if (kind == 1 && cur_len == REF_WORDS) check_direction_timing(slot);
     arm_state[found] = SEEN;
     arm_got[found] = slot;
     arm_tap_cycle[found] = cur_tap_cycle;
@@ -645,6 +675,8 @@ module sct_tb;
     end else if (core_acted) begin
       tap_waiting = tap_valid && !tap_ready;
       tap_held = {tap_last, tap_data};
+      if (cur_len == 0) cur_tail_stalled = 1'b0;
+      if (cur_len >= 256 && tap_valid && !tap_ready) cur_tail_stalled = 1'b1;
       if (tap_valid && tap_ready) begin
         if (cur_len == 0) begin
           if (stall_on_refined && tap_data[16]) begin
@@ -660,6 +692,7 @@ module sct_tb;
           end
         end
         cur_words[cur_len] = {tap_last, tap_data};
+        cur_word_cycle[cur_len] = cycle;
         cur_len++;
         if (cur_len == 257) cur_tap_cycle = cycle;
         if (tap_last) begin
@@ -1050,6 +1083,27 @@ module sct_tb;
 
   // resets assert at any time and release just after an edge of their own clock
 
+  // every reset held from time zero for exactly its minimum length, counted in its own clock
+  task automatic startup_min();
+    fork
+      begin
+        repeat (16) @(posedge link_clk);
+        #(0.4);
+        link_rst_n = 1'b1;
+        @(posedge core_clk);
+        #(0.4);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (16) @(posedge hclk);
+        #(0.4);
+        hresetn = 1'b1;
+      end
+    join
+    repeat (8) hclk_tick();
+    reg_expect(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF, "ID after reset");
+  endtask
+
   task automatic startup();
     int order;
     #(20 * link_period + random_below(200));
@@ -1204,13 +1258,13 @@ module sct_tb;
 
   // tests
 
-  // slot 0 is sent fast, since no refinement runs while it arrives. Slots 1 and 2 follow at the
-  // real rate, the decisions of slots 0 and 1 are offered at chip 536 of the next slot, and the
-  // run ends with the last chip of slot 2, whose own decisions would need a fourth slot.
+  // slot 0 is sent fast, since no refinement runs while it arrives. Slots 1 to 3 follow at the
+  // real rate and the decisions of slots 0 to 2 are offered at chip 536 of the next slot. Slot 3
+  // carries the last refinement and has no decisions of its own.
   task automatic test_workload();
     longint unsigned worst;
     int last;
-    case_limit = 3;
+    case_limit = 4;
     link_spacing = link_fast_spacing;
     tap_ready_percent = 100;
     load_case(case_name);
@@ -1684,6 +1738,7 @@ module sct_tb;
     bit fabric_hit;
     int last;
     int arm;
+    longint unsigned started;
     core_hit = kind == 1 || kind == 3;
     link_hit = kind == 0 || kind == 3;
     fabric_hit = kind == 2 || kind == 3;
@@ -1694,7 +1749,10 @@ module sct_tb;
       begin
         @(posedge hclk);
         #(hclk_drive);
+        started = cycle;
         ahb_access(1'b0, STATUS_ADDR, 3'd2, '0, value, response);
+        if (verbose) note($sformatf("STATUS read of reset kind %0d delay %0d took %0d core cycles, response %0d",
+                                    kind, delay, cycle - started, response));
         if (response == OKAY && (value[6:0] & ~STALE) != '0) begin
           fail($sformatf("STATUS %h read across a reset", value));
         end
@@ -1747,10 +1805,10 @@ module sct_tb;
     start_repeat_traffic();
     arm = arm_repeat_mid(0, 0, 1'b0);
     wait_arm(arm, 200.0, "first midamble record");
-    for (int delay = 0; delay < 16; delay += 3) reset_iteration(0, delay, 300);
-    for (int delay = 0; delay < 24; delay += 6) reset_iteration(1, delay, 700);
-    for (int delay = 0; delay < 16; delay += 4) reset_iteration(2, delay, 300);
-    for (int delay = 0; delay < 16; delay += 7) reset_iteration(3, delay, 300);
+    for (int delay = 0; delay < LINK_SWEEP; delay++) reset_iteration(0, delay, 300);
+    for (int delay = 0; delay < CORE_SWEEP; delay++) reset_iteration(1, delay, 700);
+    for (int delay = 0; delay < FABRIC_SWEEP; delay++) reset_iteration(2, delay, 300);
+    for (int delay = 0; delay < CORE_SWEEP; delay++) reset_iteration(3, delay, 300);
     link_run = 1'b0;
   endtask
 
@@ -1827,7 +1885,7 @@ module sct_tb;
       "stalls": watchdog = 1500.0;
       "framing": watchdog = 1500.0;
       "ring_sweep": watchdog = 1500.0;
-      "reset_min": watchdog = 3000.0;
+      "reset_min": watchdog = 5000.0;
       "case": watchdog = 1200.0 * case_list.size();
       default: watchdog = 1200.0;
     endcase
@@ -1845,7 +1903,11 @@ module sct_tb;
         finish_bench();
       end
     join_none
-    startup();
+    if (test_name == "reset_min") begin
+      startup_min();
+    end else begin
+      startup();
+    end
     case (test_name)
       "workload": test_workload();
       "stalls": test_stalls();
