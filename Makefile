@@ -353,3 +353,161 @@ $(FLAT_DIR)/%.rpt: $(SRAM_VIEWS) FORCE
 .PHONY: equiv part-equiv top-equiv
 equiv: part-equiv top-equiv
 include tools/equiv.mk
+
+# hand-off views
+
+# Each level is handed off from its routed database as it stands: GDS, abstract,
+# Liberty and SPEF per corner, netlist, and constraints per mode and corner.
+# The databases are named by their absolute paths, which no flow rule makes,
+# so that the hand-off never rebuilds a level; a missing one fails the target.
+HANDOFF_DIR := build/handoff
+HANDOFF_THREADS ?= 2
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_RESULTS_$(PART) ?= $(PART_DIR)/results
+HANDOFF_RESULTS_$(TOP) ?= $(TOP_DIR)/results
+HANDOFF_RESULTS_$(PART)_eco ?= build/$(PART)_eco/results
+HANDOFF_RESULTS_$(TOP)_eco ?= build/$(TOP)_eco/results
+STA_EXE ?= sta
+
+$(HANDOFF_DIR)/%: THREADS = $(HANDOFF_THREADS)
+
+HANDOFF_CELLS_slow := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+HANDOFF_CELLS_typ := $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+HANDOFF_CELLS_fast := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+HANDOFF_SRAM_slow := slow_1p08V_125C
+HANDOFF_SRAM_typ := typ_1p20V_25C
+HANDOFF_SRAM_fast := fast_1p32V_m55C
+
+# Liberty of a level at a corner: $(1) hand-off folder, $(2) corner; the top
+# takes its partitions by the views handed off beside it
+handoff_part_folder = $(subst $(TOP),$(PART),$(1))
+handoff_liberty = $(HANDOFF_CELLS_$(2)) \
+	$(if $(findstring $(TOP),$(1)),\
+		$(call macro_libs,$(TOP_MACROS),_$(HANDOFF_SRAM_$(2)).lib) \
+		$(abspath $(HANDOFF_DIR)/$(call handoff_part_folder,$(1))/$(PART)_$(2).lib),\
+		$(call macro_libs,$(PART_MACROS),_$(HANDOFF_SRAM_$(2)).lib))
+handoff_design = $(if $(findstring $(TOP),$(1)),$(TOP),$(PART))
+handoff_results = $(abspath $(HANDOFF_RESULTS_$(1)))
+
+# $(1) hand-off folder, $(2) corner
+define handoff_corner
+$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1))_$(2).spef: $(call handoff_results,$(1))/6_final_$(2).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1))_$(2).lib $(if $(filter slow,$(2)),$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)).lef \
+		$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)).v) &: \
+		$(call handoff_results,$(1))/6_final.odb $(call handoff_results,$(1))/6_final_$(2).spef \
+		constraints/$(call handoff_design,$(1)).func.sdc flow/handoff_views.tcl $(SRAM_VIEWS) \
+		$(filter $(abspath $(HANDOFF_DIR))/%,$(call handoff_liberty,$(1),$(2)))
+	@mkdir -p $(HANDOFF_DIR)/$(1)/logs
+	rm -f $$@
+	HANDOFF_CORNER=$(2) HANDOFF_DESIGN=$(call handoff_design,$(1)) HANDOFF_LIBERTY='$(call handoff_liberty,$(1),$(2))' \
+	HANDOFF_DB=$(call handoff_results,$(1))/6_final.odb HANDOFF_SPEF=$(call handoff_results,$(1))/6_final_$(2).spef \
+	HANDOFF_SDC=$(abspath constraints/$(call handoff_design,$(1)).func.sdc) \
+	HANDOFF_LIB=$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1))_$(2).lib \
+	$(if $(filter slow,$(2)),HANDOFF_LEF=$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)).lef \
+		HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)).v) \
+	$$(call run_pnr,flow/handoff_views.tcl,$(HANDOFF_DIR)/$(1)/logs/views_$(2).log)
+	test -s $(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1))_$(2).lib
+endef
+
+# $(1) hand-off folder, $(2) mode, $(3) corner; the budgets are resolved in
+# the open timer that sign-off times the constraints in, on the handed-off
+# netlist, since the router's mean clock arrival took another register as
+# reference (6 ps apart on the partition)
+define handoff_mode
+$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1))_$(2)_$(3).sdc: $(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)).v \
+		$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1))_$(3).spef $(wildcard constraints/$(call handoff_design,$(1)).*.sdc) \
+		flow/handoff_sdc.tcl $(SRAM_VIEWS) $(filter $(abspath $(HANDOFF_DIR))/%,$(call handoff_liberty,$(1),$(3)))
+	@mkdir -p $(HANDOFF_DIR)/$(1)/logs
+	rm -f $$@
+	HANDOFF_CORNER=$(3) HANDOFF_MODE=$(2) HANDOFF_DESIGN=$(call handoff_design,$(1)) \
+	HANDOFF_LIBERTY='$(call handoff_liberty,$(1),$(3))' HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)).v \
+	HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1))_$(3).spef \
+	HANDOFF_SDC=$(abspath constraints/$(call handoff_design,$(1)).$(2).sdc) HANDOFF_OUT=$$@ \
+	$(STA_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_sdc.tcl \
+		> $(HANDOFF_DIR)/$(1)/logs/sdc_$(2)_$(3).log 2>&1 || (tail -30 $(HANDOFF_DIR)/$(1)/logs/sdc_$(2)_$(3).log; exit 1)
+	test -s $$@
+
+# the written constraints read alone by the open timer on the handed-off
+# netlist, against the level's own constraints in the same timer
+$(HANDOFF_DIR)/$(1)/check/$(2)_$(3).txt: $(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1))_$(2)_$(3).sdc \
+		$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)).v $(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1))_$(3).spef \
+		flow/handoff_check.tcl scripts/compare_slack.py $(SRAM_VIEWS) \
+		$(filter $(abspath $(HANDOFF_DIR))/%,$(call handoff_liberty,$(1),$(3)))
+	@mkdir -p $$(@D)
+	rm -f $$@
+	CHECK_LIBERTY='$(call handoff_liberty,$(1),$(3))' CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)).v \
+	CHECK_DESIGN=$(call handoff_design,$(1)) CHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1))_$(3).spef \
+	CHECK_OWN=1 CHECK_SDC=constraints/$(call handoff_design,$(1)).$(2).sdc CHECK_REPORT=$$(@D)/$(2)_$(3).own \
+	$(STA_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_check.tcl > $$(@D)/$(2)_$(3).own.log 2>&1
+	CHECK_LIBERTY='$(call handoff_liberty,$(1),$(3))' CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)).v \
+	CHECK_DESIGN=$(call handoff_design,$(1)) CHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1))_$(3).spef \
+	CHECK_OWN=0 CHECK_SDC=$$< CHECK_REPORT=$$(@D)/$(2)_$(3).handoff \
+	$(STA_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_check.tcl > $$(@D)/$(2)_$(3).handoff.log 2>&1
+	python3 scripts/compare_slack.py --name '$(1) $(2) $(3)' --own $$(@D)/$(2)_$(3).own \
+		--handoff $$(@D)/$(2)_$(3).handoff --log $$(@D)/$(2)_$(3).handoff.log > $$@.part || (cat $$@.part; exit 1)
+	mv $$@.part $$@
+	cat $$@
+endef
+
+# $(1) hand-off folder
+define handoff_level
+$(call handoff_results,$(1))/%:
+	@echo "$$@ is missing: the level's flow (make gds) or ECO (make eco) must run first"
+	@exit 1
+
+$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)).gds: $(call handoff_results,$(1))/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(1),$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_mode,$(1),$(mode),$(corner)))))
+
+HANDOFF_FILES_$(1) := $(foreach name,.gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc)),\
+	$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1))$(name)) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/check/$(mode)_$(corner).txt))
+endef
+
+$(foreach folder,$(PART) $(TOP) $(PART)_eco $(TOP)_eco,$(eval $(call handoff_level,$(folder))))
+
+# joint-detector pin order and black box of the top, held equal to the
+# committed copies in views/; the ECO keeps every pin in place, so its views
+# must match them too
+VIEW_FILES := $(TOP)_jd_pins.txt $(TOP)_bb.v
+
+define handoff_views
+$(HANDOFF_DIR)/$(1)/$(TOP)_jd_pins.txt: $(call handoff_results,$(1))/6_final.def scripts/pin_order.py
+	@mkdir -p $$(@D)
+	python3 scripts/pin_order.py $$< --design $(TOP) --prefix dec_ tap_ --output $$@
+
+$(HANDOFF_DIR)/$(1)/$(TOP)_bb.v: rtl/$(TOP).sv $(call handoff_results,$(1))/6_final.v scripts/blackbox.py
+	@mkdir -p $$(@D)
+	python3 scripts/blackbox.py --design $(TOP) --rtl rtl/$(TOP).sv --netlist $(call handoff_results,$(1))/6_final.v --output $$@
+
+.PHONY: views-$(1)
+views-$(1): $(foreach file,$(VIEW_FILES),$(HANDOFF_DIR)/$(1)/$(file))
+	@for file in $(VIEW_FILES); do \
+		cmp $(HANDOFF_DIR)/$(1)/$$$$file views/$$$$file || \
+			{ echo "views/$$$$file differs from the one rebuilt from $(1) (make views-update copies the frozen one)"; exit 1; }; \
+	done
+	@echo "views/ equal to the views rebuilt from $(1)"
+endef
+
+$(foreach folder,$(TOP) $(TOP)_eco,$(eval $(call handoff_views,$(folder))))
+
+.PHONY: handoff handoff-frozen handoff-eco views views-update
+handoff: handoff-frozen handoff-eco
+
+handoff-frozen: $(HANDOFF_FILES_$(PART)) $(HANDOFF_FILES_$(TOP)) views-$(TOP)
+
+handoff-eco: $(HANDOFF_FILES_$(PART)_eco) $(HANDOFF_FILES_$(TOP)_eco) views-$(TOP)_eco
+
+views: views-$(TOP)
+
+views-update: $(foreach file,$(VIEW_FILES),$(HANDOFF_DIR)/$(TOP)/$(file))
+	@mkdir -p views
+	cp $^ views/

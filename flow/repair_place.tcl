@@ -17,6 +17,19 @@ proc clock_net {net} {
   return 0
 }
 
+# A held port buffer stands at its pin in the size of the added ones, so that
+# the long wire lies behind it, where repair can buffer it. Global placement
+# had left some output buffers of drive 1 up to 1.2 mm from their pins, over
+# their capacitance limit.
+proc hold_port_buffer {inst bterm port_buffer} {
+  if {[[$inst getMaster] getName] != [$port_buffer getName]} {
+    $inst swapMaster $port_buffer
+  }
+  set box [$bterm getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setDoNotTouch 1
+}
+
 set added 0
 set held 0
 foreach bterm [$block getBTerms] {
@@ -31,7 +44,7 @@ foreach bterm [$block getBTerms] {
   set direct {}
   foreach iterm $pins {
     if {[is_buffer [$iterm getInst]]} {
-      [$iterm getInst] setDoNotTouch 1
+      hold_port_buffer [$iterm getInst] $bterm $port_buffer
       incr held
     } else {
       lappend direct $iterm

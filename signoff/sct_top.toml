@@ -98,3 +98,12 @@ reason = "the interrupt is a level, synchronised into the fabric domain"
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
 reason = "the bus takes word accesses only, so the byte offset is never read, and it serves sequential and non-sequential transfers alike"
+
+# joint-detector pin order and black box, generated from the routed top by make views
+[[rebuilt]]
+committed = "views/sct_top_jd_pins.txt"
+built = "build/handoff/sct_top/sct_top_jd_pins.txt"
+
+[[rebuilt]]
+committed = "views/sct_top_bb.v"
+built = "build/handoff/sct_top/sct_top_bb.v"

@@ -1,0 +1,340 @@
+Integration notes
+=================
+
+Ericetum-SCT is handed to chip integration as one hardened block, ``sct_top``,
+which holds four placed copies of the hardened partition ``sct_partition``.
+Both levels are delivered, each as a frozen view and as an ECO view for the
+kit update. The block sits with its sample-link pins facing the digital front
+end (west), its AHB-Lite and scan pins facing the fabric (south), and its
+decision and tap pins facing the joint detector (east).
+
+Figures in these notes come from layout run T16 of the top and P18 of the
+partition, and from flat timing of both routed levels on T16 (``make
+flat-timing``). They are refreshed with every layout run that is handed off.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view of both levels, frozen and ECO, into
+``build/handoff/``. ``make handoff-frozen`` and ``make handoff-eco`` write one
+set each. The views are taken from each level's routed database as it stands,
+and a missing database fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file (in ``build/handoff/LEVEL/``)
+     - content
+   * - ``DESIGN.gds``
+     - layout, with the SRAMs and, at the top, the routed partitions merged in
+   * - ``DESIGN.lef``
+     - abstract of the pins and the obstructions of every used layer
+   * - ``DESIGN_slow.lib``, ``DESIGN_typ.lib``, ``DESIGN_fast.lib``
+     - timing view from the routed layout and its extracted parasitics, one
+       corner each, with the clock latency inside the block in its arcs
+   * - ``DESIGN.v``
+     - routed netlist
+   * - ``DESIGN_slow.spef``, ``DESIGN_typ.spef``, ``DESIGN_fast.spef``
+     - extracted parasitics
+   * - ``DESIGN_MODE_CORNER.sdc``
+     - constraints of mode ``func`` or ``shift`` at one corner, standing alone
+   * - ``check/MODE_CORNER.txt``
+     - slack under the hand-off constraints against the block's own
+   * - ``sct_top_jd_pins.txt``, ``sct_top_bb.v``
+     - joint-detector pin order and black box (top only)
+
+``LEVEL`` is ``sct_partition`` or ``sct_top`` for the frozen views and
+``sct_partition_eco`` or ``sct_top_eco`` for the ECO views. The top's timing
+views treat the partitions by the partition's views of the same set.
+
+The netlist contains no fill, tap or antenna diode cells. The SPEF still names
+the diodes' pins, so the timer warns about them when it reads the SPEF on the
+netlist. The diodes load their nets by a few femtofarads, which the timing
+views and the sign-off include.
+
+Constraints
+~~~~~~~~~~~
+
+The block's own constraints count every port budget from the mean clock
+arrival at its registers, which a helper of the sign-off tool works out on
+the layout. Integration has no such helper, so each hand-off file states the
+budgets as plain numbers counted from the clock port. Each number is the
+budget plus the clock arrival at the register nearest the mean, late for
+``-max`` and early for ``-min``, added at inputs and taken off at outputs. The
+arrivals differ by corner, so there is one file per mode and corner, and the
+file names the arrival that it used.
+
+Every file is read back in a fresh session of the open timer on the handed-off
+netlist and SPEF, and its setup and hold slack at every port is held within
+5 ps of the block's own constraints on the same netlist. The hand-off fails
+otherwise, and also when the timer reports anything while reading the file.
+
+Clocks
+------
+
+The three clocks are mutually asynchronous. Insertion delay runs from the
+clock port to the clock pins of registers and SRAMs, across both levels, with
+5% OCV (late arrivals).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period (func)
+     - slow corner
+     - typical corner
+     - fast corner
+   * - core
+     - ``core_clk`` (southwest corner)
+     - 7.8125 ns
+     - 2.603 to 3.215 ns, mean 3.008 ns at the top's registers
+     - 1.600 to 1.962 ns, mean 1.857 ns
+     - 1.051 to 1.276 ns, mean 1.215 ns
+   * - sample link
+     - ``link_clk`` (west)
+     - 32.552 ns
+     - 1.330 to 1.405 ns
+     - 0.833 to 0.866 ns
+     - 0.542 to 0.564 ns
+   * - fabric
+     - ``hclk`` (south)
+     - 10.0 ns
+     - 1.594 to 1.618 ns
+     - 0.970 to 0.996 ns
+     - 0.634 to 0.652 ns
+
+The core clock figures at the slow and fast corners are from flat timing on
+T16, and the typical ones from T16's own clock report, which adds each
+partition's internal latency from its own run. The core clock's limits are
+5.1 ns of insertion and 0.7 ns of skew at every corner. The SRAM clock pins are
+taken about 0.35 ns early on purpose, so they set the low end of each core
+range. The joint detector's tree should be balanced to the mean at the top's
+registers, which is also the reference of the hand-off constraints. In
+``shift`` every clock has a period of 40 ns.
+
+Resets
+------
+
+Each clock domain has an active-low reset, asserted asynchronously and
+released through a two-flop synchronizer in its own domain. Each reset is
+also synchronized into the other domain of every crossing that it touches.
+The resets can be asserted alone or together, in any order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect when asserted alone
+   * - ``core_rst_n``
+     - 16 ``link_clk`` periods
+     - Clears the core domain: partitions, code generator, covariance and
+       vector memories (by a sweep after release) and the configuration copy.
+       The FIFO clears both pointers and drops samples without flagging an
+       overflow. Core-domain registers answer ERROR on AHB. The register file
+       is copied again before the first slot is joined.
+   * - ``link_rst_n``
+     - 16 ``link_clk`` periods
+     - Clears the FIFO's write side and, through the core domain's copy, its
+       read side. Chips in flight are lost, and the core rejoins at the next
+       slot start. Taps, covariances and direction vectors are kept.
+   * - ``hresetn``
+     - 16 ``hclk`` periods
+     - Clears the register file and the bridge's ``hclk`` half. The core side
+       clears its half of the handshake and then receives the reset values,
+       so with ``CTRL.RUN`` at 0 it leaves the sample stream until software
+       sets it again.
+
+While the core domain is in reset, ``dec_ready`` and ``tap_valid`` are low.
+The AHB-Lite slave takes transfers from the third ``hclk`` cycle after
+``hresetn`` rises. A chip on the sample link in the first cycle after
+``link_rst_n`` rises is kept. The resets are timed as crossings in ``func``
+(7.8 ns from the pin without clock latency) and must be held high throughout
+``shift``.
+
+Port timing
+-----------
+
+Budgets count from the mean clock arrival at the block's registers and are
+the same at every corner. Minimum input and output delays are 0 ns. The block
+expects its inputs driven by ``sg13g2_buf_4`` and its outputs loaded with
+20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - func
+     - shift
+   * - sample link
+     - ``smp_valid``, ``smp_data[191:0]``
+     - ``link_clk``
+     - 15.0 ns input
+     - 10.0 ns
+   * - decisions
+     - ``dec_valid``, ``dec_last``, ``dec_data[63:0]`` in, ``dec_ready`` out
+     - ``core_clk``
+     - 3.1 ns input, 3.5 ns output
+     - 10.0 ns
+   * - taps
+     - ``tap_valid``, ``tap_last``, ``tap_data[127:0]`` out, ``tap_ready`` in
+     - ``core_clk``
+     - 3.1 ns input, 3.5 ns output
+     - 10.0 ns
+   * - AHB-Lite
+     - ``ahb_*``
+     - ``hclk``
+     - 4.5 ns input, 5.0 ns output
+     - 10.0 ns
+   * - scan
+     - ``scan_en``, ``scan_in[13:0]``, ``scan_out[13:0]``
+     - ``core_clk``
+     - 1.953 ns (25% of the period)
+     - 10.0 ns
+   * - scan
+     - ``scan_in[14]``, ``scan_out[14]``
+     - ``link_clk``
+     - 8.138 ns
+     - 10.0 ns
+   * - scan
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``hclk``
+     - 2.5 ns
+     - 10.0 ns
+
+The hand-off constraints give the same budgets from the clock port. For
+example, the decisions' input budget at the slow corner in ``func`` reads
+6.043 ns on T16, which is 3.1 ns plus the arrival of 2.943 ns at the reference
+register.
+
+Joint-detector pins
+-------------------
+
+The 198 ``dec_`` and ``tap_`` pins lie on the east edge, on Metal3, from
+``tap_data[127]`` in the north to ``dec_last`` in the south. Their order,
+layer and centres are in ``views/sct_top_jd_pins.txt``, which
+``scripts/pin_order.py`` writes from the routed DEF. The black box
+``views/sct_top_bb.v`` has the top's ports only, in the order of the RTL, and
+``scripts/blackbox.py`` writes it after checking that the routed netlist has
+exactly these ports. ``make views`` rebuilds both from the frozen database and
+fails when they differ from the committed files, and ``make views-update``
+replaces the committed files.
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS``. The top's supply pins are its
+TopMetal2 straps, 4 um wide at a pitch of 40 um, which run east to west over
+the whole die. TopMetal1 straps of the same width and pitch run north to
+south under them. A ring of TopMetal1 and TopMetal2, 8 um wide with 5 um
+spacing, lies 2 um outside the core. The chip's grid joins the block on
+TopMetal2, at the ring or the ends of the straps. Every TopMetal2 line wider than 5 um
+keeps 5 um from a parallel neighbour over 50 um (TM2.bR), and the chip's grid
+must keep that rule against the ring.
+
+Inside the top, each partition's TopMetal1 straps, which are the partition's
+supply pins, meet the top's TopMetal2 straps by vias only.
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of the 3%
+     - measured
+     - run
+   * - ``sct_partition``
+     - 1.5%
+     - 0.072%
+     - sign-off of P18
+   * - ``sct_top`` (to the partitions' pins)
+     - 1.5%
+     - 0.042%
+     - sign-off of T16
+
+Drop in the chip's grid above the TopMetal2 straps is not part of either
+share.
+
+Scan
+----
+
+Full scan runs in mode ``shift``, with every clock at 40 ns (25 MHz) from the
+tester, ``scan_en`` and ``test_mode`` held at 1 and the resets held high.
+``test_mode`` opens every clock gate through its test enable and takes each
+synchronized reset straight from its pin. It must be 0 in functional use.
+Chains never mix clock domains, so no lockup latch is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - place
+     - clock
+     - length (flops)
+   * - 0 to 11
+     - chain c of ``u_partN`` is chain 3N+c
+     - ``core_clk``
+     - 1,528 or 1,529
+   * - 12, 13
+     - top
+     - ``core_clk``
+     - 5,049 each
+   * - 14
+     - top
+     - ``link_clk``
+     - 2,154
+   * - 15
+     - top
+     - ``hclk``
+     - 291
+
+The lengths are those of T16 and of the partition's placement run. The
+falling-edge input registers of the SRAM wrappers come first in their chains,
+next to ``scan_in``. The scan pins lie next to ``core_clk`` at the southwest
+corner.
+
+SRAMs
+-----
+
+The block holds 20 single-port SRAMs of the kit: in each partition three
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` (the sample ring) and one
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` (the tap store), and in the top three
+``RM_IHPSG13_1P_256x48_c2_bm_bist`` (covariances) and one
+``RM_IHPSG13_1P_64x64_c2_bm_bist`` (direction vectors). No BIST is built in.
+Every macro's BIST port is tied off inside its wrapper, so the macros cannot
+be tested through it from the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro pin
+     - tied to
+   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``
+     - 0
+   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - all 0
+   * - ``A_DLY``
+     - 1
+   * - ``A_BM``
+     - 1 on the used bits, 0 on the unused ones (the upper 16 bits of the
+       512x64 and 15 bits of the 256x64)
+
+Frozen and ECO views
+--------------------
+
+After the frozen design signed off, the kit was updated: every drive-1 buffer
+and inverter (``sg13g2_buf_1``, ``sg13g2_inv_1``) and every delay cell
+(``sg13g2_dlygate4sd*``) is banned, and the capacitance of Metal1 to Metal5 is
+10% higher. The ECO views are that update taken on the frozen database of each
+level, partition first. The outline, pins and SRAMs stay in place, so the
+LEF's pins, the pin order and the black box are those of the frozen views, and
+``make handoff-eco`` fails if its pin order or black box differs from the
+committed files. The netlist, GDS, Liberty, SPEF and constraints differ, since
+cells were swapped and the parasitics were extracted with the raised
+capacitance. The ECO views are rebuilt by ``make eco`` followed by ``make
+handoff-eco``.
