@@ -282,8 +282,10 @@ FORCE:
 # the whole sign-off: both levels built, the partition signed off before the
 # top, whose levels check reads the partition's report, then the project's
 # own checks
-.PHONY: signoff
-signoff: gds
+.PHONY: signoff signoff-frozen
+signoff: signoff-frozen
+
+signoff-frozen: gds views
 	signoff run signoff/$(PART).toml --record
 	signoff run signoff/$(TOP).toml --record
 	python3 scripts/check_route.py --level $(PART) --build $(PART_DIR)
