@@ -182,3 +182,49 @@ scan enable differ. T17's shift setup is no longer the reset path: shift mode
 holds the resets high, as the tester does (specification, Clocks and resets).
 The skew of 0.566 ns lies within the specification's 0.7 ns but above the aim
 of 0.55 ns, which would leave room for the kit update.
+
+K10 and K11: port buffers at their pins, and a shorter SRAM lead
+-----------------------------------------------------------------
+
+T17 failed sign-off's capacitance limit at two output buffers of drive 1
+(``tap_data[120]`` and ``tap_data[75]``, 328 and 304 fF against 300), which
+global placement had left up to 1.2 mm from their pins, where the held
+buffers could not be repaired. Every held port buffer now stands at its pin
+at drive 4 (T18, P20). The layout changed throughout, and the skew rose to
+0.653 ns at the slow corner, which shows again how far near-equal layouts
+spread.
+
+K11 tried a lead of 0.30 ns for the SRAM clock pins on T18's scripts (a
+layout of its own, not kept). The skew fell to 0.593 ns, but the partition's
+setup slack fell from 0.179 to 0.062 ns on the SRAM read paths, which the
+lead protects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - insertion, slow (ns)
+     - skew, slow (ns)
+     - skew, fast (ns)
+     - partition setup, slow (ns)
+     - top setup, slow (ns)
+   * - T18, lead 0.35 ns
+     - 2.486 to 3.139
+     - 0.653
+     - 0.280
+     - 0.179
+     - 0.641
+   * - K11, lead 0.30 ns
+     - 2.678 to 3.271
+     - 0.593
+     - 0.287
+     - 0.062
+     - 0.416
+
+In T18 the earliest pins are the top's SRAMs (2.486 ns) and the latest the
+SRAM read-capture registers of ``u_part3`` (3.139 ns). Inside a partition
+the registers spread over about 0.5 ns, from the falling-edge SRAM input
+registers, aimed early, to the read-capture registers at the far end of the
+SRAM column from the partition's clock pin. That spread, not the top's
+balance, now sets the skew. The aim of 0.55 ns is not reached, and T18 is
+kept with the plan's lead of 0.35 ns.

@@ -478,6 +478,28 @@ of the partition's routed run of their time.
      - 3.10, 0.57 (flat)
      - 69,756
      - clock_skew
+   * - P20
+     - partition
+     - ECO
+     - 0.179
+     - 0
+     - 0.101
+     - 0
+     - 0
+     - 1.40, 0.57
+     - 23,052
+     - clock_skew
+   * - T18
+     - top
+     - ECO
+     - 0.641
+     - 0
+     - 0.094
+     - 0
+     - 0
+     - 3.14, 0.65 (flat)
+     - 71,041
+     - clock_skew
 
 Cells count placed instances without fill cells. The negative WNS of P14, T8
 and T9 are the scan inputs' paths into the falling-edge SRAM input registers
@@ -495,3 +517,5 @@ over their capacitance limit.
 
 P19 and T17 take the router's wire estimates from the kit's extraction rules
 in every stage (clock_skew, K9), and hold the resets high in shift mode.
+P20 and T18 hold every port buffer at its pin at drive 4 (clock_skew, K10).
+They are the frozen layouts that the sign-off records name.
