@@ -30,9 +30,10 @@ CLOCK_SKEW_LIMIT ?= 0.08
 # with the platform's layer values alone the top's tree came out of routing
 # 0.16 ns later than estimated on average, and up to 0.34 ns
 ESTIMATE_RULES ?= $(KIT)/rcx_patterns.rules
-PNR_ESTIMATE_FILES = tools/estimate_rc.tcl $(ESTIMATE_RULES)
+PNR_ESTIMATE_FILES = tools/estimate_rc.tcl tools/clock_even.tcl $(ESTIMATE_RULES)
 PNR_ENV = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) CTS_TOOL_ARGS='-max_skew $(CLOCK_SKEW_LIMIT)' \
-	LAYER_PARASITICS_FILE=$(abspath tools/estimate_rc.tcl) ESTIMATE_RULES=$(abspath $(ESTIMATE_RULES))
+	LAYER_PARASITICS_FILE=$(abspath tools/estimate_rc.tcl) ESTIMATE_RULES=$(abspath $(ESTIMATE_RULES)) \
+	CLOCK_EVEN_TCL=$(abspath tools/clock_even.tcl)
 
 # a script of OpenROAD commands on the router, $(1) script, $(2) log
 define run_pnr
