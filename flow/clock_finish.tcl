@@ -440,6 +440,11 @@ foreach round {1 2} {
   }
 }
 
+# the router's own evening of the tree, where the level asks for it
+if {[info exists ::env(CLOCK_EVEN)] && $::env(CLOCK_EVEN)} {
+  source $::env(CLOCK_EVEN_TCL)
+}
+
 # Repair would size the tree's cells for area and undo its balance (the
 # tap store's falling-edge registers ended 0.4 ns late): the tree is held.
 proc tree_cells {root} {

@@ -16,3 +16,8 @@ export MACRO_PLACE_HALO = 10 10
 export SCAN_CHAIN_PLAN = 0 core_clk 1 core_clk 2 core_clk
 
 include $(LEVEL_DIR)/place.mk
+
+# clock: the SRAM read-capture registers spread along the SRAM column's pin
+# band came 0.3 ns apart in the built tree, so the router evens the tree out
+# after the SRAM joins
+export CLOCK_EVEN = 1
