@@ -282,12 +282,24 @@ FORCE:
 # the whole sign-off: both levels built, the partition signed off before the
 # top, whose levels check reads the partition's report, then the project's
 # own checks
-.PHONY: signoff signoff-frozen
-signoff: signoff-frozen
+.PHONY: signoff signoff-runs signoff-checks frozen-checks
+signoff:
+	$(MAKE) --no-print-directory gds eco views-$(TOP) views-$(TOP)_eco
+	$(MAKE) --no-print-directory -j 2 signoff-runs signoff-checks
 
-signoff-frozen: gds views
-	signoff run signoff/$(PART).toml --record
-	signoff run signoff/$(TOP).toml --record
+# one sign-off at a time, each partition before its top; a failed run does
+# not stop the ones after it, and fails the target at the end
+signoff-runs:
+	status=0; \
+	for config in $(PART) $(TOP) $(PART)_eco $(TOP)_eco; do \
+		signoff run signoff/$$config.toml --record || status=1; \
+	done; \
+	exit $$status
+
+signoff-checks:
+	$(MAKE) --no-print-directory -k frozen-checks eco-checks
+
+frozen-checks:
 	python3 scripts/check_route.py --level $(PART) --build $(PART_DIR)
 	python3 scripts/check_route.py --level $(TOP) --build $(TOP_DIR)
 	$(MAKE) --no-print-directory check-floorplan top-check-grid top-check-gds scan-check reset-check equiv flat-timing
@@ -513,3 +525,99 @@ views: views-$(TOP)
 views-update: $(foreach file,$(VIEW_FILES),$(HANDOFF_DIR)/$(TOP)/$(file))
 	@mkdir -p views
 	cp $^ views/
+
+# kit update
+
+# The update is taken by ECO on each frozen routed level, in folders of its
+# own, so that the frozen flow above rebuilds exactly as before.
+KIT_UPDATE_DIR := build/kit_update
+KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE_DIR)/,dont_use.txt replace.txt stronger.txt setRC.tcl \
+	rcx_patterns.max.rules rcx_patterns.nom.rules rcx_patterns.min.rules)
+KIT_STDCELL_LIBS := $(foreach c,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KIT)/lib/sg13g2_stdcell_$(c).lib)
+PART_ECO_DIR := build/$(PART)_eco
+TOP_ECO_DIR := build/$(TOP)_eco
+
+.PHONY: kit-update eco part-eco top-eco check-banned
+kit-update: $(KIT_UPDATE_FILES)
+eco: part-eco top-eco
+part-eco: $(PART_ECO_DIR)/results/6_final.gds
+top-eco: $(TOP_ECO_DIR)/results/6_final.gds
+
+$(KIT_UPDATE_DIR)/stamp: scripts/kit_update.py $(KIT_STDCELL_LIBS) $(KIT)/rcx_patterns.rules $(KIT)/setRC.tcl FORCE
+	$(call stamp)
+
+$(KIT_UPDATE_FILES) &: $(KIT_UPDATE_DIR)/stamp
+	python3 scripts/kit_update.py --out $(KIT_UPDATE_DIR)
+
+# Hold is repaired to a margin, because sign-off times it on its own
+# extraction and port budgets: after a repair to 0, the top's hold from its
+# input ports came out at 2 ps there.
+KIT_ECO_HOLD_MARGIN ?= 0.05
+# Register clock pins are held to 150 ps at the typical corner, where the
+# leaves run at 0.78 of their slow-corner slew; the ECO times slow and fast
+# only, so it mends leaves over 180 ps at the slow corner.
+KIT_ECO_CLOCK_SLEW ?= 0.18
+
+# the ECO of one level: $(1) ECO folder, $(2) configuration, $(3) frozen
+# results, $(4) partition views for the router
+define kit_eco_stage
+	rm -f $(1)/results/6_final.*
+	$(call flow_call,$(1),$(2)) BLOCK_VIEW_DIR=$(abspath $(4)) KIT_ECO_SOURCE=$(abspath $(3)) \
+		KIT_UPDATE_DIR=$(abspath $(KIT_UPDATE_DIR)) KIT_ECO_HOLD_MARGIN=$(KIT_ECO_HOLD_MARGIN) \
+		KIT_ECO_CLOCK_SLEW=$(KIT_ECO_CLOCK_SLEW) ESTIMATE_RULES=$(abspath $(KIT_UPDATE_DIR)/rcx_patterns.nom.rules) \
+		run RUN_SCRIPT=$(abspath flow/kit_eco.tcl) RUN_LOG_NAME_STEM=6_kit_eco
+	test -s $(1)/results/6_final.def
+	$(call flow_call,$(1),$(2)) BLOCK_VIEW_DIR=$(abspath $(4)) do-gds
+	cat $(1)/reports/kit_eco_summary.txt
+endef
+
+$(PART_ECO_DIR)/stamps/eco: $(PART_DIR)/results/6_final.odb $(PART_DIR)/results/6_final.gds $(PART_CONFIG) flow/platform.mk \
+		flow/kit_eco.tcl $(KIT_UPDATE_FILES) $(ESTIMATE_FILES) $(SRAM_VIEWS) FORCE
+	$(call stamp,$(KIT_ECO_HOLD_MARGIN) $(KIT_ECO_CLOCK_SLEW))
+
+$(PART_ECO_DIR)/results/6_final.gds: $(PART_ECO_DIR)/stamps/eco
+	$(call kit_eco_stage,$(PART_ECO_DIR),$(PART_CONFIG),$(PART_DIR)/results,$(PART_DIR)/results)
+
+# the ECO partition's views, one session a corner, as for the frozen one
+PART_ECO_VIEWS := $(PART_ECO_DIR)/results/$(PART).lef $(foreach c,slow fast typ,$(PART_ECO_DIR)/results/$(PART)_$(c).lib)
+
+$(PART_ECO_VIEWS) &: $(PART_ECO_DIR)/results/6_final.gds flow/abstract.tcl $(PART_SDC)
+	for corner in slow fast typ; do \
+		$(call flow_call,$(PART_ECO_DIR),$(PART_CONFIG)) SDC_FILE=$(abspath $(PART_SDC)) \
+			VIEW_SDC=$(abspath $(PART_SDC)) ABSTRACT_SOURCE=6_final CORNERS=$$corner \
+			run RUN_SCRIPT=$(abspath flow/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+
+$(TOP_ECO_DIR)/stamps/eco: $(TOP_DIR)/results/6_final.odb $(TOP_DIR)/results/6_final.gds $(TOP_CONFIG) flow/platform.mk \
+		flow/kit_eco.tcl $(KIT_UPDATE_FILES) $(ESTIMATE_FILES) $(SRAM_VIEWS) $(PART_ECO_VIEWS) FORCE
+	$(call stamp,$(KIT_ECO_HOLD_MARGIN) $(KIT_ECO_CLOCK_SLEW))
+
+$(TOP_ECO_DIR)/results/6_final.gds: $(TOP_ECO_DIR)/stamps/eco
+	$(call kit_eco_stage,$(TOP_ECO_DIR),$(TOP_CONFIG),$(TOP_DIR)/results,$(PART_ECO_DIR)/results)
+
+# no banned cell may be left at either level
+check-banned: $(KIT_UPDATE_DIR)/dont_use.txt
+	python3 scripts/check_banned.py --dont-use $(KIT_UPDATE_DIR)/dont_use.txt \
+		$(PART):$(PART_ECO_DIR)/results/6_final.def $(TOP):$(TOP_ECO_DIR)/results/6_final.def
+
+# the project's own checks on the ECO databases: no banned cell, macros and
+# pins in place, TopMetal2 spacing, scan shift, the four-state reset
+# simulation of the final netlists, equivalence with the RTL and flat timing
+# across the hierarchy
+.PHONY: eco-checks eco-reset-check
+ECO_CHECK_DIR := $(CHECK_DIR)/eco
+
+eco-checks: check-banned
+	python3 scripts/check_floorplan.py --level $(PART) --build $(PART_DIR) --config $(PART_CONFIG) \
+		--def $(PART_ECO_DIR)/results/6_final.def
+	python3 scripts/check_floorplan.py --level $(TOP) --build $(TOP_DIR) --config $(TOP_CONFIG) \
+		--def $(TOP_ECO_DIR)/results/6_final.def
+	$(PYTHON_EXE) scripts/check_tm2_gds.py $(TOP_ECO_DIR)/results/6_final.gds --layer 134/0 --wide 5 --spacing 5 --run 50
+	$(MAKE) --no-print-directory scan-check eco-reset-check equiv flat-timing \
+		PART_DIR=$(PART_ECO_DIR) TOP_DIR=$(TOP_ECO_DIR) CHECK_DIR=$(ECO_CHECK_DIR)
+
+eco-reset-check:
+	python3 scripts/reset_x.py --top $(PART) --netlist $(PART_ECO_DIR)/results/6_final.v \
+		--work $(ECO_CHECK_DIR)/$(PART)/reset_final --simulate '$(SIM_RUN)'
+	python3 scripts/reset_x.py --top $(TOP) --netlist $(TOP_ECO_DIR)/results/6_final.v $(PART_ECO_DIR)/results/6_final.v \
+		--work $(ECO_CHECK_DIR)/$(TOP)/reset_final --simulate '$(SIM_RUN)'
