@@ -45,6 +45,13 @@ step equivalence make equiv
 step scan-shift make scan-check
 step reset-unknown make reset-check
 
+# the joint-detector pin order and black box against the committed views
+step views make views
+
+# the kit update by ECO at both levels, and the project's checks on the ECO databases
+step kit-update-eco make eco
+step eco-checks make eco-checks
+
 # constraints and taps on the placed layouts
 step partition-early signoff run signoff/sct_partition.toml --early build/sct_partition/results/3_place.def --out "$out/signoff/sct_partition.early"
 step top-early signoff run signoff/sct_top.toml --early build/sct_top/results/3_place.def --out "$out/signoff/sct_top.early"
