@@ -228,3 +228,116 @@ registers, aimed early, to the read-capture registers at the far end of the
 SRAM column from the partition's clock pin. That spread, not the top's
 balance, now sets the skew. The aim of 0.55 ns is not reached, and T18 is
 kept with the plan's lead of 0.35 ns.
+
+K12: vias at their real resistance, and the partition's tree evened out
+------------------------------------------------------------------------
+
+The kit update's ECO, which extracts with the technology LEF's via
+resistance as sign-off does, read 0.728 ns of flat skew on its own databases
+where the frozen flow read 0.653 ns. The platform's layer settings put every
+via at a tenth of the LEF's resistance in the estimates, and also overwrite
+the LEF's value that extraction reads, in kilohms where it reads ohms. The
+flow therefore extracted its vias with almost no resistance, and its own
+flat check read the clock 0.1 to 0.2 ns early on leaves with many vias. Re-
+extracted with the LEF's values, T18 gave a skew of 0.699 ns at the slow
+corner and a fast hold slack of 0.057 ns.
+
+The vias now keep the LEF's resistance in every stage, for the estimates and
+for extraction. With that alone (a layout of its own, not kept) the skew
+was 0.717 ns: the partition's estimate itself placed the SRAM read-capture
+registers 0.3 ns apart, so the tree, not the estimate, was unbalanced along
+the SRAM column's pin band. The partition's tree is now evened out by the
+router after the SRAM joins, by its own estimates and against the setup
+slack, so that the SRAM lead stays where the read paths need it. At the top
+the same step made the top's registers 0.3 ns later than the partitions'
+(skew 0.728 ns), since it sees a partition only at its pin, so the top keeps
+its own balance against the partitions' mean (P21 and T19).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - corner
+     - insertion (ns)
+     - skew (ns)
+     - SRAM lead, partitions (ns)
+     - SRAM lead, top (ns)
+     - flat setup, func (ns)
+     - flat hold (ns)
+   * - T18, vias as the flow extracted them
+     - slow
+     - 2.486 to 3.139
+     - 0.653
+     - 0.34
+     - 0.36
+     - 0.179
+     - 0.257
+   * - T18, re-extracted with the LEF's vias
+     - slow
+     - 2.592 to 3.291
+     - 0.699
+     - 0.36
+     - 0.37
+     - 0.150
+     - 0.271
+   * - T18, re-extracted with the LEF's vias
+     - fast
+     - 1.117 to 1.448
+     - 0.332
+     -
+     -
+     - 2.764
+     - 0.057
+   * - vias fixed, partition tree as built
+     - slow
+     - 2.749 to 3.466
+     - 0.717
+     - 0.35
+     - 0.35
+     - 0.060
+     - 0.286
+   * - T19 (kept)
+     - slow
+     - 2.747 to 3.337
+     - 0.591
+     - 0.27
+     - 0.37
+     - 0.050
+     - 0.270
+   * - T19 (kept)
+     - fast
+     - 1.146 to 1.453
+     - 0.308
+     - 0.11
+     - 0.16
+     - 2.774
+     - 0.078
+   * - T19 after the kit update (ECO)
+     - slow
+     - 2.843 to 3.483
+     - 0.639
+     - 0.27
+     - 0.39
+     - 0.045
+     - 0.293
+   * - T19 after the kit update (ECO)
+     - fast
+     - 1.178 to 1.514
+     - 0.336
+     - 0.11
+     - 0.17
+     - 2.731
+     - 0.083
+
+The figures come from ``make flat-timing`` on each layout (the ECO's with
+``PART_DIR`` and ``TOP_DIR`` set to its folders, as ``make eco-checks`` runs
+it). The SRAM lead is the mean arrival of a level's registers less that of
+its SRAM clock pins. Insertion and skew are the same in both modes.
+
+T19 meets the specification's 0.7 ns with 0.109 ns to spare, and keeps
+0.061 ns after the kit update, whose 10% of wire capacitance adds 0.05 ns
+of skew. The aim of 0.55 ns for the frozen design, taken to leave room for
+the update, is missed by 0.041 ns after four attempts (K9, K11, K12 and the
+top's evening in K12). The skew is now set by the top's SRAM clock pins,
+0.44 ns ahead of the latest partition registers, and by the partitions'
+read-capture registers, which still arrive 0.38 ns after the earliest.

@@ -500,6 +500,50 @@ of the partition's routed run of their time.
      - 3.14, 0.65 (flat)
      - 71,041
      - clock_skew
+   * - P21
+     - partition
+     - ECO
+     - 0.050
+     - 0
+     - 0.091
+     - 0
+     - 0
+     - 1.80, 0.47
+     - 23,207
+     - clock_skew
+   * - T19
+     - top
+     - ECO
+     - 0.078
+     - 0
+     - 0.090
+     - 0
+     - 0
+     - 3.34, 0.59 (flat)
+     - 70,231
+     - clock_skew
+   * - P21E
+     - partition
+     - kit update
+     - 0.045
+     - 0
+     - 0.098
+     - 0
+     - 0
+     - not read
+     - see kit_eco
+     - kit_eco
+   * - T19E
+     - top
+     - kit update
+     - 0.064
+     - 0
+     - 0.094
+     - 0
+     - 0
+     - 3.48, 0.64 (flat)
+     - see kit_eco
+     - kit_eco
 
 Cells count placed instances without fill cells. The negative WNS of P14, T8
 and T9 are the scan inputs' paths into the falling-edge SRAM input registers
@@ -518,4 +562,8 @@ over their capacitance limit.
 P19 and T17 take the router's wire estimates from the kit's extraction rules
 in every stage (clock_skew, K9), and hold the resets high in shift mode.
 P20 and T18 hold every port buffer at its pin at drive 4 (clock_skew, K10).
-They are the frozen layouts that the sign-off records name.
+P21 and T19 keep the vias at the technology LEF's resistance in every stage
+and even out the partition's tree (clock_skew, K12). They are the frozen
+layouts that the sign-off records name, and P21E and T19E their kit update
+by ECO (kit_eco). From P21 on the flow's slack is read with the vias at their
+real resistance, so it is not comparable with the rows above.
