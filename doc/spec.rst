@@ -623,7 +623,10 @@ tap point at the die center, from which short branches reach the four
 partitions' clock pins and a tree spreads along the strip. Each partition has
 its own tree from its pin, and the top's tree is balanced against the
 partitions' latency from their timing views. The SRAM clock pins are taken
-about 0.4 ns early to widen the read path. Insertion delay from the
+about 0.35 ns ahead of the registers to widen the read path. After the SRAM
+pins have joined it, each partition's tree is evened out against the setup
+slack, which keeps that lead. The flow estimates and extracts vias at the
+technology LEF's resistance, as sign-off does. Insertion delay from the
 ``core_clk`` port to any register or macro clock pin is at most 5.1 ns and skew
 at most 0.7 ns at every corner, across the hierarchy. ``link_clk`` and ``hclk``
 have small local trees.
@@ -639,6 +642,116 @@ issue to write (four in this design). Every multiplier has at least two
 pipeline stages. All partition ports are registered next to their pins on both
 sides, and long wires between the top and the partitions get a register about
 every 1.2 mm.
+
+Kit update
+----------
+
+After sign-off of the frozen design the process owner bans every drive-1
+buffer, inverter and clock buffer and every delay cell, and raises the wire
+capacitance of Metal1 to Metal5 by 10%. The update is built by
+``scripts/kit_update.py`` from the installed kit, as a don't-use list and a
+scaled copy of the extraction and estimate rules, so that the kit's own
+Liberty, LEF, GDS and decks still apply unchanged.
+
+Banned cells
+~~~~~~~~~~~~
+
+The cells are found in the standard-cell Liberty of all three corners (slow,
+typical and fast), which must agree. A one-input, one-output combinational
+cell without a three-state output is a buffer if its output function is the
+input (Y = A), and an inverter if it is the input's complement (Y = !A). The
+drive of a cell is read from the ``max_capacitance`` of its output pin. Drive 1
+is the smallest drive of its function.
+
+A buffer is a delay cell if its intrinsic delay, the mean of the first entries
+of its ``cell_rise`` and ``cell_fall`` tables (fastest input slew, lightest
+load), is more than twice that of the fastest buffer of the same drive. Every
+plain buffer lies within 1.31 times the drive-1 buffer at the slow corner, and
+the weakest delay cell is 2.6 times slower, so the rule has a wide margin.
+The kit's footprints (``DLY1``, ``DLY2``, ``DLY4``) agree with it.
+
+The kit has no separate clock buffers. No cell carries ``is_clock_cell`` or
+``user_function_class``, and the clock tree is built from the plain buffers and
+inverters, so the drive-1 ban covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - function
+     - why it is banned (slow corner)
+     - replaced by
+   * - ``sg13g2_buf_1``
+     - Y = A
+     - weakest of the five buffers (0.3 pF)
+     - ``sg13g2_buf_2``
+   * - ``sg13g2_inv_1``
+     - Y = !A
+     - weakest of the five inverters (0.3 pF)
+     - ``sg13g2_inv_2``
+   * - ``sg13g2_dlygate4sd1_1``
+     - Y = A
+     - delay cell, 0.196 ns, 2.6 times ``sg13g2_buf_1``
+     - ``sg13g2_buf_2``
+   * - ``sg13g2_dlygate4sd2_1``
+     - Y = A
+     - delay cell, 0.275 ns, 3.6 times ``sg13g2_buf_1``
+     - ``sg13g2_buf_2``
+   * - ``sg13g2_dlygate4sd3_1``
+     - Y = A
+     - delay cell, 0.554 ns, 7.3 times ``sg13g2_buf_1``
+     - ``sg13g2_buf_2``
+
+A banned cell is replaced by the next drive up of its function, and a delay
+cell by the weakest buffer left. Hold that a delay cell gave is then restored
+by hold repair with the remaining cells.
+
+Wire capacitance
+~~~~~~~~~~~~~~~~
+
+Sign-off extracts every corner with the kit's nominal OpenRCX rules
+(``IHP_rcx_patterns.rules``, the same file as the flow's ``rcx_patterns.rules``)
+and scales all capacitance by 1.12 at the slow corner (max RC) and by 0.88 at
+the fast corner (min RC). The update writes one rules file for each corner,
+with that spread and the 10% rise both applied to the rules, and names them
+``rcx_patterns.max.rules``, ``rcx_patterns.nom.rules`` and
+``rcx_patterns.min.rules``. Sign-off reads them through ``rcx`` in the
+``[[corner]]`` entries of the update's configurations, and then applies no
+spread of its own.
+
+In the rules each table belongs to one wire layer (``Metal N OVER``,
+``UNDER``, ``OVERUNDER`` and ``DIAGUNDER``), and each row gives a spacing, the
+coupling capacitance to the neighbouring wire, the capacitance to the planes
+above and below (area and fringe together) and a resistance. For the wire
+layers Metal1 to Metal5 both capacitance columns are multiplied by 1.10,
+whatever the neighbouring layer is, because the update raises the capacitance
+of wires on those layers. The resistance column and the resistance tables
+(``RESOVER``) are unchanged. TopMetal1 and TopMetal2 keep the kit's values,
+since they carry no signal.
+
+Placement, clock tree and repair estimate wires from the platform's layer
+values. The update scales the ``set_layer_rc -capacitance`` of Metal1 to
+Metal5 and the ``set_wire_rc`` capacitance, which averages those layers, by
+1.10, and leaves resistance and the top metals unchanged. Vias keep the
+technology LEF's resistance, as in the frozen flow.
+
+Taking the update
+~~~~~~~~~~~~~~~~~
+
+The update is taken by ECO on the frozen routed database of each level,
+partition first (``make eco``), in ``build/sct_partition_eco`` and
+``build/sct_top_eco``. Every banned instance keeps its name and is swapped in
+place. Timing is then repaired on the scaled wires at the slow and fast
+corners with the banned cells as don't-use. A clock leaf whose register pins
+would exceed the clock-pin slew limit gets the next drive up, or, where its
+driver is the strongest already, a second driver for its far sinks. Only new and
+resized cells are placed again, and only nets whose pins changed are routed
+again. Outline, pins and macros stay in place, and the function is unchanged.
+The top takes the ECO partition's abstract, timing views and layout. Each
+level is signed off to the frozen limits by its own configuration
+(``signoff/sct_partition_eco.toml``, ``signoff/sct_top_eco.toml``), whose
+``[frozen]`` table holds logic, ports, pins, pin order and outline to the
+frozen layout. ``make check-banned`` fails while any banned instance is left.
 
 RTL freeze
 ----------
