@@ -8,9 +8,11 @@ kit update. The block sits with its sample-link pins facing the digital front
 end (west), its AHB-Lite and scan pins facing the fabric (south), and its
 decision and tap pins facing the joint detector (east).
 
-Figures in these notes come from layout run T16 of the top and P18 of the
-partition, and from flat timing of both routed levels on T16 (``make
-flat-timing``). They are refreshed with every layout run that is handed off.
+Figures in these notes come from layout run T19 of the top and P21 of the
+partition, their kit update by ECO (T19E and P21E), and from flat timing of
+both routed levels (``make flat-timing``, and the same check on the ECO
+databases in ``make eco-checks``). They are refreshed with every layout run
+that is handed off.
 
 Hand-off views
 --------------
@@ -88,25 +90,29 @@ clock port to the clock pins of registers and SRAMs, across both levels, with
    * - core
      - ``core_clk`` (southwest corner)
      - 7.8125 ns
-     - 2.603 to 3.215 ns, mean 3.008 ns at the top's registers
-     - 1.600 to 1.962 ns, mean 1.857 ns
-     - 1.051 to 1.276 ns, mean 1.215 ns
+     - 2.747 to 3.337 ns, mean 3.190 ns at the top's registers
+     - 1.719 to 2.134 ns, mean 2.010 ns
+     - 1.146 to 1.453 ns, mean 1.347 ns
    * - sample link
      - ``link_clk`` (west)
      - 32.552 ns
-     - 1.330 to 1.405 ns
-     - 0.833 to 0.866 ns
-     - 0.542 to 0.564 ns
+     - 1.215 to 1.262 ns
+     - 0.764 to 0.813 ns
+     - 0.513 to 0.557 ns
    * - fabric
      - ``hclk`` (south)
      - 10.0 ns
-     - 1.594 to 1.618 ns
-     - 0.970 to 0.996 ns
-     - 0.634 to 0.652 ns
+     - 1.173 to 1.197 ns
+     - 0.746 to 0.763 ns
+     - 0.503 to 0.523 ns
 
 The core clock figures at the slow and fast corners are from flat timing on
-T16, and the typical ones from T16's own clock report, which adds each
-partition's internal latency from its own run. The core clock's limits are
+T19, and the typical ones from T19's own clock report, which adds each
+partition's internal latency from its own run. The skew is 0.591 ns at the
+slow corner and 0.308 ns at the fast one. In the ECO view the core clock
+arrives at 2.843 to 3.483 ns (mean 3.307 ns at the top's registers, skew
+0.639 ns) at the slow corner and at 1.178 to 1.514 ns (mean 1.388 ns, skew
+0.336 ns) at the fast one. The core clock's limits are
 5.1 ns of insertion and 0.7 ns of skew at every corner. The SRAM clock pins are
 taken about 0.35 ns early on purpose, so they set the low end of each core
 range. The joint detector's tree should be balanced to the mean at the top's
