@@ -224,10 +224,77 @@ side).
        Every refined record's taps must be exact.
      - Ring, Slot framing (``RUN`` cleared), Scheduling, R1
      - 1.9
+   * - partition
+     - ``+test=midamble``, ``+test=refined`` (bench ``sct_partition_tb``)
+     - ``sct_partition`` alone, with every ``est_`` word compared in all 48
+       bits and ``est_last``. ``midamble`` carries six midamble runs over one
+       slot. The first begins before chip 495 has arrived, and that chip
+       arrives in the cycle before its read, so the read is served from the
+       ring's write buffer. The next runs use a second basic midamble with a
+       threshold that keeps about half of the taps, ``THRESH`` 0 against a
+       nonzero noise estimate, and the first midamble again at about half,
+       with ``est_ready`` at random (held low for 300 cycles in one run). A
+       core reset then cuts a run after 100 words, and the run after it, at
+       ``THRESH`` 0xFF, must keep every tap since the noise estimates are
+       zero again. ``refined`` sends five chips without a slot start and then
+       three slots, the second of which wraps round the ring. It carries a
+       midamble run and three refined runs on that slot while the third
+       slot's chips arrive at the real rate. The first refined run has
+       ``THRESH`` 0x30 and no refined noise estimate yet, so it must keep
+       every tap although the midamble one is nonzero. The second keeps about
+       half, and the third has ``THRESH`` 0 with ``est_ready`` low for 3,000
+       cycles. In every run ``THRESH`` changes on the port after the run has
+       begun. One strong user per slot brings one part of each antenna near
+       full scale (refined estimates from -1,423,541 to 1,424,055, midamble
+       from -259,223 to 258,984), and noise on every sample sets the low
+       bits. ``sts_busy`` is checked before, during and after each run, and
+       ``sts_overrun`` must stay low.
+     - Estimates (all bits), Thresholding, Ring (read of a buffered chip,
+       wrap, chips before the slot start), Partition ports
+     - 0.2, 0.2
 
 The twelve runs took 32.2 s together, of which ``reset_min`` took 11.2 s and
 ``workload`` 6.5 s. Before the per-cycle reset sweep, the random start and the
 workload's fourth slot they took 26.3 s.
+
+The partition has a bench of its own, ``sct_partition_tb``
+(tb/sct_partition_tb.sv), which drives ``sct_partition`` alone as ``dut`` at
+its ports, in the way that the sample distribution and the code generator
+drive them: chips one at a time with the slot-start bit on chip 0, and runs of
+back-to-back passes with the codes of the specification's formulas. It
+computes every expected estimate, its power, the noise estimates and the
+threshold from the specification, and takes no files. It is listed in the
+partition's sign-off configuration as an extra bench, so it counts for
+coverage and mutants there. Its two runs took 0.2 s each in ``signoff run``
+on the partition's configuration with that entry, ``--only
+bench,coverage,mutants -j 3``, run on 2026-12-24 from 22:18 to 22:30 UTC
+(verdict SIGNOFF PARTIAL, every check run passed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (``sct_partition``)
+     - top bench alone
+     - with the partition bench
+   * - coverage, lines
+     - 98.3%
+     - 100%
+   * - coverage, branches
+     - 99.1%
+     - 100%
+   * - mutants, all
+     - 26 of 30
+     - 29 of 30
+   * - mutants, control
+     - 18 of 20
+     - 18 of 20
+
+The three mutants that only the partition bench catches are bit 5 of an I
+estimate and bit 2 of a Q estimate stuck in a lane's hold register, and a
+bit of the tap store's output queue, all below bit 8 of an estimate. The
+survivors are ``read_pending`` stuck at 1 in a ring bank's wrapper, the tap
+store's ``req_fall`` stuck at 1, and ``buffer_full`` stuck at 1 in the
+ring's drain condition (control).
 
 Four-state simulation
 ---------------------
@@ -239,6 +306,8 @@ figures as in two-state simulation. That was before the per-cycle reset
 sweep, the random start of ``reset_min``, the workload's fourth slot and the
 check of direction timing, and it was not repeated on the present bench. The
 bench fails on any unknown control output once the resets have acted.
+Both runs of the partition bench pass in the four-state simulator as well,
+with the same stimulus and estimates as in two-state simulation.
 
 Measurements
 ------------
@@ -342,7 +411,10 @@ specification.
        ``sct_chan_out`` takes only bits [47:32] and [23:8] of each
        ``est_data`` word, while the tap power takes the high parts alone. The
        fault is seen only at the partition's own ``est_`` port, which the top
-       bench cannot reach (see Missing and weak checks).
+       bench cannot reach (see Missing and weak checks). The partition bench
+       fails on either fault in both its runs, shown on copies of the RTL with
+       ``wdata_fall[31]`` of ``sct_sram_256x64`` or ``word_a[31]`` of
+       ``sct_tap_power`` inverted.
    * - ``sct_tap_power`` ``power_total`` bit 34 never loaded (control)
      - An estimate's high part lies between -5,632 and 5,631, so a power is at
        most 63,438,848 and the sum over the 128 estimates of an antenna stays
@@ -376,17 +448,25 @@ Missing and weak checks
   high over them, so not in ``stalls``. A valid user is allowed either of its
   two intervals.
 - ``ring_sweep`` places chips at random, not at every phase of the read
-  pattern. No run can reach the read of a buffered chip, so that data path
-  is not checked at all. The ring's assertions check only that a read and a
-  write never meet one bank and that no write waits over two cycles.
+  pattern. No run of the top bench can reach the read of a buffered chip.
+  The partition bench reads one chip in the cycle after it arrives, but not
+  a chip that waits two cycles at the jump between data fields. The ring's
+  assertions check only that a read and a write never meet one bank and that
+  no write waits over two cycles.
 - Throughput is measured at the chosen ``LANES`` value of 8 only.
 - Where a cut slot may or may not use a slot number, the bench accepts both.
-- The partition has no bench of its own. Its ports are checked only through
-  the top, so a fault in its estimate bits that ``sct_chan_out`` does not
-  take (bits [7:0] and [31:24], the low byte of each estimate) is not seen.
-  A probe of the partitions' ``est_`` ports from the top bench is not
-  possible, since sign-off's design check fails a bench that reaches inside
-  the design (``bench/inside``, seen on such a probe).
+- The low byte of each estimate (bits [7:0] and [31:24] of ``est_data``),
+  which ``sct_chan_out`` does not take, is checked only by the partition
+  bench. An extra bench does not count at a release, where the top bench
+  alone binds. A probe of the partitions' ``est_`` ports from the top bench
+  is not possible, since sign-off's design check fails a bench that reaches
+  inside the design (``bench/inside``, seen on such a probe).
+- The partition bench runs on one slot's data in each run and at ``LANES`` 8
+  only. Its refined runs reach full scale only with a positive I and a
+  negative Q, and no power meets its threshold exactly (case ``threshold``
+  does that through the top, since the power takes only bits [23:8]). On the
+  seven fill reads of each field it drives random codes, where the code
+  generator repeats those of chip 0.
 - Gate-level runs are sign-off's own: every bench run on the synthesized and
   final netlists of each level, with the other level as RTL, from three random
   start states and from all ones, without cell delays. They found the noise

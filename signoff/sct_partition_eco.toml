@@ -89,3 +89,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition takes the top's synchronised reset, so test_mode has no use inside, and the pin keeps one scan interface for both levels"
+
+# the partition's own bench, which checks every bit of est_data
+[[extra_bench]]
+top = "sct_partition_tb"
+files = ["tb/sct_partition_tb.sv"]
+plusargs = ["+test=midamble", "+test=refined"]
