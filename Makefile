@@ -621,3 +621,17 @@ eco-reset-check:
 		--work $(ECO_CHECK_DIR)/$(PART)/reset_final --simulate '$(SIM_RUN)'
 	python3 scripts/reset_x.py --top $(TOP) --netlist $(TOP_ECO_DIR)/results/6_final.v $(PART_ECO_DIR)/results/6_final.v \
 		--work $(ECO_CHECK_DIR)/$(TOP)/reset_final --simulate '$(SIM_RUN)'
+
+# pictures of the ECO layouts, as the route stage draws the frozen ones
+.PHONY: eco-pictures
+eco-pictures: $(PART_ECO_DIR)/reports/route.png $(TOP_ECO_DIR)/reports/route.png
+
+$(PART_ECO_DIR)/reports/route.png: $(PART_ECO_DIR)/results/6_final.gds flow/picture.tcl
+	PICTURE_LEFS='$(TECH_LEF) $(SC_LEF) $(call macro_files,lef,$(PART_MACROS),.lef)' \
+	PICTURE_DEF=$(PART_ECO_DIR)/results/6_final.def PICTURE_FILE=$@ \
+	$(call run_view,flow/picture.tcl,$(PART_ECO_DIR)/logs/picture_route.log)
+
+$(TOP_ECO_DIR)/reports/route.png: $(TOP_ECO_DIR)/results/6_final.gds flow/picture.tcl
+	PICTURE_LEFS='$(TECH_LEF) $(SC_LEF) $(call macro_files,lef,$(TOP_MACROS),.lef) $(abspath $(PART_ECO_DIR)/results/$(PART).lef)' \
+	PICTURE_DEF=$(TOP_ECO_DIR)/results/6_final.def PICTURE_FILE=$@ \
+	$(call run_view,flow/picture.tcl,$(TOP_ECO_DIR)/logs/picture_route.log)
