@@ -49,10 +49,9 @@ and a missing database fails the target.
 ``sct_partition_eco`` or ``sct_top_eco`` for the ECO views. The top's timing
 views treat the partitions by the partition's views of the same set.
 
-The netlist contains no fill, tap or antenna diode cells. The SPEF still names
-the diodes' pins, so the timer warns about them when it reads the SPEF on the
-netlist. The diodes load their nets by a few femtofarads, which the timing
-views and the sign-off include.
+The netlist contains no fill cells. It keeps the antenna diodes
+(``sg13g2_antennanp``), whose pins the SPEF names, so that the timer reads the
+SPEF on the netlist without warnings.
 
 Constraints
 ~~~~~~~~~~~
@@ -213,8 +212,11 @@ expects its inputs driven by ``sg13g2_buf_4`` and its outputs loaded with
 
 The hand-off constraints give the same budgets from the clock port. For
 example, the decisions' input budget at the slow corner in ``func`` reads
-6.043 ns on T16, which is 3.1 ns plus the arrival of 2.943 ns at the reference
-register.
+6.290 ns on T19, which is 3.1 ns plus the mean arrival of 3.190 ns at the
+top's registers. ``make handoff`` read every hand-off SDC alone in the timer on
+the handed-off netlist and SPEF, with no warning, and its worst setup and hold
+slack at every port lay within 0.1 ps of the block's own constraints, for
+both modes, all three corners and the frozen and ECO views of both levels.
 
 Joint-detector pins
 -------------------
@@ -299,7 +301,8 @@ Chains never mix clock domains, so no lockup latch is needed.
      - ``hclk``
      - 291
 
-The lengths are those of T16 and of the partition's placement run. The
+The lengths are those of T19 and P21, and of their ECO, which keeps every
+chain. The
 falling-edge input registers of the SRAM wrappers come first in their chains,
 next to ``scan_in``. The scan pins lie next to ``core_clk`` at the southwest
 corner.
