@@ -258,12 +258,12 @@ their drops add.
      - run
    * - ``sct_partition``
      - 1.5%
-     - 0.072%
-     - sign-off of P18
+     - 0.049%
+     - sign-off of P21
    * - ``sct_top`` (to the partitions' pins)
      - 1.5%
-     - 0.042%
-     - sign-off of T16
+     - 0.033%
+     - sign-off of T19
 
 Drop in the chip's grid above the TopMetal2 straps is not part of either
 share.

@@ -323,11 +323,13 @@ and each of its three refined slots took exactly 11,575 cycles.
 Sign-off results
 ----------------
 
-The figures come from ``signoff run signoff/sct_top.toml --only
-bench,coverage,mutants -j 4`` on the present bench and RTL, with the default
-draw of mutants, run on 2026-12-24 from 20:36 to 20:48 UTC (verdict SIGNOFF
-PARTIAL, with the mutants open). The partition's bench line comes from
-``signoff run signoff/sct_partition.toml --only bench -j 4`` after it.
+The figures come from the whole sign-off of both levels in one ``make
+signoff`` on a clean checkout, on the present bench and RTL with the default
+draw of mutants (run record "Sign-off of P21, T19 and their kit update from a
+clean checkout"). The top ends SIGNOFF OPEN on its mutant score alone. The
+partition's own bench was added after that run, and its lines come from
+``signoff run signoff/sct_partition.toml --only bench,coverage,mutants -j 3``
+on the same RTL.
 
 .. list-table::
    :header-rows: 1
@@ -337,8 +339,8 @@ PARTIAL, with the mutants open). The partition's bench line comes from
      - result
    * - bench (12 runs)
      - sct_top, sct_partition
-     - every run passes, 32.2 s of simulation in all (``rtl_simulation_s``);
-       the partition is tested through the top, in all four instances
+     - every run passes; the partition is tested through the top, in all four
+       instances, and by its own bench (2 runs)
    * - coverage
      - sct_top
      - lines 99.1% (1,615 of 1,629), branches 98.7% (628 of 636)
