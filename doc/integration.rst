@@ -258,7 +258,7 @@ their drops add.
      - run
    * - ``sct_partition``
      - 1.5%
-     - 0.049%
+     - 0.049% (0.049% after the ECO, P21E)
      - sign-off of P21
    * - ``sct_top`` (to the partitions' pins)
      - 1.5%

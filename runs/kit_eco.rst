@@ -57,6 +57,11 @@ vias at the technology LEF's resistance, which led to the fix of K12
      - 170, 4,976, 2,986
      -
      - 1,000, 12,780, 8,001
+   * - cells added, removed, resized, moved (sign-off's ``frozen``)
+     -
+     - 168, 0, 4,976, 2,986
+     -
+     - see the sign-off record
    * - slow setup on the scaled wires (ns)
      - -0.099
      - 0.045

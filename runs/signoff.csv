@@ -13,6 +13,20 @@ sct_partition,setup_slack_ns,0.094309
 sct_partition,synth_cells,18500
 sct_partition,timed_endpoints,19634
 sct_partition,wire_length_um,1.44616e+06
+sct_partition_eco,bench_refine_cycles,11575
+sct_partition_eco,bench_refine_passes,16
+sct_partition_eco,cell_area_um2,479285
+sct_partition_eco,core_area_um2,1.57849e+06
+sct_partition_eco,die_area_um2,1.60015e+06
+sct_partition_eco,excepted_endpoints,3
+sct_partition_eco,exceptions,4
+sct_partition_eco,hold_slack_ns,0.102063
+sct_partition_eco,period_ns,7.8125
+sct_partition_eco,power_mw,22.5047
+sct_partition_eco,setup_slack_ns,0.04411
+sct_partition_eco,synth_cells,18500
+sct_partition_eco,timed_endpoints,19634
+sct_partition_eco,wire_length_um,1.45769e+06
 sct_top,bench_refine_cycles,11575
 sct_top,bench_refine_passes,16
 sct_top,cell_area_um2,1.35218e+06

@@ -76,3 +76,43 @@ bench after this run. Its function checks ran alone on the same layout and
 RTL (``signoff run signoff/sct_partition.toml --only bench,coverage,mutants
 -j 3``): bench, coverage (100% of lines and branches) and mutants (29 of 30,
 18 of 20) pass. The partition's whole sign-off was not run again with it.
+
+Kit update
+----------
+
+The ECO partition ends SIGNOFF PASS with 30 checks passed, ``frozen``
+among them (logic, ports, pins, pin order and outline unchanged against P21),
+with the scaled extraction rules at every corner.
+
+::
+
+   PASS  frozen       5 of 5 items passed, 126 s
+   PASS  drc          3 of 3 items passed, 800 s
+   figures: ... power_mw=22.505 period_ns=7.8125 setup_slack_ns=0.04411 hold_slack_ns=0.10206 timed_endpoints=19634
+   SIGNOFF PASS sct_partition_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sct_partition_eco (P21E)
+   * - setup, hold slack (ns)
+     - 0.044, 0.102
+   * - static IR drop
+     - 0.049%
+   * - DRC, LVS
+     - 0, pass
+   * - cells added, removed, resized, moved
+     - 168, 0, 4,976, 2,986
+   * - nets rerouted
+     - 7,413
+   * - placed cells
+     - 23,377
+
+The project's checks on both ECO databases passed in the same run: no
+banned instance left at either level, the floorplan check, TopMetal2
+spacing on the top's GDS, scan shift through every chain, the four-state
+reset simulation of both final netlists, equivalence of both with the RTL,
+and flat timing (setup 0.045 ns, hold 0.083 ns, ``core_clk`` insertion 2.843
+to 3.483 ns with 0.639 ns of skew at the slow corner, 1.178 to 1.514 ns with
+0.336 ns at the fast one).
