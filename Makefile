@@ -288,11 +288,19 @@ signoff:
 	$(MAKE) --no-print-directory -j 2 signoff-runs signoff-checks
 
 # one sign-off at a time, each partition before its top; a failed run does
-# not stop the ones after it, and fails the target at the end
+# not stop the ones after it, and fails the target at the end. Each run
+# renews its record, and a level with nothing pending is then run again at
+# the release bars, which compare with that record. A release run writes to
+# its own folder, since the top's levels check reads the partition's report.
 signoff-runs:
 	status=0; \
 	for config in $(PART) $(TOP) $(PART)_eco $(TOP)_eco; do \
 		signoff run signoff/$$config.toml --record || status=1; \
+		if grep -q "^$$config:" signoff/pending; then \
+			echo "release of $$config not run: items pending"; \
+		else \
+			signoff run signoff/$$config.toml --release --out build/signoff/$$config.release || status=1; \
+		fi; \
 	done; \
 	exit $$status
 
