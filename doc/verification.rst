@@ -299,15 +299,75 @@ ring's drain condition (control).
 Four-state simulation
 ---------------------
 
-The runs ``workload``, ``reset_min``, ``reset_fabric``, ``reset_core``,
-``ring_sweep``, ``framing`` and ``threshold, levels`` were also run in the
-four-state simulator from the same files, and all passed, with the same
-figures as in two-state simulation. That was before the per-cycle reset
-sweep, the random start of ``reset_min``, the workload's fourth slot and the
-check of direction timing, and it was not repeated on the present bench. The
-bench fails on any unknown control output once the resets have acted.
-Both runs of the partition bench pass in the four-state simulator as well,
-with the same stimulus and estimates as in two-state simulation.
+Both benches were run in the four-state simulator on the present bench and
+RTL on 2026-12-25, from 01:19 to 01:24 UTC. Each run read the kit's SRAM
+models (with ``FUNCTIONAL`` defined) and its standard-cell models as a
+library, then the level's file list from its design description, and took
+the plusargs of its sign-off entry with ``+period_ns=7.8125`` last. Every
+register and memory of the design starts unknown, and the bench fails on any
+unknown control output once the resets have acted. The runs used two threads
+each, two at a time, on the shared build machine, and each bench builds in
+under a second.
+
+Every run ended with ``BENCH PASS`` and exit code 0. ``workload`` printed
+``FIGURE refine_cycles 11575`` and ``FIGURE refine_passes 16``, as in
+two-state simulation (Measurements), and the partition bench printed the
+estimate ranges given under Runs. The benches draw their stimulus from a
+generator of their own, so the seeded runs get the same stimulus in both
+simulators.
+
+The random start of ``reset_min`` is given by plusargs of the two-state
+simulator, which the four-state simulator ignores. The entry as listed
+therefore ran from unknown. It was run again with ``sct_top`` and every
+module below it simulated in two states from random values (seed 5), by an
+option of the simulator, and the bench in four states. Both passed with the
+same output, and the random start ran about nine times slower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - four-state, wall time (s)
+     - two-state, CPU time (s)
+   * - workload
+     - 9.2
+     - 6.5
+   * - stalls (seeds 1, 2)
+     - 2.6, 3.3
+     - 1.0, 0.9
+   * - threshold, levels
+     - 5.5
+     - 2.8
+   * - dir_restart
+     - 4.6
+     - 3.0
+   * - framing
+     - 4.0
+     - 1.4
+   * - ahb
+     - 0.6
+     - 0.1
+   * - reset_link
+     - 2.6
+     - 1.0
+   * - reset_core
+     - 2.7
+     - 1.3
+   * - reset_fabric
+     - 3.1
+     - 1.0
+   * - reset_min
+     - 23.0 from unknown, 201.5 from a random start
+     - 11.2
+   * - ring_sweep
+     - 4.1
+     - 1.9
+   * - partition (midamble, refined)
+     - 0.5, 0.7
+     - 0.2, 0.2
+
+The twelve runs of the top bench took 65.3 s together from unknown. The
+two-state times are those under Runs.
 
 Measurements
 ------------
@@ -369,7 +429,10 @@ copy of the RTL with that one change, in runs ``dir_restart`` and
 The remaining survivors, five in the draw of all modules and three in the
 control draw, change nothing at the top's ports under the specification's
 schedule and clock rates. Sign-off's own proof gave up on each of them within
-its time limit, so the reasons are given here. The draw of all modules
+its time limit, so the reasons are given here. A run of the mutant check alone
+with every time limit five times longer (``patience = 5`` in a scratch copy of
+the top's configuration, ``--only mutants -j 6``, 2026-12-25 from 01:18 UTC,
+534 s) gave the same eight survivors and proved none of them equivalent. The draw of all modules
 therefore stays at 25 of 30 with tests of the specification. The two bit-31
 mutants could be caught only at the partitions' ``est_`` ports, which the top
 bench may not probe, and the FIFO mutant only with clocks outside the
