@@ -312,6 +312,29 @@ frozen-checks:
 	python3 scripts/check_route.py --level $(TOP) --build $(TOP_DIR)
 	$(MAKE) --no-print-directory check-floorplan top-check-grid top-check-gds scan-check reset-check equiv flat-timing
 
+# antennas at the partitions' edges, by the kit's deck with the diode test
+# made per net: the kit's deck counts a net as protected when a diffusion
+# joins it through any metal, which hides the partitions' inputs at the top
+ANTENNA_DECK_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS ?= 4
+ANTENNA_DIR := build/checks/antenna
+
+.PHONY: antenna-strict antenna-$(TOP) antenna-$(TOP)_eco
+antenna-strict: antenna-$(TOP) antenna-$(TOP)_eco
+
+$(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECK_DIR)/antenna.drc
+	mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|  script_dir = '$(ANTENNA_DECK_DIR)'|" $< > $@.new
+	test "$$(grep -c "area(d) > 0.16 ? 0 : area" $@.new)" = 1
+	test "$$(grep -c "put('has_diode', 0)" $@.new)" = 1
+	mv $@.new $@
+
+antenna-$(TOP) antenna-$(TOP)_eco: antenna-%: $(ANTENNA_DIR)/strict.drc build/%/results/6_final.gds
+	klayout -b -r $< -rd input=build/$*/results/6_final.gds -rd topcell=$(TOP) -rd threads=$(ANTENNA_THREADS) \
+		-rd report=$(ANTENNA_DIR)/$*.lyrdb -rd log=$(ANTENNA_DIR)/$*.log > $(ANTENNA_DIR)/$*.out 2>&1
+	python3 scripts/check_antenna.py $(ANTENNA_DIR)/$*.lyrdb --log $(ANTENNA_DIR)/$*.log
+
 # checks run on every landing; the last line counts them
 .PHONY: ci
 ci:
@@ -622,7 +645,7 @@ eco-checks: check-banned
 		--def $(TOP_ECO_DIR)/results/6_final.def
 	$(PYTHON_EXE) scripts/check_tm2_gds.py $(TOP_ECO_DIR)/results/6_final.gds --layer 134/0 --wide 5 --spacing 5 --run 50
 	$(MAKE) --no-print-directory scan-check eco-reset-check equiv flat-timing \
-		PART_DIR=$(PART_ECO_DIR) TOP_DIR=$(TOP_ECO_DIR) CHECK_DIR=$(ECO_CHECK_DIR)
+		PART_DIR=$(PART_ECO_DIR) TOP_DIR=$(TOP_ECO_DIR) CHECK_DIR=$(ECO_CHECK_DIR) ECO_CHECK_DIR=$(ECO_CHECK_DIR)
 
 eco-reset-check:
 	python3 scripts/reset_x.py --top $(PART) --netlist $(PART_ECO_DIR)/results/6_final.v \
