@@ -305,7 +305,7 @@ signoff-runs:
 	exit $$status
 
 signoff-checks:
-	$(MAKE) --no-print-directory -k frozen-checks eco-checks
+	$(MAKE) --no-print-directory -k frozen-checks eco-checks antenna-strict
 
 frozen-checks:
 	python3 scripts/check_route.py --level $(PART) --build $(PART_DIR)
