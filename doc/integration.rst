@@ -259,11 +259,11 @@ their drops add.
    * - ``sct_partition``
      - 1.5%
      - 0.049% (0.049% after the ECO, P21E)
-     - sign-off of P21
+     - sign-off of P21 and P21E
    * - ``sct_top`` (to the partitions' pins)
      - 1.5%
-     - 0.033%
-     - sign-off of T19
+     - 0.033% (0.042% after the ECO, T19E)
+     - sign-off of T19 and T19E
 
 Drop in the chip's grid above the TopMetal2 straps is not part of either
 share.

@@ -268,7 +268,9 @@ partition's sign-off configuration as an extra bench, so it counts for
 coverage and mutants there. Its two runs took 0.2 s each in ``signoff run``
 on the partition's configuration with that entry, ``--only
 bench,coverage,mutants -j 3``, run on 2026-12-24 from 22:18 to 22:30 UTC
-(verdict SIGNOFF PARTIAL, every check run passed).
+(verdict SIGNOFF PARTIAL, every check run passed). The whole sign-off of the
+partition in ``make signoff`` on 2026-12-25 gave the same figures with it.
+At the release bars only the top bench counts.
 
 .. list-table::
    :header-rows: 1
@@ -386,10 +388,10 @@ Sign-off results
 The figures come from the whole sign-off of both levels in one ``make
 signoff`` on a clean checkout, on the present bench and RTL with the default
 draw of mutants (run record "Sign-off of P21, T19 and their kit update from a
-clean checkout"). The top ends SIGNOFF OPEN on its mutant score alone. The
-partition's own bench was added after that run, and its lines come from
-``signoff run signoff/sct_partition.toml --only bench,coverage,mutants -j 3``
-on the same RTL.
+clean checkout", 2026-12-25). The top ends SIGNOFF OPEN on its mutant score
+alone, and the ECO top gives the same figures. The partition's sign-off, with
+its own bench, ends SIGNOFF PASS at 100% of lines and branches and 29 of 30
+mutants (18 of 20 in control logic).
 
 .. list-table::
    :header-rows: 1

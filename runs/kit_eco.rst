@@ -61,7 +61,7 @@ vias at the technology LEF's resistance, which led to the fix of K12
      -
      - 168, 0, 4,976, 2,986
      -
-     - see the sign-off record
+     - 1,000, 0, 12,780, 8,001
    * - slow setup on the scaled wires (ns)
      - -0.099
      - 0.045
@@ -92,3 +92,12 @@ TopMetal2 spacing on the top's GDS, scan shift through all 16 and 12 chains,
 the four-state reset simulation of both final netlists, equivalence of both
 ECO netlists with the RTL, and flat timing (slow setup 0.045 ns, fast hold
 0.083 ns, skew 0.639 ns at the slow corner and 0.336 ns at the fast one).
+
+The sign-off of both ECO levels in one ``make signoff`` on a clean checkout
+of commit 4b0d9c8 (run record "Sign-off of P21, T19 and their kit update from
+a clean checkout") gives the partition SIGNOFF PASS, at the release bars
+too, and the top SIGNOFF OPEN with only the mutant score open, as on the
+frozen top. Sign-off's ``frozen`` check passed at both levels and counted
+20,927 nets rerouted at the top (7,413 in the partition). It read setup
+0.093 ns and hold 0.099 ns at the top on the ECO partition's views, and a
+static IR drop of 0.042%.

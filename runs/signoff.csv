@@ -43,3 +43,19 @@ sct_top,setup_slack_ns,0.078565
 sct_top,synth_cells,57141
 sct_top,timed_endpoints,53603
 sct_top,wire_length_um,4.72207e+06
+sct_top_eco,bench_refine_cycles,11575
+sct_top_eco,bench_refine_passes,16
+sct_top_eco,cell_area_um2,1.381e+06
+sct_top_eco,core_area_um2,9.05286e+06
+sct_top_eco,die_area_um2,9.42952e+06
+sct_top_eco,excepted_endpoints,1908
+sct_top_eco,exceptions,16
+sct_top_eco,hold_slack_ns,0.098662
+sct_top_eco,max_delays_ns,7.8
+sct_top_eco,period_ns,7.8125
+sct_top_eco,power_mw,130.585
+sct_top_eco,refine_cycles_per_pass,723.438
+sct_top_eco,setup_slack_ns,0.092545
+sct_top_eco,synth_cells,57141
+sct_top_eco,timed_endpoints,53603
+sct_top_eco,wire_length_um,4.75946e+06
