@@ -308,7 +308,7 @@ library, then the level's file list from its design description, and took
 the plusargs of its sign-off entry with ``+period_ns=7.8125`` last. Every
 register and memory of the design starts unknown, and the bench fails on any
 unknown control output once the resets have acted. The runs used two threads
-each, two at a time, on the shared build machine, and each bench builds in
+each, two at a time, beside other jobs on the build machine, and each bench builds in
 under a second.
 
 Every run ended with ``BENCH PASS`` and exit code 0. ``workload`` printed
