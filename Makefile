@@ -314,7 +314,8 @@ frozen-checks:
 
 # antennas at the partitions' edges, by the kit's deck with the diode test
 # made per net: the kit's deck counts a net as protected when a diffusion
-# joins it through any metal, which hides the partitions' inputs at the top
+# joins it through any metal, which hides the partitions' inputs at the top.
+# The deck takes a relative report path from the layout's folder.
 ANTENNA_DECK_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS ?= 4
 ANTENNA_DIR := build/checks/antenna
@@ -331,8 +332,9 @@ $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECK_DIR)/antenna.drc
 	mv $@.new $@
 
 antenna-$(TOP) antenna-$(TOP)_eco: antenna-%: $(ANTENNA_DIR)/strict.drc build/%/results/6_final.gds
-	klayout -b -r $< -rd input=build/$*/results/6_final.gds -rd topcell=$(TOP) -rd threads=$(ANTENNA_THREADS) \
-		-rd report=$(ANTENNA_DIR)/$*.lyrdb -rd log=$(ANTENNA_DIR)/$*.log > $(ANTENNA_DIR)/$*.out 2>&1
+	rm -f $(ANTENNA_DIR)/$*.lyrdb $(ANTENNA_DIR)/$*.log
+	klayout -b -r $< -rd input=$(abspath build/$*/results/6_final.gds) -rd topcell=$(TOP) -rd threads=$(ANTENNA_THREADS) \
+		-rd report=$(abspath $(ANTENNA_DIR)/$*.lyrdb) -rd log=$(abspath $(ANTENNA_DIR)/$*.log) > $(ANTENNA_DIR)/$*.out 2>&1
 	python3 scripts/check_antenna.py $(ANTENNA_DIR)/$*.lyrdb --log $(ANTENNA_DIR)/$*.log
 
 # checks run on every landing; the last line counts them
