@@ -185,6 +185,12 @@ to 02:06 UTC. Both gave no item in 31 rules:
    31 rules checked, 0 items
    PASS: no antenna item
 
+``make antenna-strict`` itself was then run on the layouts of the CI trial
+of commit 63f5875, whose top DEF equals this run's. Its first run failed
+with no report, because the deck takes a relative report path from the
+layout's folder. With absolute paths (commit 9bc6318) it passed at both
+tops, with the same lines, from 05:36 to 06:00 UTC.
+
 Not run
 -------
 
