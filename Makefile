@@ -60,7 +60,7 @@ ESTIMATE_FILES := $(PNR_ESTIMATE_FILES)
 
 FLOOR_SCRIPTS := $(ESTIMATE_FILES) flow/platform.mk flow/floorplan.tcl flow/pin_registers.tcl flow/tracks.tcl flow/fastroute.tcl \
 	flow/tapcell.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := $(ESTIMATE_FILES) flow/scan_stitch.tcl flow/release.tcl flow/repair_place.tcl flow/report_place.tcl
+PLACE_SCRIPTS := $(ESTIMATE_FILES) flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/release.tcl flow/repair_place.tcl flow/report_place.tcl
 CTS_SCRIPTS := $(ESTIMATE_FILES) flow/clock_prepare.tcl flow/clock_finish.tcl flow/shift_hold.tcl flow/report_clock.tcl \
 	flow/report_macros.tcl
 ROUTE_SCRIPTS := $(ESTIMATE_FILES) flow/route_prepare.tcl flow/report_route.tcl flow/report_macros.tcl flow/report_shift.tcl flow/report_latency.tcl \
@@ -310,7 +310,22 @@ signoff-checks:
 frozen-checks:
 	python3 scripts/check_route.py --level $(PART) --build $(PART_DIR)
 	python3 scripts/check_route.py --level $(TOP) --build $(TOP_DIR)
-	$(MAKE) --no-print-directory check-floorplan top-check-grid top-check-gds scan-check reset-check equiv flat-timing
+	$(MAKE) --no-print-directory check-floorplan top-check-grid top-check-gds scan-check reset-check equiv flat-timing spare-check
+
+# spares held to the plan that the spare stage wrote; after the kit update
+# they must stand as in the frozen layout
+.PHONY: spare-check eco-spare-check
+spare-check:
+	python3 scripts/check_spares.py --level $(PART) --def $(PART_DIR)/results/6_final.def --config $(PART_CONFIG) \
+		--plan $(PART_DIR)/results/spares.txt
+	python3 scripts/check_spares.py --level $(TOP) --def $(TOP_DIR)/results/6_final.def --config $(TOP_CONFIG) \
+		--plan $(TOP_DIR)/results/spares.txt --lef $(PART_DIR)/results/$(PART).lef
+
+eco-spare-check:
+	python3 scripts/check_spares.py --level $(PART) --def $(PART_ECO_DIR)/results/6_final.def --config $(PART_CONFIG) \
+		--plan $(PART_DIR)/results/spares.txt --frozen $(PART_DIR)/results/6_final.def
+	python3 scripts/check_spares.py --level $(TOP) --def $(TOP_ECO_DIR)/results/6_final.def --config $(TOP_CONFIG) \
+		--plan $(TOP_DIR)/results/spares.txt --lef $(PART_ECO_DIR)/results/$(PART).lef --frozen $(TOP_DIR)/results/6_final.def
 
 # antennas at the partitions' edges, by the kit's deck with the diode test
 # made per net: the kit's deck counts a net as protected when a diffusion
@@ -348,6 +363,7 @@ ci:
 include tools/sim.mk
 
 CHECK_DIR := build/checks
+SPARE_PREFIX := $(shell sed -n 's/^export SPARE_PREFIX = //p' flow/platform.mk)
 
 .PHONY: scan-check part-scan-check top-scan-check reset-check part-reset-check top-reset-check
 scan-check: part-scan-check top-scan-check
@@ -355,11 +371,11 @@ reset-check: part-reset-check top-reset-check
 
 part-scan-check:
 	python3 scripts/scan_shift.py --top $(PART) --netlist $(PART_DIR)/results/6_final.v \
-		--work $(CHECK_DIR)/$(PART)/scan_shift --simulate '$(SIM_RUN)'
+		--spare-prefix $(SPARE_PREFIX) --work $(CHECK_DIR)/$(PART)/scan_shift --simulate '$(SIM_RUN)'
 
 top-scan-check:
 	python3 scripts/scan_shift.py --top $(TOP) --netlist $(TOP_DIR)/results/6_final.v $(PART_DIR)/results/6_final.v \
-		--work $(CHECK_DIR)/$(TOP)/scan_shift --simulate '$(SIM_RUN)'
+		--spare-prefix $(SPARE_PREFIX) --work $(CHECK_DIR)/$(TOP)/scan_shift --simulate '$(SIM_RUN)'
 
 part-reset-check:
 	python3 scripts/reset_x.py --top $(PART) --rtl rtl --work $(CHECK_DIR)/$(PART)/reset_rtl --simulate '$(SIM_RUN)'
@@ -640,7 +656,7 @@ check-banned: $(KIT_UPDATE_DIR)/dont_use.txt
 .PHONY: eco-checks eco-reset-check
 ECO_CHECK_DIR := $(CHECK_DIR)/eco
 
-eco-checks: check-banned
+eco-checks: check-banned eco-spare-check
 	python3 scripts/check_floorplan.py --level $(PART) --build $(PART_DIR) --config $(PART_CONFIG) \
 		--def $(PART_ECO_DIR)/results/6_final.def
 	python3 scripts/check_floorplan.py --level $(TOP) --build $(TOP_DIR) --config $(TOP_CONFIG) \

@@ -1,3 +1,13 @@
+# spares stay where detailed placement left them
+set fixed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+}
+puts "$fixed spare cells fixed"
+
 # the SRAM clock pins leave the clock for the tree build and join it again
 # about 0.4 ns up the tree afterwards (clock_finish.tcl), since the builder
 # would balance them with the registers

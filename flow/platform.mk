@@ -34,10 +34,21 @@ export REMOVE_ABC_BUFFERS = 1
 # chains of small inverters along wide nets, such as the enables of the SRAM
 # capture registers, so the timing is repaired once the cells are placed
 export GPL_TIMING_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/release.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_place.tcl
 export DONT_BUFFER_PORTS = 0
+
+# spare clusters, placed behind the scan stitch; the mix is chosen in the
+# specification, and nothing in it is on the kit update's banned list
+export SPARE_PREFIX = spare_
+export SPARE_MIX = sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_and2_2 1 sg13g2_or2_2 1 \
+	sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_2 1 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1 \
+	sg13g2_inv_2 2 sg13g2_buf_2 2 sg13g2_sdfrbpq_1 2 sg13g2_buf_4 1 sg13g2_antennanp 2
+export SPARE_TIE = sg13g2_tielo
+export SPARE_TIE_FANOUT = 8
+export SPARE_DENSE = 1.5
+export SPARE_WIDTH = 36
 
 # clock tree: the kit's fanout limit of 8 binds the leaves, and buffers 600 um
 # apart keep the tree to about eight levels across a partition

@@ -227,7 +227,7 @@ def trace_chains(design):
     return chains
 
 
-def check_scan(check, design, plan):
+def check_scan(check, design, plan, spare_prefix):
     chains = trace_chains(design)
     planned = [int(index) for index in plan.split()[0::2]]
     stitched = sorted(index for index, (order, ends) in chains.items() if order)
@@ -242,10 +242,14 @@ def check_scan(check, design, plan):
                      f"chain {index}: its {len(falling)} falling-edge flops come first")
         check.expect(bool(order) and "stage1" not in order[-1],
                      f"chain {index} does not end on a synchronizer's first stage")
+    # spare flops are on no chain, and the spare check holds them to the plan
     flops = [name for name, (master, _) in design["components"].items()
-             if master.startswith("sg13g2_sdf")]
+             if master.startswith("sg13g2_sdf") and not name.startswith(spare_prefix)]
+    spares = [name for name, (master, _) in design["components"].items()
+              if re.match(r"sg13g2_s?df", master) and name.startswith(spare_prefix)]
+    print(f"       {len(spares)} spare flops ({spare_prefix}*) left out of the chain count")
     plain = [name for name, (master, _) in design["components"].items()
-             if re.match(r"sg13g2_dfrbp", master)]
+             if re.match(r"sg13g2_dfrbp", master) and not name.startswith(spare_prefix)]
     check.expect(not plain, f"every flop is a scan flop ({len(plain)} plain left)")
     check.expect(sum(lengths) == len(flops), f"chains hold all {len(flops)} scan flops ({sum(lengths)})")
 
@@ -351,7 +355,7 @@ def main():
         check_partition(check, design, settings, sizes, summary)
     else:
         check_top(check, design, settings, sizes, summary)
-    check_scan(check, design, settings["SCAN_CHAIN_PLAN"])
+    check_scan(check, design, settings["SCAN_CHAIN_PLAN"], settings["SPARE_PREFIX"])
     print(f"{check.failures} failed")
     return 1 if check.failures else 0
 

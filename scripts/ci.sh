@@ -39,6 +39,7 @@ step top-tm2-gds make top-check-gds
 step partition-route-check python3 scripts/check_route.py --level sct_partition --build build/sct_partition
 step top-route-check python3 scripts/check_route.py --level sct_top --build build/sct_top
 step flat-timing make flat-timing
+step spare-check make spare-check
 
 # the flow's last netlists against the RTL, scan shift through every chain, reset from unknown
 step equivalence make equiv

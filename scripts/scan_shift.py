@@ -155,6 +155,8 @@ def pin_bits(modules, master, pin, bits):
 class Level:
     """scan structure of one module, with the modules below it traced once each"""
 
+    spare_prefix = None
+
     def __init__(self, modules, name):
         self.modules = modules
         self.module = modules[name]
@@ -163,13 +165,16 @@ class Level:
             self.join(left, right)
         self.loads = defaultdict(list)
         self.flops = []
+        self.spares = []
         for instance, (master, pins) in self.module.instances.items():
             for pin, bits in pins.items():
                 for pin_bit, net in pin_bits(modules, master, pin, bits):
                     self.loads[self.find(net)].append((instance, master, pin_bit))
             # a flop left without its scan twin is on no chain either
-            if re.match(r"sg13g2_s?df", master):
+            if re.match(r"sg13g2_s?df", master) and not instance.startswith(self.spare_prefix):
                 self.flops.append(instance)
+            elif re.match(r"sg13g2_s?df", master):
+                self.spares.append(instance)
         self.outputs = {}
         high, low = self.module.ranges["scan_out"]
         for bit in range(min(high, low), max(high, low) + 1):
@@ -262,6 +267,13 @@ class Level:
                 if master not in self.below:
                     self.below[master] = Level(self.modules, master)
                 names += [f"{instance}/{flop}" for flop in self.below[master].all_flops()]
+        return names
+
+    def all_spares(self):
+        names = list(self.spares)
+        for instance, (master, _) in self.module.instances.items():
+            if master in self.below:
+                names += [f"{instance}/{flop}" for flop in self.below[master].all_spares()]
         return names
 
 
@@ -365,7 +377,9 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulate", required=True, help="command that runs a file list with a top module")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spare-prefix", required=True, help="spare flops, on no chain and held by the spare check")
     args = parser.parse_args()
+    Level.spare_prefix = args.spare_prefix
 
     modules = {}
     for path in args.netlist:
@@ -407,6 +421,7 @@ def main():
     failed = bool(faults)
     for fault in faults:
         print(f"FAULT {fault}")
+    print(f"{len(level.all_spares())} spare flops ({args.spare_prefix}*) left out of the chains")
     print(f"{'chain':>5} {'flops':>6} {'inverted':>8} {'delay':>6}  result")
     width = len(chains)
     for chain, (order, ends, _) in chains.items():

@@ -17,6 +17,11 @@ export SCAN_CHAIN_PLAN = 0 core_clk 1 core_clk 2 core_clk
 
 include $(LEVEL_DIR)/place.mk
 
+# spare clusters: tile pitch, and the largest distance from a register to a
+# complete cluster that the spare check holds
+export SPARE_PITCH = 250
+export SPARE_DISTANCE = 225
+
 # clock: the SRAM read-capture registers spread along the SRAM column's pin
 # band came 0.3 ns apart in the built tree, so the router evens the tree out
 # after the SRAM joins

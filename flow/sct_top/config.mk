@@ -26,6 +26,11 @@ export SCAN_CHAIN_PLAN = 12 core_clk 13 core_clk 14 link_clk 15 hclk
 
 include $(LEVEL_DIR)/place.mk
 
+# spare clusters: tile pitch, and the largest distance from a register to a
+# complete cluster that the spare check holds
+export SPARE_PITCH = 300
+export SPARE_DISTANCE = 250
+
 # clock: core_clk's own trunk from the southwest corner to the die center
 export CLOCK_TRUNK_TCL = $(LEVEL_DIR)/clock_trunk.tcl
 export CLOCK_TRUNK_CELL = sg13g2_buf_16
