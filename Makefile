@@ -621,7 +621,7 @@ define kit_eco_stage
 endef
 
 $(PART_ECO_DIR)/stamps/eco: $(PART_DIR)/results/6_final.odb $(PART_DIR)/results/6_final.gds $(PART_CONFIG) flow/platform.mk \
-		flow/kit_eco.tcl $(KIT_UPDATE_FILES) $(ESTIMATE_FILES) $(SRAM_VIEWS) FORCE
+		flow/kit_eco.tcl flow/via_resistance.tcl $(KIT_UPDATE_FILES) $(ESTIMATE_FILES) $(SRAM_VIEWS) FORCE
 	$(call stamp,$(KIT_ECO_HOLD_MARGIN) $(KIT_ECO_CLOCK_SLEW))
 
 $(PART_ECO_DIR)/results/6_final.gds: $(PART_ECO_DIR)/stamps/eco
@@ -638,7 +638,7 @@ $(PART_ECO_VIEWS) &: $(PART_ECO_DIR)/results/6_final.gds flow/abstract.tcl $(PAR
 	done
 
 $(TOP_ECO_DIR)/stamps/eco: $(TOP_DIR)/results/6_final.odb $(TOP_DIR)/results/6_final.gds $(TOP_CONFIG) flow/platform.mk \
-		flow/kit_eco.tcl $(KIT_UPDATE_FILES) $(ESTIMATE_FILES) $(SRAM_VIEWS) $(PART_ECO_VIEWS) FORCE
+		flow/kit_eco.tcl flow/via_resistance.tcl $(KIT_UPDATE_FILES) $(ESTIMATE_FILES) $(SRAM_VIEWS) $(PART_ECO_VIEWS) FORCE
 	$(call stamp,$(KIT_ECO_HOLD_MARGIN) $(KIT_ECO_CLOCK_SLEW))
 
 $(TOP_ECO_DIR)/results/6_final.gds: $(TOP_ECO_DIR)/stamps/eco
@@ -684,3 +684,39 @@ $(TOP_ECO_DIR)/reports/route.png: $(TOP_ECO_DIR)/results/6_final.gds flow/pictur
 	PICTURE_LEFS='$(TECH_LEF) $(SC_LEF) $(call macro_files,lef,$(TOP_MACROS),.lef) $(abspath $(PART_ECO_DIR)/results/$(PART).lef)' \
 	PICTURE_DEF=$(TOP_ECO_DIR)/results/6_final.def PICTURE_FILE=$@ \
 	$(call run_view,flow/picture.tcl,$(TOP_ECO_DIR)/logs/picture_route.log)
+
+# metal-only change
+
+# A change made with spares alone, on a routed level: the patch is applied in
+# a scratch session, only the nets it touches are routed, and their wiring is
+# spliced into the layout; $(1) folder, $(2) configuration, $(3) the routed
+# level's results, $(4) patch, $(5) partition views
+define metal_eco_stage
+	rm -rf $(1)/results $(1)/reports $(1)/logs
+	mkdir -p $(1)/results
+	$(call flow_call,$(1),$(2)) BLOCK_VIEW_DIR=$(abspath $(5)) METAL_ECO_SOURCE=$(abspath $(3)) \
+		METAL_ECO_PATCH=$(abspath $(4)) run RUN_SCRIPT=$(abspath flow/metal_eco.tcl) RUN_LOG_NAME_STEM=7_metal_eco
+	python3 scripts/metal_splice.py --source $(3)/6_final.def --patched $(1)/results/metal_patched.def \
+		--routed $(1)/results/metal_routed.def --nets $(1)/results/metal_nets.txt --out $(1)/results/6_final.def
+	$(call flow_call,$(1),$(2)) BLOCK_VIEW_DIR=$(abspath $(5)) METAL_ECO_SOURCE=$(abspath $(3)) \
+		KIT_UPDATE_DIR=$(abspath $(KIT_UPDATE_DIR)) ESTIMATE_RULES=$(abspath $(KIT_UPDATE_DIR)/rcx_patterns.nom.rules) \
+		METAL_ECO_CLOCK_SLEW=$(KIT_ECO_CLOCK_SLEW) run RUN_SCRIPT=$(abspath flow/metal_final.tcl) RUN_LOG_NAME_STEM=7_metal_final
+	$(call flow_call,$(1),$(2)) BLOCK_VIEW_DIR=$(abspath $(5)) do-gds
+	cat $(1)/reports/metal_eco_summary.txt
+endef
+
+# the trial of the stage on copies of the levels after the kit update, with a
+# logic-neutral patch; it is signed off by its own configurations and never
+# released
+METAL_TRIAL := eco/metal_trial
+PART_METAL_DIR := build/$(PART)_metal
+TOP_METAL_DIR := build/$(TOP)_metal
+
+.PHONY: metal-trial part-metal-trial top-metal-trial
+metal-trial: part-metal-trial top-metal-trial
+
+part-metal-trial: $(PART_ECO_DIR)/results/6_final.gds
+	$(call metal_eco_stage,$(PART_METAL_DIR),$(PART_CONFIG),$(PART_ECO_DIR)/results,$(METAL_TRIAL)/$(PART).patch,$(PART_ECO_DIR)/results)
+
+top-metal-trial: $(TOP_ECO_DIR)/results/6_final.gds
+	$(call metal_eco_stage,$(TOP_METAL_DIR),$(TOP_CONFIG),$(TOP_ECO_DIR)/results,$(METAL_TRIAL)/$(TOP).patch,$(PART_ECO_DIR)/results)
