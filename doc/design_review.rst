@@ -3,7 +3,8 @@ Design review
 
 The architecture plan was reviewed before design work from the requirements
 and the plan alone, by working concrete cases through it. A second set of cases
-was later raised against the plan. Each row below is a case that failed on the
+was later raised against the plan, and a third (S1 to S4) against the plan for
+spare cells and metal-only changes. Each row below is a case that failed on the
 plan as written, the change that answers it and the test or run that covers
 it. The review's figures were recomputed from the plan and from the kit's
 Liberty and LEF files.
@@ -139,3 +140,63 @@ Liberty and LEF files.
        their reset values, so they show nothing here. ``reset_fabric`` run,
        in which the register file must read its reset values and the core
        must leave the stream, as the resent ``CTRL.RUN`` of 0 requires.
+   * - S1
+     - Spare flip-flops are scan flops on no chain. Inserted before the stitch,
+       they join a chain and a later fix cannot take them. Inserted after it,
+       the floorplan and scan-shift checks count them as flops on no chain
+       and fail, or, if those checks simply skip them, a functional flop that
+       falls out of a chain can hide among them.
+     - high
+     - Spares are inserted after the stitch. The floorplan and scan-shift
+       checks leave out only instances named ``spare_`` and print how many,
+       and the spare check holds every such flop to tied inputs and an open
+       output in a planned cluster.
+     - ``make check-floorplan`` (``chains hold all 4664 scan flops (4586)``
+       when the prefix is not left out), ``make scan-check`` (``78 flops on
+       no chain``, the same fault), and ``make spare-check``, which fails a
+       spare with a floating or untied input.
+   * - S2
+     - A metal-only change run through the kit update's ECO stage removes
+       fill, places cells again, refills and repairs antennas with new
+       diodes, so cells are added and moved and the base layers change.
+     - high
+     - The metal-only stage runs none of those steps. It compares every cell,
+       its master, place and status before routing and after it, and the
+       splice fails when the components, pins, supply wiring or any net that
+       the patch does not touch differ from the layout it started from.
+       Antennas are mended with the clusters' spare diodes. Sign-off's
+       ``[frozen]`` table keeps ``base_layers``.
+     - ``scripts/metal_splice.py``, which fails on a patched layout with one
+       spare moved by one site (``COMPONENTS differs from the layout before
+       the change``), and the trials' ``frozen`` check (run record
+       "Metal-only change trial").
+   * - S3
+     - Every leaf near a cluster already drives 8 sinks, the fanout limit. A
+       spare flip-flop wired to the nearest leaf is a ninth sink and slows
+       that leaf's edge, and a metal-only change has no cell to split it.
+     - medium
+     - Each cluster holds a spare ``sg13g2_buf_4`` from the tree's list. A fix
+       connects the flip-flop to a leaf with fewer than 8 sinks, or drives it
+       from that buffer fed by the leaf's parent net. The stage reports each
+       joined leaf's driver, sinks and slowest edge, and stops on any pin
+       over a slew, capacitance or fanout limit or a leaf edge over 0.18 ns.
+     - The metal-only stage on a patch that puts a spare flip-flop on a
+       leaf with 8 sinks (``9 sinks``, ``1 fanout over a limit``, stage
+       stopped), sign-off's electrical checks on the trials, and the top's
+       trial, which uses the spare clock buffer.
+   * - S4
+     - The router reroutes the clock trunk along with the touched nets.
+       Sign-off, which counts one level's registers at a time and takes the
+       partitions by their views, still passes, while the flat skew across
+       the hierarchy (0.639 ns at release 1.0 after the kit update) goes over
+       0.7 ns unseen.
+     - high
+     - Only the touched nets are routed, every other net is held as special
+       wiring in the scratch session and spliced back unchanged, and the
+       trial passes only with flat timing of the patched top within 5.1 ns
+       of insertion and 0.7 ns of skew at both corners.
+     - ``make flat-timing`` on the patched top, whose check fails on a
+       report with a core clock skew of 0.720 ns (``flat timing: 1
+       failures``), and the splice's check that every untouched net is
+       unchanged.
+

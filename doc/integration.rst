@@ -347,3 +347,42 @@ committed files. The netlist, GDS, Liberty, SPEF and constraints differ, since
 cells were swapped and the parasitics were extracted with the raised
 capacitance. The ECO views are rebuilt by ``make eco`` followed by ``make
 handoff-eco``.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+Both levels carry spare clusters in their base layers, in the frozen and the
+ECO views alike (specification, Spare cells). A partition holds 39 clusters
+and the top 36, each with two-input gates, a multiplexer, AOI and OAI gates,
+inverters, buffers, two scan flip-flops of the design's own style, a spare
+clock buffer, two antenna diodes and the tie cells for all their inputs. Every
+spare instance is named ``spare_cNN_...`` after its cluster, and
+``results/spares.txt`` of each level lists the clusters with their anchors.
+The spares are fixed in place, their inputs are tied low and their outputs
+are open, so they carry no timing path. The spare flip-flops are on no scan
+chain and sit in reset with their clock pin low.
+
+A functional fix is made as a patch of connections (``net NAME``,
+``connect INST PIN NET`` with ``@INST/PIN`` naming the net on a pin, and
+``open INST PIN``) and applied by the metal-only stage to a copy of the
+routed level:
+
+.. code-block:: make
+
+   make part-metal-trial PART_METAL_DIR=build/fix METAL_TRIAL=eco/fix
+
+The stage applies the patch in a scratch session read from the layout's DEF,
+holds every net that the patch does not touch as special wiring, routes only
+the touched nets and splices their wiring into the layout. It stops when the
+patch or the router changes a cell, its place or any fill, when the router
+leaves a marker on a touched net, when an antenna cannot be mended with a
+spare diode, and when a pin ends over a slew, capacitance or fanout limit.
+The changed level is then signed off by a configuration whose ``[frozen]``
+table keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and
+``outline`` against the released layout, with the same limits, and the
+top's flat timing (``make flat-timing`` with the changed folders) and
+equivalence with the changed RTL must pass too. The trial configurations in
+``eco/metal_trial/`` are the model for that. A spare flip-flop joins a clock
+leaf with fewer than 8 sinks, or the cluster's clock buffer fed from the
+leaf's parent net, and a fix to a partition is made once and serves all four
+instances.

@@ -753,6 +753,134 @@ level is signed off to the frozen limits by its own configuration
 ``[frozen]`` table holds logic, ports, pins, pin order and outline to the
 frozen layout. ``make check-banned`` fails while any banned instance is left.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a functional fix
+of a few tens of gates found after the base layers are committed can be made
+in the metal layers alone. A metal-only change can add no cell, so each
+cluster also holds what such a fix needs besides logic: a clock buffer for a
+spare flip-flop and antenna diodes for a long rerouted net.
+
+Mix
+~~~
+
+A cluster holds the cells below. The gates are those that small fixes to
+control logic most often need (a missed term in a condition, an inverted
+select, a qualifier on an enable), the flip-flops let a fix add a register
+of the design's own style with scan and reset, and the two-input gates have
+drive 2 so that one can drive a net across its cluster's tile. No cell of the
+mix is on the kit update's banned list, so the spares pass through the update
+unchanged and serve both databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - use
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - terms of a condition
+   * - ``sg13g2_and2_2``, ``sg13g2_or2_2``
+     - 1 each
+     - a qualifier on an enable or a select
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - an inverted or conditional polarity, a parity term
+   * - ``sg13g2_mux2_2``
+     - 1
+     - a choice between two sources
+   * - ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a three-input term in one stage
+   * - ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - 2 each
+     - polarity and repowering
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - an added register, scan and reset as every other flip-flop
+   * - ``sg13g2_buf_4``
+     - 1
+     - a clock buffer from the tree's list, for a flip-flop that joins the tree
+   * - ``sg13g2_antennanp``
+     - 2
+     - diodes for a rerouted net
+   * - ``sg13g2_tielo``
+     - 5
+     - ties for the 40 inputs of the cluster, at most 8 each
+
+Every input of a spare is tied low through the cluster's tie cells, which
+keeps each tie within the kit's fanout limit of 8, and every output is left
+open. A spare flip-flop therefore sits in reset with its clock pin low, and is
+on no scan chain. Spares other than the flip-flops are marked dont_touch, so
+that no repair resizes, moves or reuses them. The flip-flops are left free of
+dont_touch because a dont_touch register stops the clock tree builder. Spare
+instance names start with ``spare_`` and name their cluster (``spare_c14_inv_2_0``).
+
+Placement and amount
+~~~~~~~~~~~~~~~~~~~~
+
+The spares are inserted after global placement, behind the scan stitch, and
+detailed placement, the clock tree, repair and routing see them. The register
+area of a level is cut into square tiles, 250 um at the partition and 300 um at
+the top. A tile that holds registers gets one cluster at the register nearest
+its registers' centroid, and a tile with more than 1.5 times the mean register
+count is halved along x and gets two. The clusters therefore follow the logic
+(the lanes, tap power and control in the partition, and the strip's control,
+channel output, AHB slave and FIFO at the top), and they always start inside
+the standard-cell area, never in an SRAM halo or a channel between partitions.
+Detailed placement legalizes them next to their anchor, and they are fixed
+before the clock tree is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells
+     - share of the level's cells
+     - share of its standard-cell area
+     - largest register-to-cluster distance
+   * - ``sct_partition``
+     - 39
+     - 975
+     - 4.1%
+     - 2.9%
+     - at most 225 um
+   * - ``sct_top``
+     - 36
+     - 900
+     - 1.3%
+     - 0.95%
+     - at most 250 um
+
+The partition gets the denser grid because it holds the datapath, which is
+where a late fix is most likely, and because a fix inside it serves all four
+copies. The distance is the straight line from a register's center to the
+center of the nearest complete cluster. At 250 um a fix's wires add about
+0.1 ns through a drive-2 gate at the slow corner, which the paths around
+control registers have to spare. The spare check (``make spare-check``) holds
+both figures and the rules above on the routed layout, and holds the spares of
+the layouts after the kit update to those of the frozen ones.
+
+The spares raise the partition's placed utilization by about 1% and the top's
+by about 0.2%. They carry no timing path and draw only leakage, and their
+effect on timing, power and IR drop is measured at sign-off (run record
+"Spare cells in the base layers").
+
+Using a spare flip-flop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix that uses a spare flip-flop connects its clock pin to a clock leaf with
+fewer than 8 sinks near the cluster, or, where every nearby leaf already
+drives 8, to the cluster's spare clock buffer, whose input joins the leaf's
+parent net. The leaf's slew and the flip-flop's insertion delay are then read
+from the routed change before sign-off. To bring the flip-flop onto a scan
+chain, the fix moves its scan input onto the Q net of the chain's flop before
+it and the next flop's scan input onto its own Q, and connects its scan
+enable to ``scan_en`` and its reset to the level's reset net.
+
 RTL freeze
 ----------
 
