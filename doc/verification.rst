@@ -539,3 +539,13 @@ Missing and weak checks
   start states and from all ones, without cell delays. They found the noise
   registers that a closed clock gate kept from their reset in simulation
   (runs/signoff_top1). The bench's own random start is that of ``reset_min``.
+- The spare check reads the routed DEF, which carries no dont_touch, so the
+  marking of the spares is not checked there. It does not check a cluster's
+  place against its planned anchor, the legality of the spares' places or
+  their supply pins, which sign-off's placement and LVS checks cover for
+  every cell. A spare is matched to the frozen layout by name.
+- The metal-only stage was tried on logic-neutral patches only (two spare
+  inverters in series on one net and a spare flip-flop on the clock tree at
+  each level). No antenna violation arose in either trial, so its mending with
+  spare diodes has not run. It takes a patch of connections and computes none:
+  the cone of a functional change is mapped onto spares by hand.

@@ -544,6 +544,72 @@ of the partition's routed run of their time.
      - 3.48, 0.64 (flat)
      - see kit_eco
      - kit_eco
+   * - P22
+     - partition
+     - ECO
+     - 0.068
+     - 0
+     - 0.087
+     - 4
+     - 0
+     - 1.45, 0.49
+     - 23,972
+     - spares
+   * - T20
+     - top
+     - ECO
+     - 0.460
+     - 0
+     - 0.087
+     - 1
+     - 0
+     - 3.21, 0.60 (flat)
+     - 70,268
+     - spares
+   * - P22E
+     - partition
+     - kit update
+     - 0.028
+     - 0
+     - 0.069
+     - 0
+     - 0
+     - not read
+     - 24,082
+     - spares
+   * - T20E
+     - top
+     - kit update
+     - 0.264
+     - 0
+     - 0.101
+     - 0
+     - 0
+     - 3.33, 0.62 (flat)
+     - see spares
+     - spares
+   * - P22M
+     - partition
+     - metal-only change
+     - 0.028
+     - 0
+     - 0.069
+     - 0
+     - 0
+     - not read
+     - 24,082
+     - metal_trial
+   * - T20M
+     - top
+     - metal-only change
+     - 0.264
+     - 0
+     - 0.101
+     - 0
+     - 0
+     - 3.33, 0.62 (flat)
+     - as T20E
+     - metal_trial
 
 Cells count placed instances without fill cells. The negative WNS of P14, T8
 and T9 are the scan inputs' paths into the falling-edge SRAM input registers
@@ -567,3 +633,12 @@ and even out the partition's tree (clock_skew, K12). They are the frozen
 layouts that the sign-off records name, and P21E and T19E their kit update
 by ECO (kit_eco). From P21 on the flow's slack is read with the vias at their
 real resistance, so it is not comparable with the rows above.
+
+P22 and T20 are P21 and T19 with the spare clusters, and the top's pins
+placed from 1.0's table. They are the frozen layouts of release 1.1, P22E and
+T20E their kit update, and P22M and T20M the trial of the metal-only stage on
+copies of those (spares, metal_trial). Their overflow is the global router's
+last count of gcell edges over the adjusted capacity, all with free tracks;
+the ECO and the metal-only stage route incrementally and report none. The
+metal-only rows give the ECO's figures, which the change left as they were.
+
