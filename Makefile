@@ -720,3 +720,30 @@ part-metal-trial: $(PART_ECO_DIR)/results/6_final.gds
 
 top-metal-trial: $(TOP_ECO_DIR)/results/6_final.gds
 	$(call metal_eco_stage,$(TOP_METAL_DIR),$(TOP_CONFIG),$(TOP_ECO_DIR)/results,$(METAL_TRIAL)/$(TOP).patch,$(PART_ECO_DIR)/results)
+
+# what the trial's sign-off can't judge: equivalence of both changed levels
+# with the RTL, and flat timing of the changed top over the partitions that
+# its sign-off configuration takes, those after the kit update unless a fix
+# changes them too (METAL_FLAT_PART_DIR=$(PART_METAL_DIR)); both modes and
+# corners, core clock insertion and skew against the specification's limits
+METAL_CHECK_DIR := build/checks/metal
+METAL_FLAT_PART_DIR ?= $(PART_ECO_DIR)
+.PHONY: metal-trial-checks
+metal-trial-checks:
+	$(MAKE) --no-print-directory equiv PART_DIR=$(PART_METAL_DIR) TOP_DIR=$(TOP_METAL_DIR) CHECK_DIR=$(METAL_CHECK_DIR)
+	$(MAKE) --no-print-directory flat-timing PART_DIR=$(METAL_FLAT_PART_DIR) TOP_DIR=$(TOP_METAL_DIR) CHECK_DIR=$(METAL_CHECK_DIR)
+
+# the antenna report that the metal-only stage parses, probed in memory on
+# the partition after the kit update: a long driverless wire on a spare input
+# must be named in it, and a short one not
+.PHONY: antenna-probe
+antenna-probe: $(PART_ECO_DIR)/results/6_final.gds
+	@mkdir -p $(METAL_CHECK_DIR)/antenna_probe
+	for probe in 900:violation 20:clean; do \
+		ANTENNA_PROBE_DB=$(PART_ECO_DIR)/results/6_final.odb ANTENNA_PROBE_INST=spare_c14_inv_2_0 \
+		ANTENNA_PROBE_LENGTH=$${probe%%:*} ANTENNA_PROBE_EXPECT=$${probe##*:} \
+		ANTENNA_PROBE_REPORT=$(METAL_CHECK_DIR)/antenna_probe/$${probe%%:*}.log \
+		$(PNR_EXE) -no_init -threads 1 -exit flow/antenna_probe.tcl > $(METAL_CHECK_DIR)/antenna_probe/$${probe%%:*}.out 2>&1 || \
+			{ tail -5 $(METAL_CHECK_DIR)/antenna_probe/$${probe%%:*}.out; exit 1; }; \
+		grep '^antenna probe' $(METAL_CHECK_DIR)/antenna_probe/$${probe%%:*}.out; \
+	done
