@@ -380,8 +380,10 @@ spare diode, and when a pin ends over a slew, capacitance or fanout limit.
 The changed level is then signed off by a configuration whose ``[frozen]``
 table keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and
 ``outline`` against the released layout, with the same limits, and the
-top's flat timing (``make flat-timing`` with the changed folders) and
-equivalence with the changed RTL must pass too. The trial configurations in
+top's flat timing and equivalence with the changed RTL must pass too
+(``make metal-trial-checks``, with the changed folders as ``PART_METAL_DIR``
+and ``TOP_METAL_DIR``, and ``METAL_FLAT_PART_DIR`` set to the changed
+partition when the fix changes it). The trial configurations in
 ``eco/metal_trial/`` are the model for that. A spare flip-flop joins a clock
 leaf with fewer than 8 sinks, or the cluster's clock buffer fed from the
 leaf's parent net, and a fix to a partition is made once and serves all four

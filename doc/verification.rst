@@ -546,6 +546,11 @@ Missing and weak checks
   every cell. A spare is matched to the frozen layout by name.
 - The metal-only stage was tried on logic-neutral patches only (two spare
   inverters in series on one net and a spare flip-flop on the clock tree at
-  each level). No antenna violation arose in either trial, so its mending with
-  spare diodes has not run. It takes a patch of connections and computes none:
-  the cone of a functional change is mapped onto spares by hand.
+  each level). No antenna violation arose in either trial, nor in an exercise
+  with a 775 um net of two spare inputs and no driver, whose long run the
+  router broke with Metal5 jumps, so its mending with spare diodes has not
+  run on a real violation. ``make antenna-probe`` shows only that the
+  antenna report names a violating net in the form the stage parses (run
+  record "Metal-only change trial"). The stage takes a patch of connections
+  and computes none: the cone of a functional change is mapped onto spares by
+  hand.

@@ -28,8 +28,11 @@ release bars with 30 (``record`` among them). The top ends SIGNOFF OPEN with
 pending item. The partition's sign-off now includes its own bench as an
 extra bench (coverage 100% of lines and branches, mutants 29 of 30). At the
 release bars only the design's own bench counts, which gives 26 of 30, and
-the kit's extra DRC rules and the density check are left out there, as
-sign-off notes for a release of over 10,000 cells. The working run ran them.
+the kit's extra DRC rules are left out there, as sign-off notes for a
+release of over 10,000 cells. The working run ran them. (Corrected with
+release 1.1: the kit's density rules ran in no run, working or release.
+Sign-off runs them only when its configuration asks for them after metal
+fill, and every report notes "density was not checked".)
 
 ::
 
@@ -195,5 +198,8 @@ Not run
 -------
 
 - The release bars at either top, since its mutant score is pending.
-- The kit's extra DRC rules and the density check at the release bars; they
-  ran in each level's working sign-off.
+- The kit's extra DRC rules at the release bars; they ran in each level's
+  working sign-off.
+- The kit's density rules, in every run (corrected with release 1.1): the
+  levels carry no metal fill, and sign-off runs those rules only after fill,
+  when its configuration asks for them.
