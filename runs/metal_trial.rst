@@ -79,7 +79,7 @@ Checks
      - T20M
    * - sign-off
      - SIGNOFF PASS, 30 checks (with ``--record``)
-     - partial run: 25 checks passed (see below)
+     - SIGNOFF OPEN, 31 checks passed, only ``mutants:all`` open (listed, as T20E), with ``--record``
    * - ``frozen``: base_layers, ports, pins, pin_order, outline
      - 0 changes each; 0 added, removed, resized, moved; 5 nets rerouted
      - 0 changes each; 0 added, removed, resized, moved; 7 nets rerouted
@@ -88,7 +88,7 @@ Checks
      - 0.326, 0.093
    * - DRC, LVS, antennas, IR drop
      - 0, pass, 0 nets, 0.101%
-     - DRC not in the partial run; pass, 0 nets, 0.036%
+     - 0, pass, 0 nets, 0.036%
    * - equivalence with the RTL
      - EQUIVALENT
      - EQUIVALENT
@@ -118,8 +118,26 @@ outline, 0 cells added, removed, resized or moved and 7 nets rerouted, slack
 0.326 ns setup and 0.093 ns hold, electrical, LVS, antennas, IR drop 0.036%
 and power 133.8 mW among them. That run's verdict was SIGNOFF FAIL on
 ``goals`` alone, whose throughput figure comes from the bench that the run
-left out. Its whole sign-off with ``--record`` was started in the clone of
-the release run once that run had ended, since sign-offs run one at a time.
+left out. Its whole sign-off with ``--record`` then ran in the clone of the
+release run once that run had ended, since sign-offs run one at a time, from
+17:28 to 18:57 UTC (the clone's T20M DEF equal byte for byte to the working
+tree's)::
+
+  PASS  frozen       5 of 5 items passed, 801 s
+  PASS  antenna      1 of 1 items passed, 153 s
+  PASS  lvs          12 of 12 items passed, 1683 s
+  PASS  drc          3 of 3 items passed, 5333 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF OPEN sct_top_metal (not signed off): 31 passed; open: mutants; not applicable: faults, record
+
+Its ``frozen`` check against T20E found 0 changes to base_layers, ports,
+pins, pin order and outline, 0 cells added, removed, resized or moved and 7
+nets rerouted; slack 0.326 ns setup and 0.093 ns hold, 0 nets over an
+antenna rule, IR drop 0.036%, power 133.8 mW, 0 DRC violations. The mutant
+score over all modules is 25 of 30 against 26, as on T20E with the same RTL,
+bench and draw, and stands as the pending row ``sct_top_metal:mutants:all``.
+The top's trial therefore ends as the ECO top does: every check passes but
+that listed item.
 
 The partition trial's first sign-off ended SIGNOFF FAIL on ``record`` alone,
 since ``runs/signoff.csv`` had no row for it, and was run again with

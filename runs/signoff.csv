@@ -73,3 +73,19 @@ sct_top_eco,setup_slack_ns,0.325648
 sct_top_eco,synth_cells,56917
 sct_top_eco,timed_endpoints,53603
 sct_top_eco,wire_length_um,4.71306e+06
+sct_top_metal,bench_refine_cycles,11575
+sct_top_metal,bench_refine_passes,16
+sct_top_metal,cell_area_um2,1.39259e+06
+sct_top_metal,core_area_um2,9.05286e+06
+sct_top_metal,die_area_um2,9.42952e+06
+sct_top_metal,excepted_endpoints,1908
+sct_top_metal,exceptions,16
+sct_top_metal,hold_slack_ns,0.093322
+sct_top_metal,max_delays_ns,7.8
+sct_top_metal,period_ns,7.8125
+sct_top_metal,power_mw,133.794
+sct_top_metal,refine_cycles_per_pass,723.438
+sct_top_metal,setup_slack_ns,0.325686
+sct_top_metal,synth_cells,56917
+sct_top_metal,timed_endpoints,53603
+sct_top_metal,wire_length_um,4.71312e+06

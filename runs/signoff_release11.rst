@@ -179,5 +179,6 @@ Not run or left out
 - At the release bars sign-off leaves out the kit's extra DRC rules for over
   10,000 cells; the working runs ran them (862 rules against 590).
 - The kit's density rules, in every run: no level carries metal fill.
-- The whole sign-off of the top's metal-only trial, which was started in the
-  same clone after this run (run record "Metal-only change trial").
+
+The top's metal-only trial was signed off in the same clone after this run,
+from 17:28 to 18:57 UTC (run record "Metal-only change trial").
