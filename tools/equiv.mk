@@ -25,7 +25,7 @@ define run_equivalence
 	mkdir -p $(1)/equiv
 	$(SYNTH_EXE) ref --top $(2) $(foreach lib,$(realpath $(4)),--lib $(lib)) \
 		$(foreach box,$(6),--blackbox $(box)) --remove-port $(SCAN_OUT_PORT) \
-		--findings $(1)/equiv/ref.findings -o $(1)/equiv/ref.v -y $(abspath rtl) +libext+.sv $(abspath $(3)) \
+		--findings $(1)/equiv/ref.findings -o $(1)/equiv/ref.v -y $(abspath $(RTL_DIR)) +libext+.sv $(abspath $(3)) \
 		> $(1)/equiv/ref.log 2>&1 || (tail -30 $(1)/equiv/ref.log; exit 1)
 	if [ $(1)/results/6_final.v -nt $(1)/results/3_place.odb ]; then \
 		netlist=$(1)/results/6_final.v; \

@@ -14,7 +14,7 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 define run_synthesis
 	mkdir -p $(2)
 	SYNTH_TOP='$(1)' SYNTH_OUT_DIR='$(abspath $(2))' SYNTH_RTL='$(abspath $(3))' \
-	SYNTH_RTL_DIR='$(abspath rtl)' SYNTH_SDC='$(abspath $(4))' SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_RTL_DIR='$(abspath $(RTL_DIR))' SYNTH_SDC='$(abspath $(4))' SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_LIBS='$(5)' SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_LEFS='$(SC_LEF) $(6)' \
 	SYNTH_BLACKBOXES='$(7)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS=$(THREADS) \
 	$(SYNTH_EXE) $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 || (tail -30 $(2)/synth.log; exit 1)
