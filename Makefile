@@ -19,7 +19,10 @@ route: part-route top-route top-check-grid
 gds: part-gds top-gds
 check-floorplan: part-check-floorplan top-check-floorplan
 
-RTL := $(wildcard rtl/*.sv)
+# the RTL folder that synthesis, equivalence, the reset check and the benches
+# read; a revision's targets point it at its patched copy
+RTL_DIR ?= rtl
+RTL := $(wildcard $(RTL_DIR)/*.sv)
 
 # stamps: a stamp is rewritten only when the content of its inputs changes,
 # so that a stage reruns on a real change and not on a newer date
@@ -126,7 +129,7 @@ PART_DIR ?= build/$(PART)
 PART_CONFIG := flow/$(PART)/config.mk
 PART_SDC := constraints/$(PART).func.sdc
 PART_SHIFT_SDC := constraints/$(PART).shift.sdc
-PART_RTL := rtl/sct_pkg.sv rtl/$(PART).sv
+PART_RTL := $(RTL_DIR)/sct_pkg.sv $(RTL_DIR)/$(PART).sv
 PART_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 PART_NETLIST := $(PART_DIR)/synth/$(PART).v
 
@@ -201,7 +204,7 @@ TOP_DIR ?= build/$(TOP)
 TOP_CONFIG := flow/$(TOP)/config.mk
 TOP_SDC := constraints/$(TOP).func.sdc
 TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
-TOP_RTL := rtl/sct_pkg.sv rtl/$(TOP).sv
+TOP_RTL := $(RTL_DIR)/sct_pkg.sv $(RTL_DIR)/$(TOP).sv
 TOP_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 TOP_NETLIST := $(TOP_DIR)/synth/$(TOP).v
 
@@ -378,12 +381,12 @@ top-scan-check:
 		--spare-prefix $(SPARE_PREFIX) --work $(CHECK_DIR)/$(TOP)/scan_shift --simulate '$(SIM_RUN)'
 
 part-reset-check:
-	python3 scripts/reset_x.py --top $(PART) --rtl rtl --work $(CHECK_DIR)/$(PART)/reset_rtl --simulate '$(SIM_RUN)'
+	python3 scripts/reset_x.py --top $(PART) --rtl $(RTL_DIR) --work $(CHECK_DIR)/$(PART)/reset_rtl --simulate '$(SIM_RUN)'
 	python3 scripts/reset_x.py --top $(PART) --netlist $(PART_NETLIST) \
 		--work $(CHECK_DIR)/$(PART)/reset_synth --simulate '$(SIM_RUN)'
 
 top-reset-check:
-	python3 scripts/reset_x.py --top $(TOP) --rtl rtl --work $(CHECK_DIR)/$(TOP)/reset_rtl --simulate '$(SIM_RUN)'
+	python3 scripts/reset_x.py --top $(TOP) --rtl $(RTL_DIR) --work $(CHECK_DIR)/$(TOP)/reset_rtl --simulate '$(SIM_RUN)'
 	python3 scripts/reset_x.py --top $(TOP) --netlist $(TOP_NETLIST) $(PART_NETLIST) \
 		--work $(CHECK_DIR)/$(TOP)/reset_synth --simulate '$(SIM_RUN)'
 
@@ -747,3 +750,47 @@ antenna-probe: $(PART_ECO_DIR)/results/6_final.gds
 			{ tail -5 $(METAL_CHECK_DIR)/antenna_probe/$${probe%%:*}.out; exit 1; }; \
 		grep '^antenna probe' $(METAL_CHECK_DIR)/antenna_probe/$${probe%%:*}.out; \
 	done
+
+# revision 2
+
+# The revision's RTL, model and bench are the patches in eco/rev2 applied to
+# a copy of rtl/, model/, tb/ and tests/, so that revision 1 rebuilds as
+# released. Its top is made from the top after the kit update by the
+# metal-only stage alone.
+REV2 := eco/rev2
+REV2_PATCHES := $(REV2)/rtl.patch $(wildcard $(REV2)/model.patch) $(wildcard $(REV2)/bench.patch)
+REV2_SRC := build/rev2/src
+REV2_RTL_DIR := $(REV2_SRC)/rtl
+TOP_REV2_DIR := build/$(TOP)_rev2
+
+.PHONY: rev2-src rev2-synth rev2 rev2-checks
+rev2-src: $(REV2_SRC)/applied
+
+build/rev2/stamps/src: $(REV2_PATCHES) $(wildcard rtl/*.sv model/*.py tb/*.sv) $(shell find tests -type f) FORCE
+	$(call stamp)
+
+$(REV2_SRC)/applied: build/rev2/stamps/src
+	rm -rf $(REV2_SRC)
+	mkdir -p $(REV2_SRC)
+	cp -r rtl model tb tests $(REV2_SRC)/
+	for patch in $(REV2_PATCHES); do \
+		patch -d $(REV2_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	touch $@
+
+# synthesis of the patched RTL against the frozen partition's views, as the
+# frozen top was synthesized, so that the two netlists differ by the change
+rev2-synth: $(REV2_SRC)/applied
+	$(MAKE) --no-print-directory top-synth RTL_DIR=$(REV2_RTL_DIR) TOP_DIR=$(TOP_REV2_DIR)
+
+# the revision-2 top: the patch of spare connections on the top after the
+# kit update, by the metal-only stage
+rev2: $(TOP_REV2_DIR)/results/6_final.gds
+
+$(TOP_REV2_DIR)/stamps/metal: $(TOP_ECO_DIR)/results/6_final.gds $(REV2)/$(TOP).patch flow/metal_eco.tcl \
+		flow/metal_final.tcl scripts/metal_splice.py $(TOP_CONFIG) flow/platform.mk $(KIT_UPDATE_FILES) \
+		$(ESTIMATE_FILES) $(SRAM_VIEWS) $(PART_ECO_VIEWS) FORCE
+	$(call stamp,$(KIT_ECO_CLOCK_SLEW))
+
+$(TOP_REV2_DIR)/results/6_final.gds: $(TOP_REV2_DIR)/stamps/metal
+	$(call metal_eco_stage,$(TOP_REV2_DIR),$(TOP_CONFIG),$(TOP_ECO_DIR)/results,$(REV2)/$(TOP).patch,$(PART_ECO_DIR)/results)
