@@ -153,3 +153,153 @@ built = "build/handoff/sct_top_rev2/sct_top_jd_pins.txt"
 [[rebuilt]]
 committed = "views/sct_top_bb.v"
 built = "build/handoff/sct_top_rev2/sct_top_bb.v"
+
+# the chip joins the block on TopMetal2 at the west and east ends of every
+# TopMetal2 line (the 68 straps of each net and the ring's north and south
+# sides), and no layer above TopMetal2 feeds the straps anywhere else
+# feed points generated from build/sct_top_rev2/results/6_final.def by scripts/ir_sources.py, do not edit
+[power]
+sources.VDD = [
+  ["TopMetal2", 11.24, 11.24], ["TopMetal2", 3352.6, 11.24],
+  ["TopMetal2", 9.24, 70.24], ["TopMetal2", 3354.6, 70.24],
+  ["TopMetal2", 9.24, 110.24], ["TopMetal2", 3354.6, 110.24],
+  ["TopMetal2", 9.24, 150.24], ["TopMetal2", 3354.6, 150.24],
+  ["TopMetal2", 9.24, 190.24], ["TopMetal2", 3354.6, 190.24],
+  ["TopMetal2", 9.24, 230.24], ["TopMetal2", 3354.6, 230.24],
+  ["TopMetal2", 9.24, 270.24], ["TopMetal2", 3354.6, 270.24],
+  ["TopMetal2", 9.24, 310.24], ["TopMetal2", 3354.6, 310.24],
+  ["TopMetal2", 9.24, 350.24], ["TopMetal2", 3354.6, 350.24],
+  ["TopMetal2", 9.24, 390.24], ["TopMetal2", 3354.6, 390.24],
+  ["TopMetal2", 9.24, 430.24], ["TopMetal2", 3354.6, 430.24],
+  ["TopMetal2", 9.24, 470.24], ["TopMetal2", 3354.6, 470.24],
+  ["TopMetal2", 9.24, 510.24], ["TopMetal2", 3354.6, 510.24],
+  ["TopMetal2", 9.24, 550.24], ["TopMetal2", 3354.6, 550.24],
+  ["TopMetal2", 9.24, 590.24], ["TopMetal2", 3354.6, 590.24],
+  ["TopMetal2", 9.24, 630.24], ["TopMetal2", 3354.6, 630.24],
+  ["TopMetal2", 9.24, 670.24], ["TopMetal2", 3354.6, 670.24],
+  ["TopMetal2", 9.24, 710.24], ["TopMetal2", 3354.6, 710.24],
+  ["TopMetal2", 9.24, 750.24], ["TopMetal2", 3354.6, 750.24],
+  ["TopMetal2", 9.24, 790.24], ["TopMetal2", 3354.6, 790.24],
+  ["TopMetal2", 9.24, 830.24], ["TopMetal2", 3354.6, 830.24],
+  ["TopMetal2", 9.24, 870.24], ["TopMetal2", 3354.6, 870.24],
+  ["TopMetal2", 9.24, 910.24], ["TopMetal2", 3354.6, 910.24],
+  ["TopMetal2", 9.24, 950.24], ["TopMetal2", 3354.6, 950.24],
+  ["TopMetal2", 9.24, 990.24], ["TopMetal2", 3354.6, 990.24],
+  ["TopMetal2", 9.24, 1030.24], ["TopMetal2", 3354.6, 1030.24],
+  ["TopMetal2", 9.24, 1070.24], ["TopMetal2", 3354.6, 1070.24],
+  ["TopMetal2", 9.24, 1110.24], ["TopMetal2", 3354.6, 1110.24],
+  ["TopMetal2", 9.24, 1150.24], ["TopMetal2", 3354.6, 1150.24],
+  ["TopMetal2", 9.24, 1190.24], ["TopMetal2", 3354.6, 1190.24],
+  ["TopMetal2", 9.24, 1230.24], ["TopMetal2", 3354.6, 1230.24],
+  ["TopMetal2", 9.24, 1270.24], ["TopMetal2", 3354.6, 1270.24],
+  ["TopMetal2", 9.24, 1310.24], ["TopMetal2", 3354.6, 1310.24],
+  ["TopMetal2", 9.24, 1350.24], ["TopMetal2", 3354.6, 1350.24],
+  ["TopMetal2", 9.24, 1390.24], ["TopMetal2", 3354.6, 1390.24],
+  ["TopMetal2", 9.24, 1430.24], ["TopMetal2", 3354.6, 1430.24],
+  ["TopMetal2", 9.24, 1470.24], ["TopMetal2", 3354.6, 1470.24],
+  ["TopMetal2", 9.24, 1510.24], ["TopMetal2", 3354.6, 1510.24],
+  ["TopMetal2", 9.24, 1550.24], ["TopMetal2", 3354.6, 1550.24],
+  ["TopMetal2", 9.24, 1590.24], ["TopMetal2", 3354.6, 1590.24],
+  ["TopMetal2", 9.24, 1630.24], ["TopMetal2", 3354.6, 1630.24],
+  ["TopMetal2", 9.24, 1670.24], ["TopMetal2", 3354.6, 1670.24],
+  ["TopMetal2", 9.24, 1710.24], ["TopMetal2", 3354.6, 1710.24],
+  ["TopMetal2", 9.24, 1750.24], ["TopMetal2", 3354.6, 1750.24],
+  ["TopMetal2", 9.24, 1790.24], ["TopMetal2", 3354.6, 1790.24],
+  ["TopMetal2", 9.24, 1830.24], ["TopMetal2", 3354.6, 1830.24],
+  ["TopMetal2", 9.24, 1870.24], ["TopMetal2", 3354.6, 1870.24],
+  ["TopMetal2", 9.24, 1910.24], ["TopMetal2", 3354.6, 1910.24],
+  ["TopMetal2", 9.24, 1950.24], ["TopMetal2", 3354.6, 1950.24],
+  ["TopMetal2", 9.24, 1990.24], ["TopMetal2", 3354.6, 1990.24],
+  ["TopMetal2", 9.24, 2030.24], ["TopMetal2", 3354.6, 2030.24],
+  ["TopMetal2", 9.24, 2070.24], ["TopMetal2", 3354.6, 2070.24],
+  ["TopMetal2", 9.24, 2110.24], ["TopMetal2", 3354.6, 2110.24],
+  ["TopMetal2", 9.24, 2150.24], ["TopMetal2", 3354.6, 2150.24],
+  ["TopMetal2", 9.24, 2190.24], ["TopMetal2", 3354.6, 2190.24],
+  ["TopMetal2", 9.24, 2230.24], ["TopMetal2", 3354.6, 2230.24],
+  ["TopMetal2", 9.24, 2270.24], ["TopMetal2", 3354.6, 2270.24],
+  ["TopMetal2", 9.24, 2310.24], ["TopMetal2", 3354.6, 2310.24],
+  ["TopMetal2", 9.24, 2350.24], ["TopMetal2", 3354.6, 2350.24],
+  ["TopMetal2", 9.24, 2390.24], ["TopMetal2", 3354.6, 2390.24],
+  ["TopMetal2", 9.24, 2430.24], ["TopMetal2", 3354.6, 2430.24],
+  ["TopMetal2", 9.24, 2470.24], ["TopMetal2", 3354.6, 2470.24],
+  ["TopMetal2", 9.24, 2510.24], ["TopMetal2", 3354.6, 2510.24],
+  ["TopMetal2", 9.24, 2550.24], ["TopMetal2", 3354.6, 2550.24],
+  ["TopMetal2", 9.24, 2590.24], ["TopMetal2", 3354.6, 2590.24],
+  ["TopMetal2", 9.24, 2630.24], ["TopMetal2", 3354.6, 2630.24],
+  ["TopMetal2", 9.24, 2670.24], ["TopMetal2", 3354.6, 2670.24],
+  ["TopMetal2", 9.24, 2710.24], ["TopMetal2", 3354.6, 2710.24],
+  ["TopMetal2", 9.24, 2750.24], ["TopMetal2", 3354.6, 2750.24],
+  ["TopMetal2", 11.24, 2789.74], ["TopMetal2", 3352.6, 2789.74],
+]
+sources.VSS = [
+  ["TopMetal2", 24.24, 24.24], ["TopMetal2", 3339.6, 24.24],
+  ["TopMetal2", 9.24, 50.24], ["TopMetal2", 3354.6, 50.24],
+  ["TopMetal2", 9.24, 90.24], ["TopMetal2", 3354.6, 90.24],
+  ["TopMetal2", 9.24, 130.24], ["TopMetal2", 3354.6, 130.24],
+  ["TopMetal2", 9.24, 170.24], ["TopMetal2", 3354.6, 170.24],
+  ["TopMetal2", 9.24, 210.24], ["TopMetal2", 3354.6, 210.24],
+  ["TopMetal2", 9.24, 250.24], ["TopMetal2", 3354.6, 250.24],
+  ["TopMetal2", 9.24, 290.24], ["TopMetal2", 3354.6, 290.24],
+  ["TopMetal2", 9.24, 330.24], ["TopMetal2", 3354.6, 330.24],
+  ["TopMetal2", 9.24, 370.24], ["TopMetal2", 3354.6, 370.24],
+  ["TopMetal2", 9.24, 410.24], ["TopMetal2", 3354.6, 410.24],
+  ["TopMetal2", 9.24, 450.24], ["TopMetal2", 3354.6, 450.24],
+  ["TopMetal2", 9.24, 490.24], ["TopMetal2", 3354.6, 490.24],
+  ["TopMetal2", 9.24, 530.24], ["TopMetal2", 3354.6, 530.24],
+  ["TopMetal2", 9.24, 570.24], ["TopMetal2", 3354.6, 570.24],
+  ["TopMetal2", 9.24, 610.24], ["TopMetal2", 3354.6, 610.24],
+  ["TopMetal2", 9.24, 650.24], ["TopMetal2", 3354.6, 650.24],
+  ["TopMetal2", 9.24, 690.24], ["TopMetal2", 3354.6, 690.24],
+  ["TopMetal2", 9.24, 730.24], ["TopMetal2", 3354.6, 730.24],
+  ["TopMetal2", 9.24, 770.24], ["TopMetal2", 3354.6, 770.24],
+  ["TopMetal2", 9.24, 810.24], ["TopMetal2", 3354.6, 810.24],
+  ["TopMetal2", 9.24, 850.24], ["TopMetal2", 3354.6, 850.24],
+  ["TopMetal2", 9.24, 890.24], ["TopMetal2", 3354.6, 890.24],
+  ["TopMetal2", 9.24, 930.24], ["TopMetal2", 3354.6, 930.24],
+  ["TopMetal2", 9.24, 970.24], ["TopMetal2", 3354.6, 970.24],
+  ["TopMetal2", 9.24, 1010.24], ["TopMetal2", 3354.6, 1010.24],
+  ["TopMetal2", 9.24, 1050.24], ["TopMetal2", 3354.6, 1050.24],
+  ["TopMetal2", 9.24, 1090.24], ["TopMetal2", 3354.6, 1090.24],
+  ["TopMetal2", 9.24, 1130.24], ["TopMetal2", 3354.6, 1130.24],
+  ["TopMetal2", 9.24, 1170.24], ["TopMetal2", 3354.6, 1170.24],
+  ["TopMetal2", 9.24, 1210.24], ["TopMetal2", 3354.6, 1210.24],
+  ["TopMetal2", 9.24, 1250.24], ["TopMetal2", 3354.6, 1250.24],
+  ["TopMetal2", 9.24, 1290.24], ["TopMetal2", 3354.6, 1290.24],
+  ["TopMetal2", 9.24, 1330.24], ["TopMetal2", 3354.6, 1330.24],
+  ["TopMetal2", 9.24, 1370.24], ["TopMetal2", 3354.6, 1370.24],
+  ["TopMetal2", 9.24, 1410.24], ["TopMetal2", 3354.6, 1410.24],
+  ["TopMetal2", 9.24, 1450.24], ["TopMetal2", 3354.6, 1450.24],
+  ["TopMetal2", 9.24, 1490.24], ["TopMetal2", 3354.6, 1490.24],
+  ["TopMetal2", 9.24, 1530.24], ["TopMetal2", 3354.6, 1530.24],
+  ["TopMetal2", 9.24, 1570.24], ["TopMetal2", 3354.6, 1570.24],
+  ["TopMetal2", 9.24, 1610.24], ["TopMetal2", 3354.6, 1610.24],
+  ["TopMetal2", 9.24, 1650.24], ["TopMetal2", 3354.6, 1650.24],
+  ["TopMetal2", 9.24, 1690.24], ["TopMetal2", 3354.6, 1690.24],
+  ["TopMetal2", 9.24, 1730.24], ["TopMetal2", 3354.6, 1730.24],
+  ["TopMetal2", 9.24, 1770.24], ["TopMetal2", 3354.6, 1770.24],
+  ["TopMetal2", 9.24, 1810.24], ["TopMetal2", 3354.6, 1810.24],
+  ["TopMetal2", 9.24, 1850.24], ["TopMetal2", 3354.6, 1850.24],
+  ["TopMetal2", 9.24, 1890.24], ["TopMetal2", 3354.6, 1890.24],
+  ["TopMetal2", 9.24, 1930.24], ["TopMetal2", 3354.6, 1930.24],
+  ["TopMetal2", 9.24, 1970.24], ["TopMetal2", 3354.6, 1970.24],
+  ["TopMetal2", 9.24, 2010.24], ["TopMetal2", 3354.6, 2010.24],
+  ["TopMetal2", 9.24, 2050.24], ["TopMetal2", 3354.6, 2050.24],
+  ["TopMetal2", 9.24, 2090.24], ["TopMetal2", 3354.6, 2090.24],
+  ["TopMetal2", 9.24, 2130.24], ["TopMetal2", 3354.6, 2130.24],
+  ["TopMetal2", 9.24, 2170.24], ["TopMetal2", 3354.6, 2170.24],
+  ["TopMetal2", 9.24, 2210.24], ["TopMetal2", 3354.6, 2210.24],
+  ["TopMetal2", 9.24, 2250.24], ["TopMetal2", 3354.6, 2250.24],
+  ["TopMetal2", 9.24, 2290.24], ["TopMetal2", 3354.6, 2290.24],
+  ["TopMetal2", 9.24, 2330.24], ["TopMetal2", 3354.6, 2330.24],
+  ["TopMetal2", 9.24, 2370.24], ["TopMetal2", 3354.6, 2370.24],
+  ["TopMetal2", 9.24, 2410.24], ["TopMetal2", 3354.6, 2410.24],
+  ["TopMetal2", 9.24, 2450.24], ["TopMetal2", 3354.6, 2450.24],
+  ["TopMetal2", 9.24, 2490.24], ["TopMetal2", 3354.6, 2490.24],
+  ["TopMetal2", 9.24, 2530.24], ["TopMetal2", 3354.6, 2530.24],
+  ["TopMetal2", 9.24, 2570.24], ["TopMetal2", 3354.6, 2570.24],
+  ["TopMetal2", 9.24, 2610.24], ["TopMetal2", 3354.6, 2610.24],
+  ["TopMetal2", 9.24, 2650.24], ["TopMetal2", 3354.6, 2650.24],
+  ["TopMetal2", 9.24, 2690.24], ["TopMetal2", 3354.6, 2690.24],
+  ["TopMetal2", 9.24, 2730.24], ["TopMetal2", 3354.6, 2730.24],
+  ["TopMetal2", 24.24, 2776.74], ["TopMetal2", 3339.6, 2776.74],
+]
