@@ -305,6 +305,38 @@ reset asserts ends with ERROR. A write of ones to ``STATUS`` [6:0] clears those
 bits. ``ahb_irq`` is high while any ``STATUS`` [6:0] bit is set whose
 ``IRQ_EN`` bit is set, a few cycles after the event.
 
+Revision 2
+~~~~~~~~~~
+
+Revision 2 (specification, Revision 2) changes two registers and nothing else
+in the map, the pins or the timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x53435402
+     - block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``RUN``: join the sample stream and run; [1] ``FREEZE``: keep every
+       direction vector and mark every user invalid in the direction updates
+       that start while it is set
+
+``FREEZE`` reads back as written and is copied to the core domain with the
+other configuration registers. The core takes it at the start of each
+direction update, with ``DIR_FLOOR``. On revision 1, ``CTRL`` [1] reads 0 and
+``ID`` reads 0x53435401.
+
 Where requests meet
 -------------------
 

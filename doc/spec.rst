@@ -768,8 +768,11 @@ Mix
 A cluster holds the cells below. The gates are those that small fixes to
 control logic most often need (a missed term in a condition, an inverted
 select, a qualifier on an enable), the flip-flops let a fix add a register
-of the design's own style with scan and reset, and the two-input gates have
-drive 2 so that one can drive a net across its cluster's tile. No cell of the
+of the design's own style with scan and reset, and the two-input NAND, NOR,
+AND and OR gates, the multiplexer and the AOI gate have drive 2 so that one
+can drive a net across its cluster's tile. The exclusive-OR and exclusive-NOR
+gates and the OAI gate have drive 1, since the kit has them in no other
+strength. No cell of the
 mix is on the kit update's banned list, so the spares pass through the update
 unchanged and serve both databases.
 
@@ -864,6 +867,27 @@ control registers have to spare. The spare check (``make spare-check``) holds
 both figures and the rules above on the routed layout, and holds the spares of
 the layouts after the kit update to those of the frozen ones.
 
+Once a metal-only fix has used spares, their clusters no longer hold the
+whole mix and count no longer for the distance. The placement rule above holds
+for the base layers, which the spare check measures on the layouts that a fix
+starts from. The figure of a changed layout is recorded for each revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - clusters used
+     - complete clusters
+     - largest register-to-cluster distance
+   * - top, revision 1 (frozen and after the kit update)
+     - none
+     - 36
+     - 241.0 um
+   * - top, revision 2
+     - c17, c20, c23, c27
+     - 32
+     - 461.8 um, over the base layers' 250 um (listed)
+
 The spares raise the partition's placed utilization by about 1% and the top's
 by about 0.2%. They carry no timing path and draw only leakage, and their
 effect on timing, power and IR drop is measured at sign-off (run record
@@ -880,6 +904,48 @@ from the routed change before sign-off. To bring the flip-flop onto a scan
 chain, the fix moves its scan input onto the Q net of the chain's flop before
 it and the next flop's scan input onto its own Q, and connects its scan
 enable to ``scan_en`` and its reset to the level's reset net.
+
+Revision 2
+----------
+
+Revision 2 adds a direction freeze, so that the joint detector can hold the
+direction vectors while its own beamformer is calibrated, and a new
+identifier, so that software can tell the revisions apart. It is made from
+the top after the kit update by metal only (run record "Revision 2 by metal
+only"), and the partition is unchanged. Revision 1 stays as described in the
+rest of this document and is the revision of the frozen and kit-update views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision 1
+     - revision 2
+   * - ``ID``
+     - 0x53435401
+     - 0x53435402
+   * - ``CTRL`` [1] ``FREEZE``
+     - reads 0, writes ignored
+     - read and write, reset 0
+   * - direction update
+     - as in "Direction tracking"
+     - as in "Direction tracking", unless ``FREEZE`` was set at its start
+
+``FREEZE`` is held in the ``hclk`` register file beside ``RUN`` and is copied
+into the core domain with the rest of the configuration, after every write and
+in full after either reset. The direction tracker takes it at the start of each
+direction update, at the same point as ``DIR_FLOOR``, so a write during an
+update takes effect at the next update. An update that starts with ``FREEZE``
+set treats every user as the last branch of step 4 does: w is kept and the
+user is marked invalid. The refined record then carries the kept vectors and a
+direction valid mask of 0. The covariance update is not affected, so once
+``FREEZE`` is cleared, tracking resumes from the kept vectors and the current
+covariances.
+
+The RTL, reference model and testbench of revision 2 are patches in
+``eco/rev2`` that the build applies to a copy of ``rtl/``, ``model/``,
+``tb/`` and ``tests/`` (``make rev2-src``), so that revision 1 rebuilds as
+released.
 
 RTL freeze
 ----------
