@@ -53,3 +53,6 @@ part-equiv: $(SRAM_VIEWS)
 top-equiv: $(SRAM_VIEWS)
 	$(call run_equivalence,$(TOP_DIR),$(TOP),$(TOP_RTL),\
 		$(SLOW_LIB) $(call macro_libs,$(TOP_MACROS),_slow_1p08V_125C.lib),core_clk link_clk hclk,$(PART))
+
+# the line of the checker's output that reports a proven difference
+EQUIV_DIFFERS := Verdict: NOT-EQUIVALENT
