@@ -24,6 +24,11 @@ check-floorplan: part-check-floorplan top-check-floorplan
 RTL_DIR ?= rtl
 RTL := $(wildcard $(RTL_DIR)/*.sv)
 
+# revision 2: its patches and the patched copy (section "revision 2" below)
+REV2 := eco/rev2
+REV2_SRC := build/rev2/src
+REV2_RTL_DIR := $(REV2_SRC)/rtl
+
 # stamps: a stamp is rewritten only when the content of its inputs changes,
 # so that a stage reruns on a real change and not on a newer date
 define stamp
@@ -282,13 +287,20 @@ top-check-floorplan: $(TOP_DIR)/results/3_place.odb
 
 FORCE:
 
-# the whole sign-off: both levels built, the partition signed off before the
-# top, whose levels check reads the partition's report, then the project's
-# own checks
+# the whole sign-off: both levels, their kit update and revision 2 built with
+# their hand-off views and the figures of the integration notes, each
+# partition signed off before its top, whose levels check reads the
+# partition's report, the project's own checks beside them, and last the
+# notes' sign-off figures held to the reports
 .PHONY: signoff signoff-runs signoff-checks frozen-checks
 signoff:
-	$(MAKE) --no-print-directory gds eco views-$(TOP) views-$(TOP)_eco
-	$(MAKE) --no-print-directory -j 2 signoff-runs signoff-checks
+	$(MAKE) --no-print-directory gds eco
+	$(MAKE) --no-print-directory rev2-synth rev2
+	$(MAKE) --no-print-directory views-$(TOP) views-$(TOP)_eco views-$(TOP)_rev2 $(FIGURE_FILES)
+	status=0; \
+	$(MAKE) --no-print-directory -j 2 signoff-runs signoff-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-figures || status=1; \
+	exit $$status
 
 # one sign-off at a time, each partition before its top; a failed run does
 # not stop the ones after it, and fails the target at the end. Each run
@@ -297,7 +309,7 @@ signoff:
 # its own folder, since the top's levels check reads the partition's report.
 signoff-runs:
 	status=0; \
-	for config in $(PART) $(TOP) $(PART)_eco $(TOP)_eco; do \
+	for config in $(PART) $(TOP) $(PART)_eco $(TOP)_eco $(TOP)_rev2; do \
 		signoff run signoff/$$config.toml --record || status=1; \
 		if grep -q "^$$config:" signoff/pending; then \
 			echo "release of $$config not run: items pending"; \
@@ -308,7 +320,15 @@ signoff-runs:
 	exit $$status
 
 signoff-checks:
-	$(MAKE) --no-print-directory -k frozen-checks eco-checks antenna-strict
+	$(MAKE) --no-print-directory -k frozen-checks eco-checks antenna-strict rev2-checks rev2-probes power-sources
+
+# the tops' IR feed points in their sign-off configurations, held to the
+# TopMetal2 line ends of each layout
+.PHONY: power-sources
+power-sources:
+	for level in $(TOP) $(TOP)_eco $(TOP)_rev2; do \
+		python3 scripts/ir_sources.py build/$$level/results/6_final.def --config signoff/$$level.toml --check || exit 1; \
+	done
 
 frozen-checks:
 	python3 scripts/check_route.py --level $(PART) --build $(PART_DIR)
@@ -338,8 +358,8 @@ ANTENNA_DECK_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS ?= 4
 ANTENNA_DIR := build/checks/antenna
 
-.PHONY: antenna-strict antenna-$(TOP) antenna-$(TOP)_eco
-antenna-strict: antenna-$(TOP) antenna-$(TOP)_eco
+.PHONY: antenna-strict antenna-$(TOP) antenna-$(TOP)_eco antenna-$(TOP)_rev2
+antenna-strict: antenna-$(TOP) antenna-$(TOP)_eco antenna-$(TOP)_rev2
 
 $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECK_DIR)/antenna.drc
 	mkdir -p $(@D)
@@ -349,7 +369,7 @@ $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECK_DIR)/antenna.drc
 	test "$$(grep -c "put('has_diode', 0)" $@.new)" = 1
 	mv $@.new $@
 
-antenna-$(TOP) antenna-$(TOP)_eco: antenna-%: $(ANTENNA_DIR)/strict.drc build/%/results/6_final.gds
+antenna-$(TOP) antenna-$(TOP)_eco antenna-$(TOP)_rev2: antenna-%: $(ANTENNA_DIR)/strict.drc build/%/results/6_final.gds
 	rm -f $(ANTENNA_DIR)/$*.lyrdb $(ANTENNA_DIR)/$*.log
 	klayout -b -r $< -rd input=$(abspath build/$*/results/6_final.gds) -rd topcell=$(TOP) -rd threads=$(ANTENNA_THREADS) \
 		-rd report=$(abspath $(ANTENNA_DIR)/$*.lyrdb) -rd log=$(abspath $(ANTENNA_DIR)/$*.log) > $(ANTENNA_DIR)/$*.out 2>&1
@@ -378,7 +398,8 @@ part-scan-check:
 
 top-scan-check:
 	python3 scripts/scan_shift.py --top $(TOP) --netlist $(TOP_DIR)/results/6_final.v $(PART_DIR)/results/6_final.v \
-		--spare-prefix $(SPARE_PREFIX) --work $(CHECK_DIR)/$(TOP)/scan_shift --simulate '$(SIM_RUN)'
+		--spare-prefix $(SPARE_PREFIX) --work $(CHECK_DIR)/$(TOP)/scan_shift --simulate '$(SIM_RUN)' \
+		--notes views/$(notdir $(TOP_DIR))_figures.rst
 
 part-reset-check:
 	python3 scripts/reset_x.py --top $(PART) --rtl $(RTL_DIR) --work $(CHECK_DIR)/$(PART)/reset_rtl --simulate '$(SIM_RUN)'
@@ -434,6 +455,7 @@ HANDOFF_RESULTS_$(PART) ?= $(PART_DIR)/results
 HANDOFF_RESULTS_$(TOP) ?= $(TOP_DIR)/results
 HANDOFF_RESULTS_$(PART)_eco ?= build/$(PART)_eco/results
 HANDOFF_RESULTS_$(TOP)_eco ?= build/$(TOP)_eco/results
+HANDOFF_RESULTS_$(TOP)_rev2 ?= build/$(TOP)_rev2/results
 STA_EXE ?= sta
 
 $(HANDOFF_DIR)/%: THREADS = $(HANDOFF_THREADS)
@@ -446,8 +468,9 @@ HANDOFF_SRAM_typ := typ_1p20V_25C
 HANDOFF_SRAM_fast := fast_1p32V_m55C
 
 # Liberty of a level at a corner: $(1) hand-off folder, $(2) corner; the top
-# takes its partitions by the views handed off beside it
-handoff_part_folder = $(subst $(TOP),$(PART),$(1))
+# takes its partitions by the views handed off beside it, revision 2 those
+# after the kit update
+handoff_part_folder = $(subst $(TOP),$(PART),$(subst _rev2,_eco,$(1)))
 handoff_liberty = $(HANDOFF_CELLS_$(2)) \
 	$(if $(findstring $(TOP),$(1)),\
 		$(call macro_libs,$(TOP_MACROS),_$(HANDOFF_SRAM_$(2)).lib) \
@@ -538,21 +561,25 @@ HANDOFF_FILES_$(1) := $(foreach name,.gds .v .lef $(foreach corner,$(HANDOFF_COR
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/check/$(mode)_$(corner).txt))
 endef
 
-$(foreach folder,$(PART) $(TOP) $(PART)_eco $(TOP)_eco,$(eval $(call handoff_level,$(folder))))
+$(foreach folder,$(PART) $(TOP) $(PART)_eco $(TOP)_eco $(TOP)_rev2,$(eval $(call handoff_level,$(folder))))
 
 # joint-detector pin order and black box of the top, held equal to the
 # committed copies in views/; the ECO keeps every pin in place, so its views
 # must match them too
 VIEW_FILES := $(TOP)_jd_pins.txt $(TOP)_bb.v
+HANDOFF_RTL_$(TOP) := rtl
+HANDOFF_RTL_$(TOP)_eco := rtl
+HANDOFF_RTL_$(TOP)_rev2 := $(REV2_RTL_DIR)
 
 define handoff_views
 $(HANDOFF_DIR)/$(1)/$(TOP)_jd_pins.txt: $(call handoff_results,$(1))/6_final.def scripts/pin_order.py
 	@mkdir -p $$(@D)
 	python3 scripts/pin_order.py $$< --design $(TOP) --prefix dec_ tap_ --output $$@
 
-$(HANDOFF_DIR)/$(1)/$(TOP)_bb.v: rtl/$(TOP).sv $(call handoff_results,$(1))/6_final.v scripts/blackbox.py
+$(HANDOFF_DIR)/$(1)/$(TOP)_bb.v: $(HANDOFF_RTL_$(1))/$(TOP).sv $(call handoff_results,$(1))/6_final.v scripts/blackbox.py
 	@mkdir -p $$(@D)
-	python3 scripts/blackbox.py --design $(TOP) --rtl rtl/$(TOP).sv --netlist $(call handoff_results,$(1))/6_final.v --output $$@
+	python3 scripts/blackbox.py --design $(TOP) --rtl $(HANDOFF_RTL_$(1))/$(TOP).sv \
+		--netlist $(call handoff_results,$(1))/6_final.v --output $$@
 
 .PHONY: views-$(1)
 views-$(1): $(foreach file,$(VIEW_FILES),$(HANDOFF_DIR)/$(1)/$(file))
@@ -563,14 +590,17 @@ views-$(1): $(foreach file,$(VIEW_FILES),$(HANDOFF_DIR)/$(1)/$(file))
 	@echo "views/ equal to the views rebuilt from $(1)"
 endef
 
-$(foreach folder,$(TOP) $(TOP)_eco,$(eval $(call handoff_views,$(folder))))
+$(foreach folder,$(TOP) $(TOP)_eco $(TOP)_rev2,$(eval $(call handoff_views,$(folder))))
 
-.PHONY: handoff handoff-frozen handoff-eco views views-update
-handoff: handoff-frozen handoff-eco
+.PHONY: handoff handoff-frozen handoff-eco handoff-rev2 views views-update
+handoff: handoff-frozen handoff-eco handoff-rev2
 
 handoff-frozen: $(HANDOFF_FILES_$(PART)) $(HANDOFF_FILES_$(TOP)) views-$(TOP)
 
 handoff-eco: $(HANDOFF_FILES_$(PART)_eco) $(HANDOFF_FILES_$(TOP)_eco) views-$(TOP)_eco
+
+# revision 2 is the top alone, over the partition views after the kit update
+handoff-rev2: $(HANDOFF_FILES_$(PART)_eco) $(HANDOFF_FILES_$(TOP)_rev2) views-$(TOP)_rev2
 
 views: views-$(TOP)
 
@@ -757,13 +787,10 @@ antenna-probe: $(PART_ECO_DIR)/results/6_final.gds
 # a copy of rtl/, model/, tb/ and tests/, so that revision 1 rebuilds as
 # released. Its top is made from the top after the kit update by the
 # metal-only stage alone.
-REV2 := eco/rev2
 REV2_PATCHES := $(REV2)/rtl.patch $(wildcard $(REV2)/model.patch) $(wildcard $(REV2)/bench.patch)
-REV2_SRC := build/rev2/src
-REV2_RTL_DIR := $(REV2_SRC)/rtl
 TOP_REV2_DIR := build/$(TOP)_rev2
 
-.PHONY: rev2-src rev2-synth rev2 rev2-checks
+.PHONY: rev2-src rev2-synth rev2
 rev2-src: $(REV2_SRC)/applied
 
 build/rev2/stamps/src: $(REV2_PATCHES) $(wildcard rtl/*.sv model/*.py tb/*.sv) $(shell find tests -type f) FORCE
@@ -779,9 +806,11 @@ $(REV2_SRC)/applied: build/rev2/stamps/src
 	touch $@
 
 # synthesis of the patched RTL against the frozen partition's views, as the
-# frozen top was synthesized, so that the two netlists differ by the change
-rev2-synth: $(REV2_SRC)/applied
-	$(MAKE) --no-print-directory top-synth RTL_DIR=$(REV2_RTL_DIR) TOP_DIR=$(TOP_REV2_DIR)
+# frozen top was synthesized, so that the two netlists differ by the change;
+# the views are made here from rtl/, and the call below takes them as they are
+rev2-synth: $(REV2_SRC)/applied $(PART_VIEWS)
+	$(MAKE) --no-print-directory top-synth RTL_DIR=$(REV2_RTL_DIR) TOP_DIR=$(TOP_REV2_DIR) \
+		-o $(PART_DIR)/results/$(PART)_slow.lib
 
 # the revision-2 top: the patch of spare connections on the top after the
 # kit update, by the metal-only stage
@@ -794,3 +823,169 @@ $(TOP_REV2_DIR)/stamps/metal: $(TOP_ECO_DIR)/results/6_final.gds $(REV2)/$(TOP).
 
 $(TOP_REV2_DIR)/results/6_final.gds: $(TOP_REV2_DIR)/stamps/metal
 	$(call metal_eco_stage,$(TOP_REV2_DIR),$(TOP_CONFIG),$(TOP_ECO_DIR)/results,$(REV2)/$(TOP).patch,$(PART_ECO_DIR)/results)
+
+# the project's checks on the revision-2 top: equivalence with the patched
+# RTL, scan shift with every used spare flip-flop on one chain of its clock,
+# the four-state reset of the patched RTL, its synthesis and the routed
+# netlist with the new ID read, flat timing over the partitions after the kit
+# update, the spare check reading the patch, pins and macros in place,
+# TopMetal2 spacing and banned cells; its antennas at the partitions' pins
+# are checked with the other tops' (antenna-strict)
+REV2_CHECK_DIR := $(CHECK_DIR)/rev2
+REV2_ID := 0x53435402
+REV2_RESET = python3 scripts/reset_x.py --top $(TOP) --expect-id $(REV2_ID) --simulate '$(SIM_RUN)'
+REV2_SPARES = python3 scripts/check_spares.py --level $(TOP) --def $(TOP_REV2_DIR)/results/6_final.def \
+	--config $(TOP_CONFIG) --plan $(TOP_DIR)/results/spares.txt --lef $(PART_ECO_DIR)/results/$(PART).lef \
+	--frozen $(TOP_ECO_DIR)/results/6_final.def
+REV2_SCAN = python3 scripts/scan_shift.py --top $(TOP) --spare-prefix $(SPARE_PREFIX) --simulate '$(SIM_RUN)'
+
+.PHONY: rev2-checks rev2-equiv rev2-scan-check rev2-reset-check rev2-spare-check rev2-probes
+rev2-checks: rev2-equiv rev2-scan-check rev2-reset-check rev2-spare-check
+	python3 scripts/check_floorplan.py --level $(TOP) --build $(TOP_DIR) --config $(TOP_CONFIG) \
+		--def $(TOP_REV2_DIR)/results/6_final.def --patch $(REV2)/$(TOP).patch
+	$(PYTHON_EXE) scripts/check_tm2_gds.py $(TOP_REV2_DIR)/results/6_final.gds --layer 134/0 --wide 5 --spacing 5 --run 50
+	python3 scripts/check_banned.py --dont-use $(KIT_UPDATE_DIR)/dont_use.txt $(TOP):$(TOP_REV2_DIR)/results/6_final.def
+	$(MAKE) --no-print-directory flat-timing PART_DIR=$(PART_ECO_DIR) TOP_DIR=$(TOP_REV2_DIR) CHECK_DIR=$(REV2_CHECK_DIR)
+
+rev2-equiv: rev2-synth
+	$(MAKE) --no-print-directory top-equiv TOP_DIR=$(TOP_REV2_DIR) RTL_DIR=$(REV2_RTL_DIR)
+
+rev2-scan-check:
+	$(REV2_SCAN) --netlist $(TOP_REV2_DIR)/results/6_final.v $(PART_ECO_DIR)/results/6_final.v \
+		--patch $(REV2)/$(TOP).patch --work $(REV2_CHECK_DIR)/scan_shift --notes views/$(TOP)_rev2_figures.rst
+
+rev2-reset-check: rev2-synth
+	$(REV2_RESET) --rtl $(REV2_RTL_DIR) --work $(REV2_CHECK_DIR)/reset_rtl
+	$(REV2_RESET) --netlist $(TOP_REV2_DIR)/synth/$(TOP).v $(PART_NETLIST) --work $(REV2_CHECK_DIR)/reset_synth
+	$(REV2_RESET) --netlist $(TOP_REV2_DIR)/results/6_final.v $(PART_ECO_DIR)/results/6_final.v \
+		--work $(REV2_CHECK_DIR)/reset_final
+
+rev2-spare-check:
+	$(REV2_SPARES) --patch $(REV2)/$(TOP).patch
+
+# each revision-2 check seen to fail on its fault: equivalence and the reset
+# check pointed at revision 1, equivalence of a layout whose patch has the
+# FREEZE multiplexer's inputs swapped, scan shift of a layout whose patch
+# leaves the new hclk flip-flop's scan pins tied, and the spare check told
+# that the patch is empty; the faulty layouts are made by the same stage
+REV2_PROBE_DIR := $(REV2_CHECK_DIR)/probes
+
+$(REV2_PROBE_DIR)/swapped.patch: $(REV2)/$(TOP).patch
+	@mkdir -p $(@D)
+	sed -e 's/^connect spare_c17_mux2_2_0 A0 /connect spare_c17_mux2_2_0 A9 /' \
+		-e 's/^connect spare_c17_mux2_2_0 A1 /connect spare_c17_mux2_2_0 A0 /' \
+		-e 's/^connect spare_c17_mux2_2_0 A9 /connect spare_c17_mux2_2_0 A1 /' $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" = 2
+
+$(REV2_PROBE_DIR)/scan_tied.patch: $(REV2)/$(TOP).patch
+	@mkdir -p $(@D)
+	grep -v -e '^connect spare_c17_sdfrbpq_1_0 SC[DE] ' -e ' SCD rev2_ctrl_freeze$$' $< > $@
+	test "$$(diff $< $@ | grep -c '^<')" = 3
+
+# the checker reads no input through a link, so the probes take copies
+define rev2_probe_level
+	rm -rf $(1)/synth $(1)/results
+	mkdir -p $(1)/results
+	cp -r $(TOP_REV2_DIR)/synth $(1)/synth
+	cp $(2) $(1)/results/6_final.v
+endef
+
+rev2-probes: rev2-synth $(REV2_PROBE_DIR)/swapped.patch $(REV2_PROBE_DIR)/scan_tied.patch
+	$(call rev2_probe_level,$(REV2_PROBE_DIR)/rev1_rtl,$(TOP_REV2_DIR)/results/6_final.v)
+	! $(MAKE) --no-print-directory top-equiv TOP_DIR=$(REV2_PROBE_DIR)/rev1_rtl RTL_DIR=rtl \
+		> $(REV2_PROBE_DIR)/equiv_rtl.log 2>&1
+	grep -h '$(EQUIV_DIFFERS)' $(REV2_PROBE_DIR)/rev1_rtl/equiv/eqcheck.out
+	! $(REV2_RESET) --rtl rtl --work $(REV2_PROBE_DIR)/reset_rtl > $(REV2_PROBE_DIR)/reset_rtl.log 2>&1
+	grep -h 'ID reads 53435401' $(REV2_PROBE_DIR)/reset_rtl.log
+	! $(REV2_SPARES) --patch /dev/null > $(REV2_PROBE_DIR)/spares_empty.log 2>&1
+	grep -h '^FAIL  spare outputs and diodes open' $(REV2_PROBE_DIR)/spares_empty.log
+	$(call metal_eco_stage,$(REV2_PROBE_DIR)/swapped_layout,$(TOP_CONFIG),$(TOP_ECO_DIR)/results,$(REV2_PROBE_DIR)/swapped.patch,$(PART_ECO_DIR)/results)
+	$(call rev2_probe_level,$(REV2_PROBE_DIR)/swapped,$(REV2_PROBE_DIR)/swapped_layout/results/6_final.v)
+	! $(MAKE) --no-print-directory top-equiv TOP_DIR=$(REV2_PROBE_DIR)/swapped RTL_DIR=$(REV2_RTL_DIR) \
+		> $(REV2_PROBE_DIR)/equiv_swapped.log 2>&1
+	grep -h '$(EQUIV_DIFFERS)' $(REV2_PROBE_DIR)/swapped/equiv/eqcheck.out
+	$(call metal_eco_stage,$(REV2_PROBE_DIR)/scan_tied,$(TOP_CONFIG),$(TOP_ECO_DIR)/results,$(REV2_PROBE_DIR)/scan_tied.patch,$(PART_ECO_DIR)/results)
+	! $(REV2_SCAN) --netlist $(REV2_PROBE_DIR)/scan_tied/results/6_final.v $(PART_ECO_DIR)/results/6_final.v \
+		--patch $(REV2_PROBE_DIR)/scan_tied.patch --work $(REV2_PROBE_DIR)/scan_shift > $(REV2_PROBE_DIR)/scan_tied.log 2>&1
+	grep -h '^FAULT used spare spare_c17_sdfrbpq_1_0 is on 0 chains' $(REV2_PROBE_DIR)/scan_tied.log
+	@echo "every revision-2 probe failed as it should"
+
+# pictures of revision 2: the whole top, and the strip from the fabric slave
+# to the direction tracker where the change lies
+.PHONY: rev2-pictures
+rev2-pictures: $(TOP_REV2_DIR)/reports/route.png $(TOP_REV2_DIR)/reports/change.png
+
+$(TOP_REV2_DIR)/reports/route.png $(TOP_REV2_DIR)/reports/change.png: $(TOP_REV2_DIR)/results/6_final.gds flow/picture.tcl
+	PICTURE_LEFS='$(TECH_LEF) $(SC_LEF) $(call macro_files,lef,$(TOP_MACROS),.lef) $(abspath $(PART_ECO_DIR)/results/$(PART).lef)' \
+	PICTURE_DEF=$(TOP_REV2_DIR)/results/6_final.def PICTURE_FILE=$(@D)/route.png \
+	$(call run_view,flow/picture.tcl,$(TOP_REV2_DIR)/logs/picture_route.log)
+	PICTURE_LEFS='$(TECH_LEF) $(SC_LEF) $(call macro_files,lef,$(TOP_MACROS),.lef) $(abspath $(PART_ECO_DIR)/results/$(PART).lef)' \
+	PICTURE_DEF=$(TOP_REV2_DIR)/results/6_final.def PICTURE_FILE=$(@D)/change.png PICTURE_AREA='1550 1000 2700 1500' \
+	$(call run_view,flow/picture.tcl,$(TOP_REV2_DIR)/logs/picture_change.log)
+
+# A top's views name its partition's Liberty by the absolute path, which no
+# rule makes, so a top's view alone would stop; it is made by its own name.
+$(abspath $(HANDOFF_DIR))/%.lib: $(HANDOFF_DIR)/%.lib ;
+
+# integration figures
+
+# Each handed-off top gets a table of the figures that its database gives,
+# which the integration notes include: flat clock arrival at every corner in
+# mode func, the port delays of its hand-off constraints, its scan chains, its
+# contents and its revision, read over AHB-Lite in simulation of the handed-off
+# netlist. The tables are built from the databases alone, so make signoff
+# builds them ahead of the sign-offs, whose rebuilt check holds them equal to
+# the copies in views/.
+FIGURE_TOPS := $(TOP) $(TOP)_eco $(TOP)_rev2
+FIGURE_FILES := $(foreach level,$(FIGURE_TOPS),$(HANDOFF_DIR)/$(level)/$(level)_figures.rst)
+FLAT_LIBS_typ := $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call macro_libs,$(SRAMS),_typ_1p20V_25C.lib)
+
+# $(1) hand-off folder of a top
+define handoff_figures
+$(HANDOFF_DIR)/$(1)/figures/flat_%.rpt: $(call handoff_results,$(1))/6_final.v $(call handoff_results,$(1))/6_final_%.spef \
+		$(call handoff_results,$(call handoff_part_folder,$(1)))/6_final.v \
+		$(call handoff_results,$(call handoff_part_folder,$(1)))/6_final_%.spef \
+		flow/flat_timing.tcl $(TOP_SDC) constraints/$(TOP).crossings.sdc $(SRAM_VIEWS)
+	@mkdir -p $$(@D)
+	rm -f $$@
+	FLAT_CORNER=$$* FLAT_MODE=func FLAT_TOP=$(TOP) FLAT_PART=$(PART) FLAT_LIBERTY='$$(abspath $$(FLAT_LIBS_$$*))' \
+	FLAT_SDC=$(TOP_SDC) FLAT_TOP_RESULTS=$(call handoff_results,$(1)) \
+	FLAT_PART_RESULTS=$(call handoff_results,$(call handoff_part_folder,$(1))) FLAT_REPORT=$$@ \
+	$$(call run_pnr,flow/flat_timing.tcl,$$(@D)/flat_$$*.log)
+
+$(HANDOFF_DIR)/$(1)/$(1)_figures.rst: scripts/integration_figures.py scripts/scan_shift.py scripts/reset_x.py \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/figures/flat_$(corner).rpt) \
+		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(TOP)_$(mode)_$(corner).sdc)) \
+		$(HANDOFF_DIR)/$(1)/$(TOP).v $(HANDOFF_DIR)/$(call handoff_part_folder,$(1))/$(PART).v
+	python3 scripts/integration_figures.py --level $(1) --design $(TOP) --flat $$(filter %.rpt,$$^) \
+		--sdc $$(filter %.sdc,$$^) --netlist $(HANDOFF_DIR)/$(1)/$(TOP).v $(HANDOFF_DIR)/$(call handoff_part_folder,$(1))/$(PART).v \
+		--spare-prefix $(SPARE_PREFIX) --work $(HANDOFF_DIR)/$(1)/figures/registers --simulate '$(SIM_RUN)' --output $$@
+
+.PHONY: figures-$(1)
+figures-$(1): $(HANDOFF_DIR)/$(1)/$(1)_figures.rst
+	@cmp $$< views/$(1)_figures.rst || \
+		{ echo "views/$(1)_figures.rst differs from the table rebuilt from $(1) (make figures-update copies it)"; exit 1; }
+	@echo "views/$(1)_figures.rst equal to the table rebuilt from $(1)"
+endef
+
+$(foreach level,$(FIGURE_TOPS),$(eval $(call handoff_figures,$(level))))
+
+.PHONY: figures figures-update
+handoff-frozen: figures-$(TOP)
+handoff-eco: figures-$(TOP)_eco
+handoff-rev2: figures-$(TOP)_rev2
+figures: $(foreach level,$(FIGURE_TOPS),figures-$(level))
+
+figures-update: $(FIGURE_FILES)
+	@mkdir -p views
+	for level in $(FIGURE_TOPS); do cp $(HANDOFF_DIR)/$$level/$${level}_figures.rst views/ || exit 1; done
+
+# the sign-off figures of the integration notes (static IR drop and power of
+# every level) held to each level's sign-off report, after the sign-offs,
+# which empty their folders; a missing report, figure or row fails
+SIGNOFF_FIGURE_LEVELS := $(PART) $(PART)_eco $(TOP) $(TOP)_eco $(TOP)_rev2
+SIGNOFF_REPORT_DIR ?= build/signoff
+
+.PHONY: signoff-figures
+signoff-figures:
+	python3 scripts/check_signoff_figures.py doc/integration.rst --reports $(SIGNOFF_REPORT_DIR) --level $(SIGNOFF_FIGURE_LEVELS)

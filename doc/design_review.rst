@@ -3,8 +3,9 @@ Design review
 
 The architecture plan was reviewed before design work from the requirements
 and the plan alone, by working concrete cases through it. A second set of cases
-was later raised against the plan, and a third (S1 to S4) against the plan for
-spare cells and metal-only changes. Each row below is a case that failed on the
+was later raised against the plan, a third (S1 to S4) against the plan for
+spare cells and metal-only changes, and a fourth (M1 to M5) against the plan
+for revision 2, the first functional change made by metal only. Each row below is a case that failed on the
 plan as written, the change that answers it and the test or run that covers
 it. The review's figures were recomputed from the plan and from the kit's
 Liberty and LEF files.
@@ -199,4 +200,64 @@ Liberty and LEF files.
        report with a core clock skew of 0.720 ns (``flat timing: 1
        failures``), and the splice's check that every untouched net is
        unchanged.
+   * - M1
+     - The build reads revision 1 whatever the copy says. Synthesis takes its
+       submodules from a folder fixed to ``rtl/``, the equivalence reference
+       from ``-y rtl`` and the reset check from a literal ``--rtl rtl``, while
+       the top's file list names only the package and ``sct_top.sv``. A
+       patched ``sct_top.sv`` with a ``cfg_freeze`` port then stops
+       elaboration against the revision-1 ``sct_ahb_slave``, and the reset
+       check passes revision 1 silently.
+     - high
+     - One make variable, ``RTL_DIR`` (default ``rtl``), names the RTL folder
+       for synthesis, the equivalence reference, the reset check and the
+       revision's design description; the revision-2 targets set it to the
+       patched copy. The revision-2 reset check reads ``ID`` and ``CTRL``
+       after the resets and expects 0x53435402.
+     - ``make rev2-probes``: equivalence of the revision-2 layout against
+       ``rtl/`` ends NOT EQUIVALENT, and the revision-2 reset check on
+       ``rtl/`` fails with ``ID reads 53435401``.
+   * - M2
+     - A checked table cannot carry sign-off's figures on a clean run: the
+       views are built before any sign-off, and each sign-off empties its own
+       folder, so an IR figure in a ``rebuilt`` table is missing or stale and
+       fails the tops.
+     - medium
+     - Only figures that the databases give are in the rebuilt table. Sign-off's
+       own figures are held by a project check that runs after the sign-offs.
+     - The rebuilt table against an edited copy, and the sign-off figure check
+       on a stale figure and on a missing report (run record "Revision 2 by
+       metal only").
+   * - M3
+     - The scan-shift check sets every ``spare_`` flop aside, and the spare
+       check exempts used spares, so a used flop whose scan input and enable
+       stay tied passes both while its chain is one short. Equivalence holds
+       ``scan_en`` at 0 and cannot see it.
+     - high
+     - The scan-shift check reads the patch and fails unless each flop that
+       it uses is on exactly one chain whose other flops share its clock, and
+       it prints every chain's length.
+     - ``make rev2-probes``: a layout made from the patch without the
+       ``hclk`` flop's scan connections fails with ``used spare
+       spare_c17_sdfrbpq_1_0 is on 0 chains``.
+   * - M4
+     - The spare check fails on a tie cell whose loads are all used ("drives
+       nothing"), and still counts a cluster complete by its masters after the
+       patch has taken its flops and clock buffer, so the register-to-cluster
+       figure reads 241.0 um where that area has none left.
+     - medium
+     - The check reads the patch. A tie whose loads are all used counts as
+       used, and a cluster with a used spare is not complete for the
+       distance. The specification gives the revision-2 figure, 461.8 um,
+       over the base layers' 250 um, as a listed item.
+     - ``make rev2-probes``: the spare check on the revision-2 layout told
+       that the patch is empty fails on the connected spares.
+   * - M5
+     - A top sign-off takes about 31 GB of the 48, and every sign-off records
+       into one ``runs/signoff.csv``, so two at once either run out of memory
+       or lose a level's rows.
+     - medium
+     - The recorded sign-offs run one at a time in ``make signoff``, and only
+       the project's checks overlap them.
+     - The ``signoff-runs`` recipe, which runs the five levels in turn.
 

@@ -227,7 +227,17 @@ def trace_chains(design):
     return chains
 
 
-def check_scan(check, design, plan, spare_prefix):
+def used_spares(path, spare_prefix):
+    # instances that a metal-only patch connects or opens
+    used = set()
+    for line in open(path):
+        words = line.split("#")[0].split()
+        if len(words) >= 3 and words[0] in ("connect", "open") and words[1].startswith(spare_prefix):
+            used.add(words[1].replace("\\", ""))
+    return used
+
+
+def check_scan(check, design, plan, spare_prefix, used=frozenset()):
     chains = trace_chains(design)
     planned = [int(index) for index in plan.split()[0::2]]
     stitched = sorted(index for index, (order, ends) in chains.items() if order)
@@ -242,12 +252,15 @@ def check_scan(check, design, plan, spare_prefix):
                      f"chain {index}: its {len(falling)} falling-edge flops come first")
         check.expect(bool(order) and "stage1" not in order[-1],
                      f"chain {index} does not end on a synchronizer's first stage")
-    # spare flops are on no chain, and the spare check holds them to the plan
+    # spare flops are on no chain, and the spare check holds them to the plan,
+    # unless a patch has brought them into the design
     flops = [name for name, (master, _) in design["components"].items()
-             if master.startswith("sg13g2_sdf") and not name.startswith(spare_prefix)]
+             if master.startswith("sg13g2_sdf") and (not name.startswith(spare_prefix) or name in used)]
     spares = [name for name, (master, _) in design["components"].items()
-              if re.match(r"sg13g2_s?df", master) and name.startswith(spare_prefix)]
-    print(f"       {len(spares)} spare flops ({spare_prefix}*) left out of the chain count")
+              if re.match(r"sg13g2_s?df", master) and name.startswith(spare_prefix) and name not in used]
+    print(f"       {len(spares)} spare flops ({spare_prefix}*) left out of the chain count"
+          + (f", {len(flops) - len([f for f in flops if not f.startswith(spare_prefix)])} used by the patch"
+             if used else ""))
     plain = [name for name, (master, _) in design["components"].items()
              if re.match(r"sg13g2_dfrbp", master) and not name.startswith(spare_prefix)]
     check.expect(not plain, f"every flop is a scan flop ({len(plain)} plain left)")
@@ -336,6 +349,7 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--patch", help="metal-only patch whose spare flops count as scan flops")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -355,7 +369,8 @@ def main():
         check_partition(check, design, settings, sizes, summary)
     else:
         check_top(check, design, settings, sizes, summary)
-    check_scan(check, design, settings["SCAN_CHAIN_PLAN"], settings["SPARE_PREFIX"])
+    used = used_spares(args.patch, settings["SPARE_PREFIX"]) if args.patch else frozenset()
+    check_scan(check, design, settings["SCAN_CHAIN_PLAN"], settings["SPARE_PREFIX"], used)
     print(f"{check.failures} failed")
     return 1 if check.failures else 0
 

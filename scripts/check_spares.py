@@ -179,7 +179,26 @@ def some(items, count=3):
     return ", ".join(str(item) for item in items[:count]) + (", ..." if len(items) > count else "")
 
 
-def check_connections(check, design, spares, cluster_of, cells, tie, fanout):
+def read_patch(path, prefix):
+    # instances that a metal-only patch connects or opens
+    used = set()
+    unread = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if words[0] == "net" and len(words) == 2:
+            continue
+        if words[0] in ("connect", "open") and len(words) == (4 if words[0] == "connect" else 3):
+            name = words[1].replace("\\", "")
+            if name.startswith(prefix):
+                used.add(name)
+            continue
+        unread.append(number)
+    return used, unread
+
+
+def check_connections(check, design, spares, cluster_of, cells, tie, fanout, used):
     net_of = {}
     for net, terms in design["nets"].items():
         for term in terms:
@@ -193,7 +212,7 @@ def check_connections(check, design, spares, cluster_of, cells, tie, fanout):
     tied = 0
     untied = []
     for name, master in sorted(spares.items()):
-        if master == tie or "ANTENNACELL" in cells[master]["class"]:
+        if master == tie or "ANTENNACELL" in cells[master]["class"] or name in used:
             continue
         for pin in signal_pins(master, ("INPUT",)):
             net = net_of.get((name, pin))
@@ -217,7 +236,7 @@ def check_connections(check, design, spares, cluster_of, cells, tie, fanout):
     open_pins = 0
     connected = []
     for name, master in sorted(spares.items()):
-        if master == tie:
+        if master == tie or name in used:
             continue
         directions = ("INPUT", "OUTPUT", "INOUT") if "ANTENNACELL" in cells[master]["class"] \
             else ("OUTPUT", "INOUT")
@@ -231,15 +250,22 @@ def check_connections(check, design, spares, cluster_of, cells, tie, fanout):
                  f"spare outputs and diodes open ({open_pins} open, {len(connected)} connected"
                  + (f": {some(connected)})" if connected else ")"))
 
-    # tie cells
+    # tie cells; one whose loads are all used spares, or none in a cluster
+    # with a used spare, is used too
     loads = {}
     faults = []
+    tie_used = []
+    used_clusters = {cluster_of[name] for name in used if name in cluster_of}
     for name, master in sorted(spares.items()):
         if master != tie:
             continue
         for pin in signal_pins(master, ("OUTPUT",)):
             net = net_of.get((name, pin))
             terms = [term for term in design["nets"].get(net, []) if term != (name, pin)]
+            if all(component in used for component, _ in terms) and \
+                    (terms or cluster_of[name] in used_clusters):
+                tie_used.append(name)
+                continue
             loads[name] = len(terms)
             if not terms:
                 faults.append(f"{name} drives nothing")
@@ -252,9 +278,10 @@ def check_connections(check, design, spares, cluster_of, cells, tie, fanout):
     check.expect(loads and not faults,
                  f"tie fanout at most {fanout} within the own cluster (largest {largest}"
                  + (f", {len(faults)} faults: {some(faults)})" if faults else ")"))
+    return tie_used
 
 
-def check_distance(check, design, sizes, spares, clusters, complete, limit, prefix):
+def check_distance(check, design, sizes, spares, clusters, complete, limit, prefix, patched=False):
     centers = {}
     for cluster in complete:
         points = [center(design["components"][name][2], sizes[spares[name]]) for name in clusters[cluster]
@@ -272,9 +299,15 @@ def check_distance(check, design, sizes, spares, clusters, complete, limit, pref
         if distance > worst[0]:
             worst = (distance, name, cluster)
     distance, register, cluster = worst
+    text = f"({register} to {cluster}, {registers} registers, {len(centers)} complete clusters)"
+    if patched and registers > 0 and centers and distance > limit:
+        # the limit is the base layers' placement rule, held on the layout
+        # that the patch starts from; what a fix uses up is listed
+        print(f"note  largest register-to-cluster distance {distance:.1f} um over the base layers' {limit:g} "
+              f"once used clusters are left out {text}")
+        return
     check.expect(registers > 0 and centers and distance <= limit,
-                 f"largest register-to-cluster distance {distance:.1f} um at most {limit:g} "
-                 f"({register} to {cluster}, {registers} registers, {len(centers)} complete clusters)")
+                 f"largest register-to-cluster distance {distance:.1f} um at most {limit:g} {text}")
 
 
 def check_keepouts(check, design, sizes, spares, halo, memories):
@@ -340,6 +373,7 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--frozen")
+    parser.add_argument("--patch", help="metal-only patch whose spares are used")
     args = parser.parse_args()
 
     check = Check()
@@ -445,8 +479,25 @@ def main():
                  f"{len(spares) - len(movable)} of {len(spares)} spares FIXED"
                  + (f" (not: {some(movable)})" if movable else ""))
 
-    check_connections(check, design, spares, cluster_of, cells, tie, fanout)
-    check_distance(check, design, sizes, spares, clusters, complete, limit, prefix)
+    used = set()
+    if args.patch:
+        used, unread = read_patch(args.patch, prefix)
+        unknown = sorted(used - set(spares))
+        check.expect(not unread and not unknown,
+                     f"patch read, {len(used)} spares used"
+                     + (f" (lines not read: {some(unread)})" if unread else "")
+                     + (f" (not spares of the layout: {some(unknown)})" if unknown else ""))
+        used &= set(spares)
+    tie_used = check_connections(check, design, spares, cluster_of, cells, tie, fanout, used)
+    if args.patch:
+        for cluster in sorted({cluster_of[name] for name in used}):
+            names = sorted(name for name in used | set(tie_used) if cluster_of[name] == cluster)
+            print(f"      used in {cluster}: {' '.join(name[len(prefix) + len(cluster) + 1:] for name in names)}")
+        # a cluster that gave up a spare no longer holds the whole mix
+        taken = sorted({cluster_of[name] for name in used} & set(complete))
+        complete = [cluster for cluster in complete if cluster not in taken]
+        print(f"      {len(taken)} clusters with used spares left out of the distance: {' '.join(taken)}")
+    check_distance(check, design, sizes, spares, clusters, complete, limit, prefix, bool(args.patch))
     check_keepouts(check, design, sizes, spares, halo, settings["MACROS"].split())
 
     if args.frozen:

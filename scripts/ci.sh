@@ -53,6 +53,14 @@ step views make views
 step kit-update-eco make eco
 step eco-checks make eco-checks
 
+# revision 2 by metal only on the top after the kit update, its checks, each
+# check seen to fail on its fault, and its bench and coverage
+step rev2-layout make rev2-synth rev2
+step rev2-checks make rev2-checks
+step rev2-probes make rev2-probes
+step rev2-function signoff run signoff/sct_top_rev2.toml --only lock,design,bench,coverage --out "$out/signoff/sct_top_rev2"
+step power-sources make power-sources
+
 # constraints and taps on the placed layouts
 step partition-early signoff run signoff/sct_partition.toml --early build/sct_partition/results/3_place.def --out "$out/signoff/sct_partition.early"
 step top-early signoff run signoff/sct_top.toml --early build/sct_top/results/3_place.def --out "$out/signoff/sct_top.early"

@@ -145,8 +145,42 @@ PART_SEQUENCE = f"""
 """
 
 
-def bench(top):
+# ID and CTRL read once each after every reset has ended, for a revision
+# whose identifier is given
+READ_SEQUENCE = """
+  task automatic read_word(input logic [11:0] address, input logic [31:0] expected, input string name);
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_haddr = address;
+    ahb_hready = 1'b1;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== expected) begin
+      $error("reset: %s reads %h (ready %b, response %b), expected %h", name, ahb_hrdata, ahb_hreadyout,
+             ahb_hresp, expected);
+    end else begin
+      $display("reset: %s reads %h", name, ahb_hrdata);
+    end
+  endtask
+
+  initial begin
+    #(CORE_RESET_NS + 20 * FABRIC_PERIOD_NS);
+    read_word(12'h000, EXPECTED_ID, "ID");
+    read_word(12'h004, 32'h0, "CTRL");
+  end
+"""
+
+
+def bench(top, expected_id=None):
     ports, sequence = (TOP_PORTS, TOP_SEQUENCE) if top == "sct_top" else (PART_PORTS, PART_SEQUENCE)
+    if expected_id is not None:
+        sequence += (READ_SEQUENCE.replace("CORE_RESET_NS", f"{CORE_RESET:.3f}")
+                     .replace("FABRIC_PERIOD_NS", f"{FABRIC_PERIOD:.3f}")
+                     .replace("EXPECTED_ID", f"32'h{expected_id:08x}"))
     run_time = CORE_RESET + RUN_CYCLES * CORE_PERIOD
     return f"""`timescale 1ns/1ps
 module reset_bench;
@@ -188,11 +222,15 @@ def main():
     sources.add_argument("--netlist", nargs="+", help="the level's netlist, then its blocks' netlists")
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulate", required=True, help="command that runs a file list with a top module")
+    parser.add_argument("--expect-id", type=lambda text: int(text, 0),
+                        help="the revision's ID, read with CTRL once the resets have ended (top only)")
     args = parser.parse_args()
+    if args.expect_id is not None and args.top != "sct_top":
+        parser.error("--expect-id needs the top")
 
     folder = Path(args.work)
     folder.mkdir(parents=True, exist_ok=True)
-    (folder / "reset_bench.sv").write_text(bench(args.top))
+    (folder / "reset_bench.sv").write_text(bench(args.top, args.expect_id))
 
     files = ["+define+FUNCTIONAL"]
     files += [str(SRAM_MODELS / f"{macro}.v") for macro in SRAMS[args.top]]
@@ -221,6 +259,8 @@ def main():
     for line in lines:
         print(line)
     passed = run.returncode == 0 and "reset: every control output known" in text
+    if args.expect_id is not None:
+        passed &= "reset: ID reads" in text and "reset: CTRL reads" in text
     if run.returncode != 0 and not lines:
         print(f"simulation failed (exit {run.returncode}), see {log}")
     print(f"reset of {args.top} ({kind}): {'pass' if passed else 'FAIL'}")

@@ -13,6 +13,7 @@ CELL_MODELS = [KIT / "sg13g2_stdcell/verilog/sg13g2_udp.v", KIT / "sg13g2_stdcel
 SRAM_MODELS = KIT / "sg13g2_sram/verilog"
 SHIFT_PERIOD = 40
 COMPARED_BITS = 64
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "Z", "L_HI", "L_LO"}
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|`[^\n]*|\S", re.S)
 
@@ -164,12 +165,16 @@ class Level:
         for left, right in self.module.aliases:
             self.join(left, right)
         self.loads = defaultdict(list)
+        self.drivers = {}
         self.flops = []
         self.spares = []
         for instance, (master, pins) in self.module.instances.items():
             for pin, bits in pins.items():
                 for pin_bit, net in pin_bits(modules, master, pin, bits):
-                    self.loads[self.find(net)].append((instance, master, pin_bit))
+                    if master.startswith("sg13g2_") and pin in OUTPUT_PINS:
+                        self.drivers[self.find(net)] = (instance, master)
+                    else:
+                        self.loads[self.find(net)].append((instance, master, pin_bit))
             # a flop left without its scan twin is on no chain either
             if re.match(r"sg13g2_s?df", master) and not instance.startswith(self.spare_prefix):
                 self.flops.append(instance)
@@ -221,6 +226,21 @@ class Level:
                 elif master in self.modules and pin.startswith("scan_in["):
                     found.append(("block", (instance, master, pin), inverted))
         return found
+
+    def clock_root(self, instance):
+        """the port that clocks a flop, through the tree's buffers, inverters and clock gates"""
+        net = self.output_net(instance, "CLK")
+        for _ in range(200):
+            if net not in self.drivers:
+                return net
+            driver, master = self.drivers[net]
+            if re.match(r"sg13g2_(buf|inv|dlygate)", master):
+                net = self.output_net(driver, "A")
+            elif re.match(r"sg13g2_s?lgcp", master):
+                net = self.output_net(driver, "CLK")
+            else:
+                return f"{driver} ({master})"
+        return None
 
     def block_chain(self, master, pin):
         if master not in self.below:
@@ -378,6 +398,8 @@ def main():
     parser.add_argument("--simulate", required=True, help="command that runs a file list with a top module")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--spare-prefix", required=True, help="spare flops, on no chain and held by the spare check")
+    parser.add_argument("--patch", help="metal-only patch whose spare flops must each be on one chain of their clock")
+    parser.add_argument("--notes", help="the level's figure table of the integration notes, with its chain lengths")
     args = parser.parse_args()
     Level.spare_prefix = args.spare_prefix
 
@@ -418,21 +440,60 @@ def main():
         print(f"simulation gave {len(samples)} of {cycles} cycles")
         return 1
 
+    # a spare flop that a patch uses joins exactly one chain of its own clock
+    used = []
+    if args.patch:
+        for number, line in enumerate(open(args.patch), 1):
+            words = line.split("#")[0].split()
+            if len(words) >= 3 and words[0] in ("connect", "open"):
+                name = words[1].replace("\\", "")
+                if name in level.spares and name not in used:
+                    used.append(name)
+            elif words and not (words[0] == "net" and len(words) == 2):
+                faults.append(f"patch line {number} not read")
+        for name in used:
+            root = level.clock_root(name)
+            owners = [(chain, order.index(name)) for chain, (order, *_) in chains.items() if name in order]
+            if len(owners) != 1:
+                faults.append(f"used spare {name} is on {len(owners)} chains")
+                continue
+            chain, position = owners[0]
+            domains = {level.clock_root(flop) for flop in chains[chain][0] if "/" not in flop}
+            print(f"{name}: chain {chain}, position {position + 1}, clock {root}")
+            if domains != {root}:
+                faults.append(f"used spare {name} on {root} joins chain {chain} of {', '.join(sorted(map(str, domains)))}")
+
+    # chain lengths as the integration notes give them
+    noted = {}
+    if args.notes:
+        inside = False
+        for line in open(args.notes):
+            if line.startswith(".. table::"):
+                inside = "scan chains" in line
+            elif inside:
+                match = re.match(r"\s+(\d+)\s+.*\s([\d,]+)\s*$", line)
+                if match:
+                    noted[int(match.group(1))] = int(match.group(2).replace(",", ""))
+        if sorted(noted) != sorted(chains):
+            faults.append(f"the notes {args.notes} give chains {sorted(noted)}")
+
     failed = bool(faults)
     for fault in faults:
         print(f"FAULT {fault}")
-    print(f"{len(level.all_spares())} spare flops ({args.spare_prefix}*) left out of the chains")
-    print(f"{'chain':>5} {'flops':>6} {'inverted':>8} {'delay':>6}  result")
+    print(f"{len(level.all_spares()) - len(used)} spare flops ({args.spare_prefix}*) left out of the chains"
+          + (f", {len(used)} used by the patch" if args.patch else ""))
+    print(f"{'chain':>5} {'flops':>6} {'notes':>6} {'inverted':>8} {'delay':>6}  result")
     width = len(chains)
     for chain, (order, ends, _) in chains.items():
         inverted = ends[0][1] if ends else 0
         inputs = [row[chain] for row in stimulus]
         outputs = [sample[width - 1 - chain] for sample in samples]
         lag = measured_lag(inputs, outputs, inverted)
-        good = lag == len(order)
+        good = lag == len(order) and (not args.notes or noted.get(chain) == len(order))
         failed |= not good
         shown = "none" if lag is None else str(lag)
-        print(f"{chain:>5} {len(order):>6} {'yes' if inverted else 'no':>8} {shown:>6}  {'pass' if good else 'FAIL'}")
+        note = str(noted.get(chain, "-"))
+        print(f"{chain:>5} {len(order):>6} {note:>6} {'yes' if inverted else 'no':>8} {shown:>6}  {'pass' if good else 'FAIL'}")
     print(f"scan shift of {args.top}: {'FAIL' if failed else 'pass'}")
     return 1 if failed else 0
 
