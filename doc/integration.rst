@@ -8,19 +8,26 @@ kit update. The block sits with its sample-link pins facing the digital front
 end (west), its AHB-Lite and scan pins facing the fabric (south), and its
 decision and tap pins facing the joint detector (east).
 
-Figures in these notes come from layout run T19 of the top and P21 of the
-partition, their kit update by ECO (T19E and P21E), and from flat timing of
-both routed levels (``make flat-timing``, and the same check on the ECO
-databases in ``make eco-checks``). They are refreshed with every layout run
-that is handed off.
+Three tops are handed off: the frozen top (layout run T20 over partition
+P22), the top after the kit update (T20E over P22E) and revision 2, which the
+metal-only stage made from T20E over the same partition. The figures that a
+database gives (clock arrival, the port delays of the hand-off constraints,
+scan chains, contents and revision) are generated from each handed-off top by
+``make handoff`` and stand in Figures of the handed-off tops. Sign-off holds
+each of these tables equal to the one rebuilt from its database, so a changed
+layout cannot leave them stale. The figures of sign-off itself, static IR drop
+and power, are those of the release 1.1 sign-off runs under Power, and ``make
+signoff`` holds them to each level's sign-off report once its sign-offs have
+run.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view of both levels, frozen and ECO, into
-``build/handoff/``. ``make handoff-frozen`` and ``make handoff-eco`` write one
-set each. The views are taken from each level's routed database as it stands,
-and a missing database fails the target.
+``make handoff`` writes every view of both levels, frozen and ECO, and of the
+revision-2 top into ``build/handoff/``. ``make handoff-frozen``, ``make
+handoff-eco`` and ``make handoff-rev2`` write one set each. The views are
+taken from each level's routed database as it stands, and a missing database
+fails the target.
 
 .. list-table::
    :header-rows: 1
@@ -44,10 +51,15 @@ and a missing database fails the target.
      - slack under the hand-off constraints against the block's own
    * - ``sct_top_jd_pins.txt``, ``sct_top_bb.v``
      - joint-detector pin order and black box (top only)
+   * - ``LEVEL_figures.rst``
+     - figures of the top from its database (top only), held equal to the
+       copy in ``views/``
 
-``LEVEL`` is ``sct_partition`` or ``sct_top`` for the frozen views and
-``sct_partition_eco`` or ``sct_top_eco`` for the ECO views. The top's timing
-views treat the partitions by the partition's views of the same set.
+``LEVEL`` is ``sct_partition`` or ``sct_top`` for the frozen views,
+``sct_partition_eco`` or ``sct_top_eco`` for the ECO views and
+``sct_top_rev2`` for revision 2. The top's timing views treat the partitions
+by the partition's views of the same set, and those of revision 2 by the
+partition's ECO views.
 
 The netlist contains no fill cells. It keeps the antenna diodes
 (``sg13g2_antennanp``), whose pins the SPEF names, so that the timer reads the
@@ -83,40 +95,28 @@ clock port to the clock pins of registers and SRAMs, across both levels, with
    * - clock
      - port
      - period (func)
-     - slow corner
-     - typical corner
-     - fast corner
    * - core
      - ``core_clk`` (southwest corner)
      - 7.8125 ns
-     - 2.747 to 3.337 ns, mean 3.190 ns at the top's registers
-     - 1.719 to 2.134 ns, mean 2.010 ns
-     - 1.146 to 1.453 ns, mean 1.347 ns
    * - sample link
      - ``link_clk`` (west)
      - 32.552 ns
-     - 1.215 to 1.262 ns
-     - 0.764 to 0.813 ns
-     - 0.513 to 0.557 ns
    * - fabric
      - ``hclk`` (south)
      - 10.0 ns
-     - 1.173 to 1.197 ns
-     - 0.746 to 0.763 ns
-     - 0.503 to 0.523 ns
 
-The core clock figures at the slow and fast corners are from flat timing on
-T19, and the typical ones from T19's own clock report, which adds each
-partition's internal latency from its own run. The skew is 0.591 ns at the
-slow corner and 0.308 ns at the fast one. In the ECO view the core clock
-arrives at 2.843 to 3.483 ns (mean 3.307 ns at the top's registers, skew
-0.639 ns) at the slow corner and at 1.178 to 1.514 ns (mean 1.388 ns, skew
-0.336 ns) at the fast one. The core clock's limits are
-5.1 ns of insertion and 0.7 ns of skew at every corner. The SRAM clock pins are
-taken about 0.35 ns early on purpose, so they set the low end of each core
-range. The joint detector's tree should be balanced to the mean at the top's
-registers, which is also the reference of the hand-off constraints. In
-``shift`` every clock has a period of 40 ns.
+The arrival of each clock at every corner stands in Figures of the handed-off
+tops. It comes from flat timing of the routed top over its partitions' routed
+netlists and parasitics, at the typical corner as at the slow and fast ones,
+and counts every register and SRAM clock pin of the hierarchy. The core
+clock's limits are 5.1 ns of insertion and 0.7 ns of skew at every corner. The
+SRAM clock pins are taken early on purpose, so they set the low end of each
+core range (the groups of sinks in the same tables). The joint detector's tree
+should be balanced to the mean arrival at the top's registers, which is also
+the reference of the hand-off constraints. That mean differs between the
+frozen, kit-update and revision-2 tops and between corners, so the tree is
+balanced to the figure of the view that the chip takes. In ``shift`` every
+clock has a period of 40 ns.
 
 Resets
 ------
@@ -210,13 +210,14 @@ expects its inputs driven by ``sg13g2_buf_4`` and its outputs loaded with
      - 2.5 ns
      - 10.0 ns
 
-The hand-off constraints give the same budgets from the clock port. For
-example, the decisions' input budget at the slow corner in ``func`` reads
-6.290 ns on T19, which is 3.1 ns plus the mean arrival of 3.190 ns at the
-top's registers. ``make handoff`` read every hand-off SDC alone in the timer on
-the handed-off netlist and SPEF, with no warning, and its worst setup and hold
-slack at every port lay within 0.1 ps of the block's own constraints, for
-both modes, all three corners and the frozen and ECO views of both levels.
+The hand-off constraints give the same budgets from the clock port, and
+Figures of the handed-off tops lists them for every mode and corner with the
+reference arrival that each file names. For example, the decisions' input
+delay at the slow corner in ``func`` is 3.1 ns plus the late arrival of
+``core_clk`` at the reference register at that corner, and the budget column
+of the table gives back the 3.1 ns. The read-back of each file against the
+block's own constraints (Constraints, above) is written to
+``check/MODE_CORNER.txt`` in its folder.
 
 Joint-detector pins
 -------------------
@@ -236,37 +237,141 @@ Power
 
 The supply nets are ``VDD`` and ``VSS``. The top's supply pins are its
 TopMetal2 straps, 4 um wide at a pitch of 40 um, which run east to west over
-the whole die. TopMetal1 straps of the same width and pitch run north to
-south under them. A ring of TopMetal1 and TopMetal2, 8 um wide with 5 um
-spacing, lies 2 um outside the core. The chip's grid joins the block on
-TopMetal2, at the ring or the ends of the straps. Every TopMetal2 line wider than 5 um
-keeps 5 um from a parallel neighbour over 50 um (TM2.bR), and the chip's grid
-must keep that rule against the ring.
+the whole die. TopMetal1 straps of the same width and pitch run north to south
+under them. A ring of TopMetal1 and TopMetal2, 8 um wide with 5 um spacing,
+lies 2 um outside the core, with ``VDD`` on the outside. The ring's north and
+south sides are on TopMetal2 and its west and east sides on TopMetal1.
+
+The chip's grid joins the block on TopMetal2 at the block's west and east
+edges, at the ends of the straps and of the ring's TopMetal2 sides. No layer
+lies above TopMetal2, and the block's abstract obstructs TopMetal2 over the
+whole outline, so the straps cannot be fed anywhere else. Each net has 70 such
+lines, and every one of them can be reached on TopMetal2 from the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - TopMetal2 straps (4 um)
+     - TopMetal2 ring sides (8 um)
+     - ends of the lines (x)
+   * - ``VDD``
+     - 68, centred at y = 70.24 um + n x 40 um (n = 0 to 67)
+     - centred at y = 11.24 um and 2,789.74 um
+     - 7.24 um and 3,356.6 um
+   * - ``VSS``
+     - 68, centred at y = 50.24 um + n x 40 um (n = 0 to 67)
+     - centred at y = 24.24 um and 2,776.74 um
+     - 7.24 um and 3,356.6 um (straps), 20.24 um and 3,343.6 um (ring)
+
+Every TopMetal2 line wider than 5 um keeps 5 um from a parallel neighbour over
+50 um (TM2.bR), and the chip's grid must keep that rule against the ring.
 
 Inside the top, each partition's TopMetal1 straps, which are the partition's
 supply pins, meet the top's TopMetal2 straps by vias only.
 
 The static IR-drop limit of 3% per rail is shared between the levels, since
-their drops add.
+their drops add. The table gives the drop and the power on the workload of
+each sign-off configuration from its sign-off run, rounded. ``make
+signoff-figures``, the last step of ``make signoff``, holds each figure to the
+report of that run within half a unit of its last digit, and fails on a
+missing report, figure or row.
+
+.. list-table::
+   :name: signoff-figures
+   :header-rows: 1
+
+   * - configuration
+     - run
+     - share of the 3%
+     - static IR drop
+     - power on the workload
+   * - ``sct_partition``
+     - P22
+     - 1.5%
+     - 0.099%
+     - 22.9 mW
+   * - ``sct_partition_eco``
+     - P22E
+     - 1.5%
+     - 0.101%
+     - 23.3 mW
+   * - ``sct_top``
+     - T20
+     - 1.5% (to the partitions' pins)
+     - 0.029%
+     - 131.5 mW
+   * - ``sct_top_eco``
+     - T20E
+     - 1.5% (to the partitions' pins)
+     - 0.036%
+     - 133.8 mW
+   * - ``sct_top_rev2``
+     - revision 2, sign-off not run yet
+     - 1.5% (to the partitions' pins)
+     - to be filled from its sign-off
+     - to be filled from its sign-off
+
+A partition's power is that of one copy, and a top's includes its four
+partitions. The top's share runs from the ends of its TopMetal2 lines to the
+partitions' pins and the top's own cells. Drop in the chip's grid up to those
+ends is not part of either share.
+
+
+Sign-off feeds each net of the top at 140 points, the two ends of each of its
+70 TopMetal2 lines, each point on the line's centre line, half the line's
+width in from its end. The sign-off configurations of the three tops hold
+these points as their ``[power]`` sources. ``scripts/ir_sources.py`` writes
+them from each top's routed DEF, stops when a point lies on no wire of its own
+net or on another net's wire, and with ``--check`` fails when a configuration
+differs from its layout.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - share of the 3%
+     - fed
      - measured
      - run
    * - ``sct_partition``
      - 1.5%
-     - 0.049% (0.049% after the ECO, P21E)
-     - sign-off of P21 and P21E
+     - over its TopMetal1 pins
+     - 0.099% (0.101% after the ECO)
+     - sign-off of P22 and P22E
    * - ``sct_top`` (to the partitions' pins)
      - 1.5%
-     - 0.033% (0.042% after the ECO, T19E)
-     - sign-off of T19 and T19E
+     - over the whole TopMetal2 straps, as up to release 1.1
+     - 0.029% (0.036% after the ECO)
+     - release 1.1 sign-off of T20 and T20E
+   * - ``sct_top`` (to the partitions' pins)
+     - 1.5%
+     - at the ends of the TopMetal2 lines
+     - 0.197% after the ECO (the frozen top was not run)
+     - ``signoff run signoff/sct_top_eco.toml --only power,ir`` on T20E
 
-Drop in the chip's grid above the TopMetal2 straps is not part of either
-share.
+Up to release 1.1, sign-off fed the top over the whole length of its TopMetal2
+straps, as if a grid above them joined them everywhere, and so it saw little
+more than the drop in the vias and rails below the straps.
+
+On T20E the block draws 133.8 mW, 93.4 mW of it in the partitions. The worst
+drop lies in the strip near the die's centre, at the Metal1 rails of the top's
+cells (2.37 mV on ``VSS`` at x = 1,443.8 um, y = 1,247.7 um, and 2.35 mV on
+``VDD`` at x = 1,969.9 um, y = 1,251.7 um). The strip's own logic draws about
+34 mA, which reaches it only along the 19 TopMetal2 straps of each net that
+cross the strip, from the block's edges 1,675 um away. About 2.0 mV of the
+worst drop is along those straps. The rest, 0.3 to 0.4 mV, lies in the vias
+and rails below them, as in the release 1.1 sign-off, which fed the straps
+over their whole length and saw 0.37 to 0.43 mV in the strip.
+
+Note that sign-off reports one voltage for each partition (up to 0.68 mV of
+drop on ``VDD`` and 0.60 mV on ``VSS`` on T20E), and its solution draws a
+partition's current mostly through the pins nearest the block's west and east
+edges, so the straps over the partitions drop at most 0.87 mV. A partition
+drawing its 19.4 mA evenly over its width from its 24 straps would drop about
+2.5 mV along them at its inner edge, which is close to the strip's worst
+figure. With the partition's own 0.101%, the two levels together stay below
+0.35% of the supply.
 
 Scan
 ----
@@ -283,29 +388,26 @@ Chains never mix clock domains, so no lockup latch is needed.
    * - chains
      - place
      - clock
-     - length (flops)
    * - 0 to 11
      - chain c of ``u_partN`` is chain 3N+c
      - ``core_clk``
-     - 1,528 or 1,529
    * - 12, 13
      - top
      - ``core_clk``
-     - 5,049 each
    * - 14
      - top
      - ``link_clk``
-     - 2,154
    * - 15
      - top
      - ``hclk``
-     - 291
 
-The lengths are those of T19 and P21, and of their ECO, which keeps every
-chain. The
-falling-edge input registers of the SRAM wrappers come first in their chains,
-next to ``scan_in``. The scan pins lie next to ``core_clk`` at the southwest
-corner.
+The length of every chain, traced through the routed netlists of the top and
+its partition, stands in Figures of the handed-off tops. The kit update keeps
+every chain. Revision 2 puts the new registers of its change, which are spare
+flip-flops, on chains of their own clocks, so some of its top chains are
+longer than those of the other tops. The falling-edge input registers of the
+SRAM wrappers come first in their chains, next to ``scan_in``. The scan pins
+lie next to ``core_clk`` at the southwest corner.
 
 SRAMs
 -----
@@ -348,6 +450,13 @@ cells were swapped and the parasitics were extracted with the raised
 capacitance. The ECO views are rebuilt by ``make eco`` followed by ``make
 handoff-eco``.
 
+Revision 2 is the top after the kit update with ``CTRL.FREEZE`` and a new
+``ID``, made in the metal layers alone from spare cells by the metal-only
+stage (``make rev2``). Every cell and place, the outline, the pins and the
+SRAMs are those of the ECO top, so its pin order and black box must equal the
+committed files too, and its timing views take the partition's ECO views. Its
+views are rebuilt by ``make rev2`` followed by ``make handoff-rev2``.
+
 Spare cells and metal-only fixes
 --------------------------------
 
@@ -359,8 +468,8 @@ clock buffer, two antenna diodes and the tie cells for all their inputs. Every
 spare instance is named ``spare_cNN_...`` after its cluster, and
 ``results/spares.txt`` of each level lists the clusters with their anchors.
 The spares are fixed in place, their inputs are tied low and their outputs
-are open, so they carry no timing path. The spare flip-flops are on no scan
-chain and sit in reset with their clock pin low.
+are open, so they carry no timing path. Until a change uses them, the spare
+flip-flops are on no scan chain and sit in reset with their clock pin low.
 
 A functional fix is made as a patch of connections (``net NAME``,
 ``connect INST PIN NET`` with ``@INST/PIN`` naming the net on a pin, and
@@ -388,3 +497,36 @@ partition when the fix changes it). The trial configurations in
 leaf with fewer than 8 sinks, or the cluster's clock buffer fed from the
 leaf's parent net, and a fix to a partition is made once and serves all four
 instances.
+
+Figures of the handed-off tops
+------------------------------
+
+The tables below are generated by ``scripts/integration_figures.py`` from the
+database of each handed-off top and of its partition (``make handoff``), and
+are committed in ``views/``. Sign-off of each top holds its table equal to the
+one rebuilt from its database, and ``make figures`` does the same without a
+sign-off. After a change of layout, ``make figures-update`` copies the rebuilt
+tables into ``views/``.
+
+The revision is read in simulation of the handed-off netlists, by a read of
+``ID`` and a write and read of ``CTRL`` over AHB-Lite. Clock arrivals come from
+flat timing in ``func`` with 5% OCV (late arrivals), the port delays are those
+of the hand-off constraints, and the chains are traced from each ``scan_in``
+to its ``scan_out`` through the netlists, so a spare flip-flop is counted only
+where a change has put it on a chain. A spare cell counts as in use when one
+of its outputs is connected, and a spare diode when its pin is.
+
+Frozen top (T20 over P22)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: ../views/sct_top_figures.rst
+
+Top after the kit update (T20E over P22E)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: ../views/sct_top_eco_figures.rst
+
+Revision 2 (from T20E, over P22E)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: ../views/sct_top_rev2_figures.rst

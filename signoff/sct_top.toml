@@ -257,3 +257,8 @@ sources.VSS = [
   ["TopMetal2", 9.24, 2730.24], ["TopMetal2", 3354.6, 2730.24],
   ["TopMetal2", 24.24, 2776.74], ["TopMetal2", 3339.6, 2776.74],
 ]
+
+# figures of the integration notes, generated from this database
+[[rebuilt]]
+committed = "views/sct_top_figures.rst"
+built = "build/handoff/sct_top/sct_top_figures.rst"

@@ -280,3 +280,8 @@ sources.VSS = [
   ["TopMetal2", 9.24, 2730.24], ["TopMetal2", 3354.6, 2730.24],
   ["TopMetal2", 24.24, 2776.74], ["TopMetal2", 3339.6, 2776.74],
 ]
+
+# figures of the integration notes, generated from this database
+[[rebuilt]]
+committed = "views/sct_top_eco_figures.rst"
+built = "build/handoff/sct_top_eco/sct_top_eco_figures.rst"
