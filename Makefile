@@ -910,19 +910,14 @@ rev2-probes: rev2-synth $(REV2_PROBE_DIR)/swapped.patch $(REV2_PROBE_DIR)/scan_t
 	grep -h '^FAULT used spare spare_c17_sdfrbpq_1_0 is on 0 chains' $(REV2_PROBE_DIR)/scan_tied.log
 	@echo "every revision-2 probe failed as it should"
 
-# pictures of revision 2: the whole top, and the strip from the fabric slave
-# to the direction tracker where the change lies
+# picture of revision 2, as the route stage draws the others
 .PHONY: rev2-pictures
-rev2-pictures: $(TOP_REV2_DIR)/reports/route.png $(TOP_REV2_DIR)/reports/change.png
+rev2-pictures: $(TOP_REV2_DIR)/reports/route.png
 
-$(TOP_REV2_DIR)/reports/route.png $(TOP_REV2_DIR)/reports/change.png: $(TOP_REV2_DIR)/results/6_final.gds flow/picture.tcl \
-		flow/picture_area.tcl
+$(TOP_REV2_DIR)/reports/route.png: $(TOP_REV2_DIR)/results/6_final.gds flow/picture.tcl
 	PICTURE_LEFS='$(TECH_LEF) $(SC_LEF) $(call macro_files,lef,$(TOP_MACROS),.lef) $(abspath $(PART_ECO_DIR)/results/$(PART).lef)' \
-	PICTURE_DEF=$(TOP_REV2_DIR)/results/6_final.def PICTURE_FILE=$(@D)/route.png \
+	PICTURE_DEF=$(TOP_REV2_DIR)/results/6_final.def PICTURE_FILE=$@ \
 	$(call run_view,flow/picture.tcl,$(TOP_REV2_DIR)/logs/picture_route.log)
-	PICTURE_LEFS='$(TECH_LEF) $(SC_LEF) $(call macro_files,lef,$(TOP_MACROS),.lef) $(abspath $(PART_ECO_DIR)/results/$(PART).lef)' \
-	PICTURE_DEF=$(TOP_REV2_DIR)/results/6_final.def PICTURE_FILE=$(@D)/change.png PICTURE_AREA='1550 1000 2700 1500' \
-	$(call run_view,flow/picture_area.tcl,$(TOP_REV2_DIR)/logs/picture_change.log)
 
 # A top's views name its partition's Liberty by the absolute path, which no
 # rule makes, so a top's view alone would stop; it is made by its own name.
