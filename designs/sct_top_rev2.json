@@ -79,7 +79,7 @@
       "+test=framing",
       "+test=ahb",
       "+test=reset_link",
-      "+test=reset_core",
+      "+test=reset_core +case=freeze +slots=5",
       "+test=reset_fabric",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5",
       "+test=ring_sweep"

@@ -334,8 +334,10 @@ in the map, the pins or the timing.
 
 ``FREEZE`` reads back as written and is copied to the core domain with the
 other configuration registers. The core takes it at the start of each
-direction update, with ``DIR_FLOOR``. On revision 1, ``CTRL`` [1] reads 0 and
-``ID`` reads 0x53435401.
+direction update, with ``DIR_FLOOR``. In an update that starts with it set,
+every user is marked invalid, so its direction words follow those of the
+user before by 82 cycles. On revision 1, ``CTRL`` [1] reads 0 and ``ID`` reads
+0x53435401.
 
 Where requests meet
 -------------------

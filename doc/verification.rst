@@ -554,3 +554,208 @@ Missing and weak checks
   record "Metal-only change trial"). The stage takes a patch of connections
   and computes none: the cone of a functional change is mapped onto spares by
   hand.
+
+Revision 2
+----------
+
+Revision 2 adds ``CTRL.FREEZE`` and reads ``ID`` as 0x53435402. Its
+reference model, cases and bench are those of revision 1 with the patches
+eco/rev2/model.patch and eco/rev2/bench.patch, which ``make rev2-src``
+applies after the RTL patch to the source copy in build/rev2/src. Sign-off
+runs the bench from the project's root, so the bench reads its cases from
+that copy (``+cases=DIR`` names another folder). Every run of revision 1 is
+kept. The new checks are folded into ``ahb``, ``reset_core`` and
+``reset_fabric``, and ``reset_core`` takes the new case, so the bench still
+has twelve runs.
+
+The model takes ``FREEZE`` at the start of each direction update, where it
+takes ``DIR_FLOOR``. A frozen update keeps every w and gives a valid mask of
+0, and the covariances are updated as before. Three tests of the model cover
+it. A frozen step keeps a vector that the same covariance would move, a
+tracker frozen for one slot keeps its vectors while its covariances equal
+those of an unfrozen tracker and then steps from the kept vectors, and a case
+run follows a FREEZE value for each slot.
+
+Case freeze
+~~~~~~~~~~~
+
+The case has five slots, all decided, with ``COV_SHIFT`` 2 and ``DIR_FLOOR``
+0x40. Its file freeze.hex holds ``FREEZE`` at the start of each slot's
+direction update. Each file of the case begins with a comment line that names
+its generator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 42 40
+
+   * - slot
+     - ``FREEZE``
+     - users
+     - direction update
+   * - 0
+     - 1
+     - 0, 3 and 6 (steady), 7, and 10 in its first direction
+     - every w kept as the unit vector, valid mask 0
+   * - 1
+     - 0
+     - as in slot 0
+     - users 0, 3, 6, 7 and 10 tracked from the unit vector with the covariances of slots 0 and 1
+   * - 2
+     - 1
+     - user 10 in a second direction, user 13 joins with no signal on antenna 0
+     - every w kept as after slot 1, valid mask 0
+   * - 3
+     - 1
+     - user 7 has left
+     - as in slot 2
+   * - 4
+     - 0
+     - as in slot 3
+     - users 0, 3, 6, 7 and 10 tracked from the kept vectors, user 13 restarted from its strongest antenna
+
+The covariances cannot be read at the ports, so the bench checks them through
+the update after each release. The generator checks that the case can show
+them. Without ``FREEZE`` the users of slots 0 and 2 would be updated, and with
+the covariances held at their values after slot 1, users 10 and 13 would get
+other vectors in slot 4.
+
+The configuration is written with the ``FREEZE`` of slot 0. A change for slot
+c is written once the direction words of user 0 of slot c - 1 have left
+(record word 259), so during the update of slot c - 1. A STATUS read then
+shows that the copy has reached the core while that record is still under
+way. The record of slot c - 1 must keep the old value and the record of slot c
+must follow the new one.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 56 12
+
+   * - run
+     - plusargs
+     - revision-2 checks
+     - CPU time (s)
+   * - ahb
+     - ``+test=ahb``
+     - ``ID`` reads 0x53435402, as it must in every run after reset. ``CTRL``
+       reads 0 after reset, 3 after all ones, 2 after 0xA5A55A5A and 0 after
+       zero, so ``FREEZE`` reads back as written, apart from ``RUN``.
+     - 0.1
+   * - reset_core
+     - ``+test=reset_core +case=freeze +slots=5``
+     - Case ``freeze`` with ``FREEZE`` set from the configuration. The core
+       reset comes during the refined record of slot 0, with chips, STATUS
+       reads and record words in flight. After the STATUS read in the first
+       cycle after release, ``CTRL`` must still read 3. The copy after the
+       reset must take ``FREEZE`` to the core, so slot 0 is frozen again. The
+       three changes above are then written, and all five slots must give the
+       model's records, with the kept vectors, the zero masks and the updates
+       after both releases. A frozen user's direction words leave 82 cycles
+       after the previous user's, as an invalid user's do.
+     - 3.5
+   * - reset_fabric
+     - ``+test=reset_fabric``
+     - As in revision 1, with ``FREEZE`` set after the decisions of slot 0
+       are taken and before the fabric reset. The first access after
+       release reads ``ID``, and ``CTRL`` must then read 0. A STATUS read
+       must show the reset values copied while slot 0's record is still in
+       its taps (word 240 or earlier), before that slot's direction update.
+       The configuration is written again only after that record, which must
+       equal the case's record without ``FREEZE``.
+     - 1.9
+   * - workload
+     - ``+test=workload``
+     - Unchanged. ``FIGURE refine_cycles 11575`` and ``FIGURE
+       refine_passes 16``, 723.4 cycles a pass.
+     - 6.4
+
+The CPU times are those of the sign-off run below. The twelve runs took
+39.8 s together there, against 32.2 s for revision 1. The five slots of
+``reset_core`` add about 2.2 s, and the rest of the difference is the load of
+other jobs on the machine (``reset_min``, unchanged, took 14.5 s against
+11.2 s), so the sum lies close to the 40 s that sign-off asks for. The
+revision-1 entry ``+test=reset_core`` on case ``workload`` still passes on
+revision 2, but is no longer listed.
+
+Sign-off of revision 2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from ``signoff run signoff/sct_top_rev2.toml --only
+lock,design,bench,coverage,mutants -j 4`` on the copy made by ``make
+rev2-src``, 2026-12-25 from 20:54 to 21:11 UTC, with the default draw of
+mutants. It ends SIGNOFF FAIL on the mutant score alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design
+     - pass (12 runs, no write, DPI or probe inside the design)
+   * - bench
+     - every run passes
+   * - coverage
+     - lines 99.1% (1,621 of 1,635), branches 98.7% (628 of 636)
+   * - mutants, all
+     - 25 of 30 caught (83%), under the bar of 26
+   * - mutants, control
+     - 17 of 20 caught (85%, 2 more proved equivalent), over the bar of 14
+
+The draw is that of revision 1 and takes nothing from the change. Its eight
+survivors are those of revision 1, for the reasons given under Sign-off
+results, and no test of the specification reaches them. The new lines are
+all covered, and the lines and branches left uncovered are those of
+revision 1.
+
+Checks of the bench
+~~~~~~~~~~~~~~~~~~~
+
+The revision-2 bench was run on revision 1's RTL, with only the model and
+bench patches applied to a copy. Every run fails at the first read of ``ID``.
+``ahb`` also fails on ``CTRL`` (1 after all ones, 0 after the pattern),
+``reset_fabric`` on ``CTRL`` before the reset, and ``reset_core`` on ``CTRL``
+and on the direction words of all five refined records.
+
+The bench was also run on three faulty copies of revision 2. Each is caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - runs that fail, and where
+   * - ``FREEZE`` used as it is copied, not as taken at the start of the update
+     - reset_core, in slot 0 from the users after the write
+   * - the core copy of ``FREEZE`` set by a copy of 1 and never cleared
+     - reset_fabric (slot 0 frozen), reset_core (from slot 1)
+   * - no user present in the covariance update while ``FREEZE`` is set
+     - reset_core, from slot 1
+
+The two timing guards fail when provoked. With the change written after the
+last direction word, ``reset_core`` reports each copy as late, and with the
+STATUS read of ``reset_fabric`` moved past record word 245 it reports the
+reset values as copied too late. A freeze.hex with a value of 2 stops the
+run at loading. The model's new tests fail on a model that ignores
+``FREEZE`` and on one that holds the covariances while it is set.
+
+``ahb``, ``reset_core`` and ``reset_fabric`` also pass in the four-state
+simulator, with every register starting unknown, on the RTL and the memory
+and clock-gate models of the sign-off build.
+
+Missing and weak checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The covariances are compared only through the updates after each release.
+  A fault that changes them without changing a vector bit passes.
+- A change of ``FREEZE`` is written at one point of an update, after the
+  first user's words. Writes in the cycles around the start of an update,
+  where the outcome depends on the copy's latency, are not run.
+- ``reset_min`` runs with ``FREEZE`` 0, so no reset meets a copy that
+  carries it, and no run with ``tap_ready`` stalls sets it.
+- The intervals of frozen users are checked only where ``tap_ready`` stays
+  high, as for every user.
+- The cases of revision 1 do not say in their files that they are
+  generated.
+- Only three runs were taken through the four-state simulator, and none of
+  them from a random start.
