@@ -56,6 +56,7 @@ step eco-checks make eco-checks
 # revision 2 by metal only on the top after the kit update, its checks, each
 # check seen to fail on its fault, and its bench and coverage
 step rev2-layout make rev2-synth rev2
+step rev2-model python3 -m pytest -q build/rev2/src/model
 step rev2-checks make rev2-checks
 step rev2-probes make rev2-probes
 step rev2-function signoff run signoff/sct_top_rev2.toml --only lock,design,bench,coverage --out "$out/signoff/sct_top_rev2"
