@@ -302,9 +302,9 @@ missing report, figure or row.
      - 0.029%
      - 131.5 mW
    * - ``sct_top_eco``
-     - T20E
+     - T20E, power and IR again with the feed at the line ends
      - 1.5% (to the partitions' pins)
-     - 0.036%
+     - 0.197%
      - 133.8 mW
    * - ``sct_top_rev2``
      - revision 2, sign-off not run yet
@@ -456,6 +456,37 @@ stage (``make rev2``). Every cell and place, the outline, the pins and the
 SRAMs are those of the ECO top, so its pin order and black box must equal the
 committed files too, and its timing views take the partition's ECO views. Its
 views are rebuilt by ``make rev2`` followed by ``make handoff-rev2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - views
+     - revision
+     - ``ID``
+     - ``CTRL`` [1]
+   * - ``sct_top``, ``sct_top_eco``
+     - 1
+     - 0x53435401
+     - reads 0
+   * - ``sct_top_rev2``
+     - 2
+     - 0x53435402
+     - ``FREEZE``
+
+Software tells the revisions apart by ``ID``. With ``FREEZE`` set, every
+direction update that starts keeps each user's vector and reports the user
+invalid, while the covariances go on tracking the channel, so the joint
+detector can hold its beamformer's directions during its own calibration and
+resume at once when it clears the bit (interface description, Revision 2).
+
+Revision 2 uses 27 of the top's 900 spares, in clusters c17 (beside the
+fabric slave), c20 and c23 (the core copy and its repeater) and c27 (beside
+the direction tracker), among them three of the 72 spare flip-flops and two
+of the 36 spare clock buffers. 873 spares in 36 clusters are left, 32 of the
+clusters complete, and the partition's 975 are all left. With those four
+clusters used, a register of ``u_code_gen`` lies 461.8 um from the nearest
+complete cluster, so a later fix there needs longer wires than the 250 um
+that the spares were placed for (specification, Spare cells).
 
 Spare cells and metal-only fixes
 --------------------------------
