@@ -297,9 +297,9 @@ missing report, figure or row.
      - 0.101%
      - 23.3 mW
    * - ``sct_top``
-     - T20
+     - T20, power and IR again with the feed at the line ends
      - 1.5% (to the partitions' pins)
-     - 0.029%
+     - 0.194%
      - 131.5 mW
    * - ``sct_top_eco``
      - T20E, power and IR again with the feed at the line ends
@@ -347,8 +347,8 @@ differs from its layout.
    * - ``sct_top`` (to the partitions' pins)
      - 1.5%
      - at the ends of the TopMetal2 lines
-     - 0.197% after the ECO (the frozen top was not run)
-     - ``signoff run signoff/sct_top_eco.toml --only power,ir`` on T20E
+     - 0.194% (0.197% after the ECO)
+     - ``signoff run signoff/sct_top.toml --only power,ir`` on T20, and the same on T20E
 
 Up to release 1.1, sign-off fed the top over the whole length of its TopMetal2
 straps, as if a grid above them joined them everywhere, and so it saw little

@@ -610,6 +610,17 @@ of the partition's routed run of their time.
      - 3.33, 0.62 (flat)
      - as T20E
      - metal_trial
+   * - T20R2
+     - top
+     - revision 2, metal only
+     - 0.093
+     - 0
+     - 0.073
+     - 0
+     - 0
+     - 3.33, 0.62 (flat)
+     - as T20E
+     - rev2
 
 Cells count placed instances without fill cells. The negative WNS of P14, T8
 and T9 are the scan inputs' paths into the falling-edge SRAM input registers
@@ -641,4 +652,7 @@ copies of those (spares, metal_trial). Their overflow is the global router's
 last count of gcell edges over the adjusted capacity, all with free tracks;
 the ECO and the metal-only stage route incrementally and report none. The
 metal-only rows give the ECO's figures, which the change left as they were.
+T20R2 is revision 2, made from T20E by metal only (rev2); its WNS is the
+fabric read path through the change to ``ahb_hrdata[0]``, and its hold the
+new chain link into the core copy of ``FREEZE``.
 
