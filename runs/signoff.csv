@@ -89,3 +89,19 @@ sct_top_metal,setup_slack_ns,0.325686
 sct_top_metal,synth_cells,56917
 sct_top_metal,timed_endpoints,53603
 sct_top_metal,wire_length_um,4.71312e+06
+sct_top_rev2,bench_refine_cycles,11575
+sct_top_rev2,bench_refine_passes,16
+sct_top_rev2,cell_area_um2,1.39259e+06
+sct_top_rev2,core_area_um2,9.05286e+06
+sct_top_rev2,die_area_um2,9.42952e+06
+sct_top_rev2,excepted_endpoints,1912
+sct_top_rev2,exceptions,16
+sct_top_rev2,hold_slack_ns,0.068287
+sct_top_rev2,max_delays_ns,7.8
+sct_top_rev2,period_ns,7.8125
+sct_top_rev2,power_mw,133.833
+sct_top_rev2,refine_cycles_per_pass,723.438
+sct_top_rev2,setup_slack_ns,0.170866
+sct_top_rev2,synth_cells,56951
+sct_top_rev2,timed_endpoints,53618
+sct_top_rev2,wire_length_um,4.71653e+06
