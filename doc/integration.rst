@@ -9,14 +9,14 @@ end (west), its AHB-Lite and scan pins facing the fabric (south), and its
 decision and tap pins facing the joint detector (east).
 
 Three tops are handed off: the frozen top (layout run T20 over partition
-P22), the top after the kit update (T20E over P22E) and revision 2, which the
-metal-only stage made from T20E over the same partition. The figures that a
+P22), the top after the kit update (T20E over P22E) and revision 2 (T20R2),
+which the metal-only stage made from T20E over the same partition. The figures that a
 database gives (clock arrival, the port delays of the hand-off constraints,
 scan chains, contents and revision) are generated from each handed-off top by
 ``make handoff`` and stand in Figures of the handed-off tops. Sign-off holds
 each of these tables equal to the one rebuilt from its database, so a changed
 layout cannot leave them stale. The figures of sign-off itself, static IR drop
-and power, are those of the release 1.1 sign-off runs under Power, and ``make
+and power, are those of the sign-off runs named under Power, and ``make
 signoff`` holds them to each level's sign-off report once its sign-offs have
 run.
 

@@ -202,6 +202,17 @@ survivors are revision 1's. It stands as the pending row
 every check passing but that listed item. The run's ``--record`` rows are in
 ``runs/signoff.csv``.
 
+Hand-off
+--------
+
+``make handoff`` (2026-12-25, 22:55 to 23:12 UTC, two jobs) wrote every view
+of all five databases, revision 2 included, and read each hand-off SDC back
+within 0.1 ps of the block's own constraints. The joint-detector pin order,
+the black box and the three figure tables rebuilt from the databases equal
+the committed copies. Sign-off's ``rebuilt`` and ``grid`` checks pass alone on
+the frozen and kit-update tops with the new feed points and tables; their
+whole sign-offs were not run again.
+
 Integration figures and feed points
 -----------------------------------
 
