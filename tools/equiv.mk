@@ -56,3 +56,24 @@ top-equiv: $(SRAM_VIEWS)
 
 # the line of the checker's output that reports a proven difference
 EQUIV_DIFFERS := Verdict: NOT-EQUIVALENT
+
+# the points where two netlists of one top differ, registers paired by name,
+# as a report: the checker's diagnosis names the outputs and register inputs
+# that differ and the registers without a partner. $(1) folder, $(2) golden
+# netlist, $(3) candidate netlist, $(4) top module, $(5) liberty files,
+# $(6) clocks
+EQUIV_DIFF_JOB := tools/equiv_diff.yaml
+
+define run_difference
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	cp $(2) $(1)/in/golden.v
+	cp $(3) $(1)/in/candidate.v
+	sed -e 's|@TOP@|$(4)|' -e 's|@LIBERTY@|$(call equiv_list,$(realpath $(5)))|' \
+		-e 's|@CLOCKS@|$(call equiv_list,$(6))|' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL)|' \
+		$(EQUIV_DIFF_JOB) > $(1)/job.yaml
+	cd "$$(readlink -f $(1))" && $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; \
+		grep -h 'diagnosis\|Verdict' eqcheck.out | sed 's/^.*\] //' > difference.txt; cat difference.txt
+	test -s $(1)/report.json
+	grep -q 'points that differ' $(1)/difference.txt
+endef
