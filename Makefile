@@ -863,6 +863,14 @@ rev2-reset-check: rev2-synth
 rev2-spare-check:
 	$(REV2_SPARES) --patch $(REV2)/$(TOP).patch
 
+# where the revision's synthesized netlist differs from the frozen top's, the
+# start of the mapping onto spares (run record "Revision 2 by metal only")
+.PHONY: rev2-difference
+rev2-difference: rev2-synth
+	$(call run_difference,$(REV2_CHECK_DIR)/difference,$(TOP_DIR)/synth/$(TOP).v,$(TOP_REV2_DIR)/synth/$(TOP).v,$(TOP),\
+		$(SLOW_LIB) $(call macro_libs,$(TOP_MACROS),_slow_1p08V_125C.lib) $(PART_DIR)/results/$(PART)_slow.lib,\
+		core_clk link_clk hclk)
+
 # each revision-2 check seen to fail on its fault: equivalence and the reset
 # check pointed at revision 1, equivalence of a layout whose patch has the
 # FREEZE multiplexer's inputs swapped, scan shift of a layout whose patch

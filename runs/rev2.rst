@@ -16,11 +16,12 @@ of the bridge, and the tracker's sample at the start of a direction update,
 where it fails both direction tests. The patched copy was synthesized as the
 frozen top was (``make rev2-synth``). Its register record differs from the
 frozen one by exactly those three registers. The equivalence checker, run
-between the two synthesized netlists with registers paired by name, found the
-points that differ: read data bit 0 and the launch word's bit 0, with 73 more
-points resting on the three new registers (read data bit 1, the launch word's
-bit 1, and the tracker's state, restart, issue and mask registers through the
-two direction tests).
+between the two synthesized netlists with registers paired by name (``make
+rev2-difference``), names two points that differ, read data bit 0 and the
+launch word's bit 0, and 73 more that rest on the three new registers and
+were not compared in full. By the RTL change those are read data bit 1, the
+launch word's bit 1, the new registers' inputs, and the tracker's state,
+restart, issue and mask registers behind the two direction tests.
 
 The cones were then read in the netlist of T20E, where the synthesized gates
 keep their names, and the change was mapped by hand onto spares of the
