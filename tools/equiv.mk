@@ -54,7 +54,9 @@ top-equiv: $(SRAM_VIEWS)
 	$(call run_equivalence,$(TOP_DIR),$(TOP),$(TOP_RTL),\
 		$(SLOW_LIB) $(call macro_libs,$(TOP_MACROS),_slow_1p08V_125C.lib),core_clk link_clk hclk,$(PART))
 
-# the line of the checker's output that reports a proven difference
+# the checker's output in a level's folder, and its line that reports a
+# proven difference
+EQUIV_OUT := equiv/eqcheck.out
 EQUIV_DIFFERS := Verdict: NOT-EQUIVALENT
 
 # the points where two netlists of one top differ, registers paired by name,
