@@ -902,7 +902,7 @@ rev2-probes: rev2-synth $(REV2_PROBE_DIR)/swapped.patch $(REV2_PROBE_DIR)/scan_t
 	$(call rev2_probe_level,$(REV2_PROBE_DIR)/rev1_rtl,$(TOP_REV2_DIR)/results/6_final.v)
 	! $(MAKE) --no-print-directory top-equiv TOP_DIR=$(REV2_PROBE_DIR)/rev1_rtl RTL_DIR=rtl \
 		> $(REV2_PROBE_DIR)/equiv_rtl.log 2>&1
-	grep -h '$(EQUIV_DIFFERS)' $(REV2_PROBE_DIR)/rev1_rtl/equiv/eqcheck.out
+	grep -h '$(EQUIV_DIFFERS)' $(REV2_PROBE_DIR)/rev1_rtl/$(EQUIV_OUT)
 	! $(REV2_RESET) --rtl rtl --work $(REV2_PROBE_DIR)/reset_rtl > $(REV2_PROBE_DIR)/reset_rtl.log 2>&1
 	grep -h 'ID reads 53435401' $(REV2_PROBE_DIR)/reset_rtl.log
 	! $(REV2_SPARES) --patch /dev/null > $(REV2_PROBE_DIR)/spares_empty.log 2>&1
@@ -911,7 +911,7 @@ rev2-probes: rev2-synth $(REV2_PROBE_DIR)/swapped.patch $(REV2_PROBE_DIR)/scan_t
 	$(call rev2_probe_level,$(REV2_PROBE_DIR)/swapped,$(REV2_PROBE_DIR)/swapped_layout/results/6_final.v)
 	! $(MAKE) --no-print-directory top-equiv TOP_DIR=$(REV2_PROBE_DIR)/swapped RTL_DIR=$(REV2_RTL_DIR) \
 		> $(REV2_PROBE_DIR)/equiv_swapped.log 2>&1
-	grep -h '$(EQUIV_DIFFERS)' $(REV2_PROBE_DIR)/swapped/equiv/eqcheck.out
+	grep -h '$(EQUIV_DIFFERS)' $(REV2_PROBE_DIR)/swapped/$(EQUIV_OUT)
 	$(call metal_eco_stage,$(REV2_PROBE_DIR)/scan_tied,$(TOP_CONFIG),$(TOP_ECO_DIR)/results,$(REV2_PROBE_DIR)/scan_tied.patch,$(PART_ECO_DIR)/results)
 	! $(REV2_SCAN) --netlist $(REV2_PROBE_DIR)/scan_tied/results/6_final.v $(PART_ECO_DIR)/results/6_final.v \
 		--patch $(REV2_PROBE_DIR)/scan_tied.patch --work $(REV2_PROBE_DIR)/scan_shift > $(REV2_PROBE_DIR)/scan_tied.log 2>&1
