@@ -211,8 +211,19 @@ of all five databases, revision 2 included, and read each hand-off SDC back
 within 0.1 ps of the block's own constraints. The joint-detector pin order,
 the black box and the three figure tables rebuilt from the databases equal
 the committed copies. Sign-off's ``rebuilt`` and ``grid`` checks pass alone on
-the frozen and kit-update tops with the new feed points and tables; their
-whole sign-offs were not run again.
+the frozen and kit-update tops with the new feed points and tables. The
+kit-update top was then signed off whole again by its new configuration
+(``--record``, 23:14 to 00:33 UTC)::
+
+  PASS  rebuilt      3 of 3 items passed, 0 s
+  PASS  ir           2 of 2 items passed, 937 s
+  PASS  drc          3 of 3 items passed, 3923 s
+  SIGNOFF OPEN sct_top_eco (not signed off): 31 passed; open: mutants; not applicable: faults, record
+
+Its figures are release 1.1's (setup 0.326, hold 0.093 ns, 133.8 mW, DRC 0)
+but for the IR drop, 0.197% with the feed at the line ends, which the
+recorded figures do not hold, so ``runs/signoff.csv`` is unchanged. The frozen
+top's whole sign-off was not run again.
 
 Integration figures and feed points
 -----------------------------------
