@@ -272,7 +272,8 @@ supply pins, meet the top's TopMetal2 straps by vias only.
 
 The static IR-drop limit of 3% per rail is shared between the levels, since
 their drops add. The table gives the drop and the power on the workload of
-each sign-off configuration from its sign-off run, rounded. ``make
+each sign-off configuration from its run in the release 1.2 sign-off
+(run record "Release 1.2 sign-off from a clean checkout"), rounded. ``make
 signoff-figures``, the last step of ``make signoff``, holds each figure to the
 report of that run within half a unit of its last digit, and fails on a
 missing report, figure or row.
@@ -297,12 +298,12 @@ missing report, figure or row.
      - 0.101%
      - 23.3 mW
    * - ``sct_top``
-     - T20, power and IR again with the feed at the line ends
+     - T20
      - 1.5% (to the partitions' pins)
      - 0.194%
      - 131.5 mW
    * - ``sct_top_eco``
-     - T20E, power and IR again with the feed at the line ends
+     - T20E
      - 1.5% (to the partitions' pins)
      - 0.197%
      - 133.8 mW
@@ -348,7 +349,7 @@ differs from its layout.
      - 1.5%
      - at the ends of the TopMetal2 lines
      - 0.194% (0.197% after the ECO)
-     - ``signoff run signoff/sct_top.toml --only power,ir`` on T20, and the same on T20E
+     - release 1.2 sign-off of T20 and T20E
 
 Up to release 1.1, sign-off fed the top over the whole length of its TopMetal2
 straps, as if a grid above them joined them everywhere, and so it saw little

@@ -144,7 +144,9 @@ Checks
 Sign-off
 --------
 
-T20R2 was signed off whole by its own configuration (``signoff run
+The release 1.2 run signed T20R2 off again from a clean checkout, after the
+four revision-1 levels, with the same lines and figures as below (run record
+"Release 1.2 sign-off from a clean checkout"). T20R2 was signed off whole by its own configuration (``signoff run
 signoff/sct_top_rev2.toml --record``) in the working tree on 2026-12-25 from
 21:22 to 22:49 UTC, after the partition after the kit update had been signed
 off in the same build (SIGNOFF PASS, 31 checks). The configuration takes the
