@@ -1,0 +1,1 @@
+# workload power breakdown of the signed-off levels

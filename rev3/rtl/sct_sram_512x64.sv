@@ -1,0 +1,62 @@
+module sct_sram_512x64 (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          req,
+  input  logic          write,
+  input  logic [8:0]  addr,
+  input  logic [47:0] wdata,
+  output logic [47:0] rdata
+);
+
+  logic          req_fall;
+  logic          write_fall;
+  logic [8:0]  addr_fall;
+  logic [47:0] wdata_fall;
+  logic [63:0] macro_dout;
+  logic          read_pending;
+
+  // Inputs are launched on the falling edge for half a period of hold into the macro.
+  // They need no reset, since req is low during reset and is copied at the first falling edge.
+  always_ff @(negedge clk) begin
+    req_fall <= req;
+    write_fall <= write;
+    addr_fall <= addr;
+    wdata_fall <= wdata;
+  end
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(req_fall),
+    .A_WEN(write_fall),
+    .A_REN(~write_fall),
+    .A_ADDR(addr_fall),
+    .A_DIN({{16{1'b0}}, wdata_fall}),
+    .A_DLY(1'b1),
+    .A_DOUT(macro_dout),
+    .A_BM({{16{1'b0}}, {48{1'b1}}}),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR('0),
+    .A_BIST_DIN('0),
+    .A_BIST_BM('0)
+  );
+
+  // read data captured at the macro's pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= req_fall & ~write_fall;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      rdata <= macro_dout[47:0];
+    end
+  end
+
+endmodule
