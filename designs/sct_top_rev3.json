@@ -1,0 +1,112 @@
+{
+  "top": "sct_top",
+  "files": [
+    "rev3/rtl/sct_pkg.sv",
+    "rev3/rtl/sct_ahb_slave.sv",
+    "rev3/rtl/sct_chan_out.sv",
+    "rev3/rtl/sct_clock_gate.sv",
+    "rev3/rtl/sct_code_gen.sv",
+    "rev3/rtl/sct_cov_update.sv",
+    "rev3/rtl/sct_delay_line.sv",
+    "rev3/rtl/sct_dir_track.sv",
+    "rev3/rtl/sct_lane.sv",
+    "rev3/rtl/sct_link_fifo.sv",
+    "rev3/rtl/sct_part_ctrl.sv",
+    "rev3/rtl/sct_partition.sv",
+    "rev3/rtl/sct_reg_bridge.sv",
+    "rev3/rtl/sct_reset_sync.sv",
+    "rev3/rtl/sct_ring.sv",
+    "rev3/rtl/sct_sample_dist.sv",
+    "rev3/rtl/sct_sram_256x48.sv",
+    "rev3/rtl/sct_sram_256x64.sv",
+    "rev3/rtl/sct_sram_512x64.sv",
+    "rev3/rtl/sct_sram_64x64.sv",
+    "rev3/rtl/sct_sync.sv",
+    "rev3/rtl/sct_tap_power.sv",
+    "rev3/rtl/sct_tap_store.sv",
+    "rev3/rtl/sct_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.8125,
+      "target_ns": 7.8125
+    },
+    {
+      "port": "link_clk",
+      "period_ns": 32.552,
+      "target_ns": 32.552
+    },
+    {
+      "port": "hclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "link_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sct_tb",
+    "files": [
+      "build/rev3/src/tb/sct_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/rev2/src/tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=case +case=threshold,levels",
+      "+test=case +case=dir_restart",
+      "+test=framing",
+      "+test=ahb",
+      "+test=reset_link",
+      "+test=reset_core +case=freeze +slots=5",
+      "+test=reset_fabric",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=ring_sweep"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/rev3/src/model/sct_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "sct_partition"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/sct_top_rev3/config.mk",
+    "sdc": [
+      "constraints/sct_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "refine_cycles_per_pass",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
