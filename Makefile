@@ -320,7 +320,16 @@ signoff-runs:
 	exit $$status
 
 signoff-checks:
-	$(MAKE) --no-print-directory -k frozen-checks eco-checks antenna-strict rev2-checks rev2-probes power-sources
+	$(MAKE) --no-print-directory -k released-layouts frozen-checks eco-checks antenna-strict rev2-checks rev2-probes power-sources
+
+# the released levels rebuild byte for byte: each routed DEF against its
+# SHA-256 from the release run, recorded with that run's sign-off figures
+RELEASED_LEVELS := $(PART) $(TOP) $(PART)_eco $(TOP)_eco $(TOP)_rev2
+RELEASE_RECORD := runs/release12.json
+
+.PHONY: released-layouts
+released-layouts:
+	python3 scripts/released.py check $(RELEASE_RECORD) --level $(RELEASED_LEVELS)
 
 # the tops' IR feed points in their sign-off configurations, held to the
 # TopMetal2 line ends of each layout

@@ -72,7 +72,20 @@ def main():
     parser.add_argument("notes")
     parser.add_argument("--reports", default="build/signoff", help="folder of build/signoff/NAME/report.json")
     parser.add_argument("--level", nargs="+", required=True, help="sign-off configurations that the notes must give")
+    parser.add_argument("--released", help="record of a release run, which gives the figures of --released-level")
+    parser.add_argument("--released-level", nargs="+", default=[], help="configurations held to the release record")
     args = parser.parse_args()
+    if bool(args.released) != bool(args.released_level):
+        print("FAIL --released and --released-level go together")
+        return 1
+    released = {}
+    if args.released:
+        try:
+            released = json.loads(Path(args.released).read_text())["levels"]
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            print(f"FAIL {args.released}: unreadable release record ({error})")
+            return 1
+    checked = args.level + args.released_level
 
     try:
         header, rows = read_table(args.notes)
@@ -97,22 +110,29 @@ def main():
             failures.append(f"{level}: given twice")
             continue
         seen.append(level)
-        if level not in args.level:
+        if level not in checked:
             failures.append(f"{level}: in the notes but not checked")
             continue
 
-        report = Path(args.reports) / level / "report.json"
-        try:
-            data = json.loads(report.read_text())
-            figures = data["figures"]
-            if data.get("name") != level:
-                raise ValueError(f"report of {data.get('name')}")
-        except OSError as error:
-            failures.append(f"{level}: no sign-off report {report} ({error.strerror})")
-            continue
-        except (ValueError, KeyError, TypeError) as error:
-            failures.append(f"{level}: unreadable sign-off report {report} ({error})")
-            continue
+        if level in args.released_level:
+            report = Path(args.released)
+            figures = released.get(level, {}).get("figures")
+            if not isinstance(figures, dict):
+                failures.append(f"{level}: no figures in the release record {report}")
+                continue
+        else:
+            report = Path(args.reports) / level / "report.json"
+            try:
+                data = json.loads(report.read_text())
+                figures = data["figures"]
+                if data.get("name") != level:
+                    raise ValueError(f"report of {data.get('name')}")
+            except OSError as error:
+                failures.append(f"{level}: no sign-off report {report} ({error.strerror})")
+                continue
+            except (ValueError, KeyError, TypeError) as error:
+                failures.append(f"{level}: unreadable sign-off report {report} ({error})")
+                continue
 
         for column, (key, pattern, unit) in COLUMNS.items():
             text = cells[column]
@@ -134,7 +154,7 @@ def main():
             else:
                 print(f"pass {line}")
 
-    for level in args.level:
+    for level in checked:
         if level not in seen:
             failures.append(f"{level}: no row in the table {TABLE_NAME}")
     for failure in failures:

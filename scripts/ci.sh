@@ -62,6 +62,9 @@ step rev2-probes make rev2-probes
 step rev2-function signoff run signoff/sct_top_rev2.toml --only lock,design,bench,coverage --out "$out/signoff/sct_top_rev2"
 step power-sources make power-sources
 
+# the released layouts rebuilt byte for byte
+step released-layouts make released-layouts
+
 # constraints and taps on the placed layouts
 step partition-early signoff run signoff/sct_partition.toml --early build/sct_partition/results/3_place.def --out "$out/signoff/sct_partition.early"
 step top-early signoff run signoff/sct_top.toml --early build/sct_top/results/3_place.def --out "$out/signoff/sct_top.early"
