@@ -24,7 +24,10 @@ module sct_cov_update (
   // fifth cycle after rd_req
   input  logic         rd_req,
   input  logic [9:0]   rd_entry,
-  output logic [47:0]  rd_data
+  output logic [47:0]  rd_data,
+
+  // direction unit running, so rd_entry may move
+  input  logic         dir_busy
 );
 
   localparam int BANK_ROWS = 192;
@@ -44,11 +47,13 @@ module sct_cov_update (
     logic [1:0] bank;
   } read_tag_t;
 
+  logic unit_clk;
+
   // sweep
   logic       sweeping;
   logic [7:0] sweep_row;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweeping <= 1'b1;
       sweep_row <= '0;
@@ -60,7 +65,7 @@ module sct_cov_update (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_done <= 1'b0;
     end else begin
@@ -78,7 +83,7 @@ module sct_cov_update (
   assign vec_accept = vec_valid & vec_ready;
   assign vec_load = vec_accept & run_refined;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_refined <= 1'b0;
     end else if (run_start) begin
@@ -88,7 +93,7 @@ module sct_cov_update (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       user_mask <= '0;
       cov_shift <= '0;
@@ -109,7 +114,7 @@ module sct_cov_update (
 
   assign vec_ready = ~sweeping & ~buffer_full;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_count <= '0;
     end else if (run_start | (vec_accept & vec_last)) begin
@@ -119,7 +124,7 @@ module sct_cov_update (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_full <= 1'b0;
       buffer_user <= '0;
@@ -135,7 +140,7 @@ module sct_cov_update (
     assign tap_load[k] = vec_load & (pair_count[2:0] == 3'(k));
 
     sct_clock_gate u_gate (
-      .clk(clk),
+      .clk(unit_clk),
       .enable(tap_load[k]),
       .test_enable(scan_en),
       .gated_clk(tap_clk[k])
@@ -167,7 +172,7 @@ module sct_cov_update (
   // the upper half reads taps 4 to 7 only, so tap 0 may reload during it
   assign buffer_release = engine_active & ~upper_half & (entry == 6'(LAST_ENTRY));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_active <= 1'b0;
       upper_half <= 1'b0;
@@ -214,7 +219,7 @@ module sct_cov_update (
   // entry tags along the pipeline, one a cycle
   entry_tag_t tag [1:5];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 1; s <= 5; s++) begin
         tag[s] <= '0;
@@ -243,7 +248,7 @@ module sct_cov_update (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int k = 0; k < 4; k++) begin
       op_row[k] <= half_taps[k][32*ant_i +: 32];
       op_col[k] <= half_taps[k][32*ant_j +: 32];
@@ -273,7 +278,7 @@ module sct_cov_update (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int k = 0; k < 4; k++) begin
       re_low[k] <= row_re[k] * col_re_low[k] + row_im[k] * col_im_low[k];
       re_high[k] <= row_re[k] * col_re_high[k] + row_im[k] * col_im_high[k];
@@ -297,7 +302,7 @@ module sct_cov_update (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int p = 0; p < 2; p++) begin
       re_pair[p] <= 34'(re_tap[2*p]) + 34'(re_tap[2*p+1]);
       im_pair[p] <= 34'(im_tap[2*p]) + 34'(im_tap[2*p+1]);
@@ -305,7 +310,7 @@ module sct_cov_update (
   end
 
   // the upper half adds to the lower, absent users contribute nothing
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!tag[3].present) begin
       sum_re <= '0;
       sum_im <= '0;
@@ -380,7 +385,7 @@ module sct_cov_update (
     next_im = 27'(old_im) - 27'(old_im >>> cov_shift) + 27'(sum_im >>> 10);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     update_re <= next_re;
     update_im <= next_im;
   end
@@ -396,7 +401,7 @@ module sct_cov_update (
   endfunction
 
   // the bank write data stays zero from reset through the sweep
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_wdata <= '0;
     end else if (tag[5].valid & tag[5].upper_half) begin
@@ -412,7 +417,7 @@ module sct_cov_update (
 
   assign entry_quotient = 8'((20'(rd_entry) * 20'd683) >> 11);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
@@ -420,7 +425,7 @@ module sct_cov_update (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     read_row <= entry_quotient;
     read_bank <= 2'(rd_entry - 10'(entry_quotient) * 10'd3);
   end
@@ -438,7 +443,7 @@ module sct_cov_update (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_req <= '0;
       bank_write <= '0;
@@ -448,7 +453,7 @@ module sct_cov_update (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int b = 0; b < 3; b++) begin
       if (sweeping) begin
         bank_addr[b] <= sweep_row;
@@ -462,7 +467,7 @@ module sct_cov_update (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       cov_done <= 1'b0;
     end else begin
@@ -473,7 +478,7 @@ module sct_cov_update (
   // direction reads, data two cycles after the bank request
   read_tag_t read_tag [1:3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 1; s <= 3; s++) begin
         read_tag[s] <= '0;
@@ -486,7 +491,7 @@ module sct_cov_update (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (read_tag[3].valid) begin
       case (read_tag[3].bank)
         2'd0: rd_data <= bank_rdata[0];
@@ -495,6 +500,34 @@ module sct_cov_update (
       endcase
     end
   end
+
+  // unit clock gate
+  logic       unit_busy;
+  logic [3:0] settle_count;
+  logic       unit_enable;
+
+  assign unit_busy = ~sweep_done | run_start | vec_valid | buffer_full | engine_active | dir_busy;
+
+  // The gate stays open for fifteen cycles after the last activity, so that the operand,
+  // product, tag and read pipelines have settled when the clock stops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= '1;
+    end else if (unit_busy) begin
+      settle_count <= '1;
+    end else if (settle_count != '0) begin
+      settle_count <= settle_count - 4'd1;
+    end
+  end
+
+  assign unit_enable = unit_busy | (settle_count != '0);
+
+  sct_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_enable),
+    .test_enable(scan_en),
+    .gated_clk(unit_clk)
+  );
 
 `ifndef SYNTHESIS
   // read-modify-write checks, counted where the bank requests are loaded

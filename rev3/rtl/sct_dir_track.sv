@@ -21,7 +21,10 @@ module sct_dir_track (
   output logic [15:0]  dir_mask,
 
   // memory clear after reset
-  output logic         dir_sweep_done
+  output logic         dir_sweep_done,
+
+  // sequence running, so rd_entry may move
+  output logic         busy
 );
 
   localparam int UNIT = 16384;
@@ -316,6 +319,7 @@ module sct_dir_track (
   end
 
   assign dir_valid = (state == SEND);
+  assign busy = (state != IDLE);
   assign dir_data = send_word ? {w_vec[7], w_vec[6], w_vec[5], w_vec[4]} : {w_vec[3], w_vec[2], w_vec[1], w_vec[0]};
 
   // vector memory requests

@@ -105,6 +105,7 @@ module sct_top (
   logic         dir_ready;
   logic         dir_done;
   logic [15:0]  dir_mask;
+  logic         dir_busy;
 
   // per-partition buses
   logic [3:0]       part_smp_valid;
@@ -382,7 +383,8 @@ module sct_top (
     .sweep_done(sweep_done),
     .rd_req(cov_rd_req),
     .rd_entry(cov_rd_entry),
-    .rd_data(cov_rd_data)
+    .rd_data(cov_rd_data),
+    .dir_busy(dir_busy)
   );
 
   sct_dir_track u_dir_track (
@@ -400,7 +402,8 @@ module sct_top (
     .dir_ready(dir_ready),
     .dir_done(dir_done),
     .dir_mask(dir_mask),
-    .dir_sweep_done(dir_sweep_done)
+    .dir_sweep_done(dir_sweep_done),
+    .busy(dir_busy)
   );
 
   // fabric slave, register file and bridge
