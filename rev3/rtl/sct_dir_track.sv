@@ -78,6 +78,7 @@ module sct_dir_track (
     logic [1:0] row;
   } load_tag_t;
 
+  logic        unit_clk;
   state_t      state;
   logic [5:0]  step;
   logic [3:0]  user;
@@ -160,7 +161,7 @@ module sct_dir_track (
   assign shifted_im = 17'($signed({shift_in_im, 15'd0}) >>> shift_amount);
 
   // sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SWEEP;
       step <= '0;
@@ -323,7 +324,7 @@ module sct_dir_track (
   assign dir_data = send_word ? {w_vec[7], w_vec[6], w_vec[5], w_vec[4]} : {w_vec[3], w_vec[2], w_vec[1], w_vec[0]};
 
   // vector memory requests
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       vec_req <= 1'b0;
       vec_write <= 1'b0;
@@ -334,7 +335,7 @@ module sct_dir_track (
   end
 
   // after reset each w is the unit vector on antenna 0
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (state == SWEEP) begin
       vec_addr <= step;
       vec_wdata <= (step[1:0] == 2'd0) ? 64'(UNIT) : 64'd0;
@@ -347,7 +348,7 @@ module sct_dir_track (
   // w rows arrive two cycles after their request
   load_tag_t load_tag [0:2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s <= 2; s++) begin
         load_tag[s] <= '0;
@@ -383,7 +384,7 @@ module sct_dir_track (
   // the entry is on rd_data five cycles after rd_req
   issue_tag_t issue_tag [0:5];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_req <= 1'b0;
       for (int s = 0; s <= 5; s++) begin
@@ -405,12 +406,12 @@ module sct_dir_track (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     rd_entry <= entry_index(user, issue_i, issue_j);
   end
 
   // strongest diagonal, lowest antenna on a tie
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       diag_max <= '0;
       diag_index <= '0;
@@ -432,7 +433,7 @@ module sct_dir_track (
 
   assign entry_im = 25'($signed(rd_data[47:24]));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (issue_tag[5].valid) begin
       a_re <= rd_data[23:0];
       a_im <= issue_tag[5].conj ? -entry_im : entry_im;
@@ -451,7 +452,7 @@ module sct_dir_track (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       op_tag <= '0;
     end else if (issue_tag[5].valid) begin
@@ -491,7 +492,7 @@ module sct_dir_track (
   assign b_re_high = b_re[16:9];
   assign b_im_high = b_im[16:9];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     rr_low <= a_re * b_re_low;
     rr_high <= a_re * b_re_high;
     ii_low <= a_im * b_im_low;
@@ -507,7 +508,7 @@ module sct_dir_track (
   logic signed [41:0] term_im;
   op_tag_t            term_tag;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     term_re <= 42'(rr_low) + (42'(rr_high) <<< 9) - 42'(ii_low) - (42'(ii_high) <<< 9);
     term_im <= 42'(ri_low) + (42'(ri_high) <<< 9) + 42'(ir_low) + (42'(ir_high) <<< 9);
   end
@@ -517,7 +518,7 @@ module sct_dir_track (
   logic signed [42:0] acc_im;
   result_tag_t        acc_tag;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (term_tag.first) begin
       acc_re <= 43'(term_re);
       acc_im <= 43'(term_im);
@@ -527,7 +528,7 @@ module sct_dir_track (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_tag <= '0;
       term_tag <= '0;
@@ -554,14 +555,14 @@ module sct_dir_track (
     assign w_next[a] = load_tag[2].valid ? vec_rdata[32*(a%2) +: 32] : {acc_im[31:16], acc_re[31:16]};
 
     sct_clock_gate u_y_gate (
-      .clk(clk),
+      .clk(unit_clk),
       .enable(y_load[a]),
       .test_enable(scan_en),
       .gated_clk(y_clk[a])
     );
 
     sct_clock_gate u_w_gate (
-      .clk(clk),
+      .clk(unit_clk),
       .enable(w_load[a]),
       .test_enable(scan_en),
       .gated_clk(w_clk[a])
@@ -588,7 +589,7 @@ module sct_dir_track (
   logic [42:0] abs_re;
   logic [42:0] abs_im;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       abs_valid <= 1'b0;
       abs_end <= 1'b0;
@@ -602,7 +603,7 @@ module sct_dir_track (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     abs_re <= acc_re[42] ? 43'(-acc_re) : 43'(acc_re);
     abs_im <= acc_im[42] ? 43'(-acc_im) : 43'(acc_im);
   end
@@ -613,7 +614,7 @@ module sct_dir_track (
   assign abs_larger = (abs_re >= abs_im) ? abs_re : abs_im;
   assign pass_start = (state == LOAD) | ((state == DECIDE) & ~restart & ~norm_pass & diag_pass);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       max_norm <= '0;
     end else if (pass_start) begin
@@ -622,6 +623,34 @@ module sct_dir_track (
       max_norm <= abs_larger;
     end
   end
+
+  // unit clock gate
+  logic       unit_busy;
+  logic [3:0] settle_count;
+  logic       unit_enable;
+
+  assign unit_busy = busy | start;
+
+  // The gate stays open for fifteen cycles after the sequence returns to idle, so that
+  // the issue, operand, product and result pipelines have settled when the clock stops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= '1;
+    end else if (unit_busy) begin
+      settle_count <= '1;
+    end else if (settle_count != '0) begin
+      settle_count <= settle_count - 4'd1;
+    end
+  end
+
+  assign unit_enable = unit_busy | (settle_count != '0);
+
+  sct_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_enable),
+    .test_enable(scan_en),
+    .gated_clk(unit_clk)
+  );
 
 `ifndef SYNTHESIS
   // a register starts unknown: checks begin only after a reset has been seen
