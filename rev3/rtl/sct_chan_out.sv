@@ -91,6 +91,7 @@ module sct_chan_out
   logic                tap_advance;
   logic                tap_skid_clk;
   logic [3:0]          first_clk;
+  logic                unit_clk;
 
   // two skid stages per partition, where a ready input only opens a clock gate and steers the flags
   for (genvar n = 0; n < 4; n++) begin : g_stage
@@ -119,20 +120,20 @@ module sct_chan_out
     assign pin_take = est_valid[n] & est_ready[n];
 
     sct_clock_gate u_pin_gate (
-      .clk(clk),
+      .clk(unit_clk),
       .enable(pin_advance),
       .test_enable(scan_en),
       .gated_clk(pin_clk)
     );
 
     sct_clock_gate u_pin_skid_gate (
-      .clk(clk),
+      .clk(unit_clk),
       .enable(est_ready[n]),
       .test_enable(scan_en),
       .gated_clk(pin_skid_clk)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         pin_valid[n] <= 1'b0;
         pin_skid_valid <= 1'b0;
@@ -164,20 +165,20 @@ module sct_chan_out
     assign relay_take = pin_valid[n] & relay_in_ready[n];
 
     sct_clock_gate u_relay_gate (
-      .clk(clk),
+      .clk(unit_clk),
       .enable(relay_advance),
       .test_enable(scan_en),
       .gated_clk(relay_clk)
     );
 
     sct_clock_gate u_relay_skid_gate (
-      .clk(clk),
+      .clk(unit_clk),
       .enable(relay_in_ready[n]),
       .test_enable(scan_en),
       .gated_clk(relay_skid_clk)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         relay_valid[n] <= 1'b0;
         relay_skid_valid <= 1'b0;
@@ -206,7 +207,7 @@ module sct_chan_out
 
     // antenna 2n waits here for antenna 2n+1
     sct_clock_gate u_first_gate (
-      .clk(clk),
+      .clk(unit_clk),
       .enable(~first_valid[n]),
       .test_enable(scan_en),
       .gated_clk(first_clk[n])
@@ -224,7 +225,7 @@ module sct_chan_out
   assign join_fire = (&first_valid) & (&relay_valid) & (~pair_valid | pair_release);
   assign relay_out_ready = join_fire ? 4'hf : ~first_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_valid <= '0;
     end else if (join_fire) begin
@@ -235,7 +236,7 @@ module sct_chan_out
   end
 
   sct_clock_gate u_pair_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(join_fire),
     .test_enable(scan_en),
     .gated_clk(pair_clk)
@@ -249,7 +250,7 @@ module sct_chan_out
     pair_last <= &relay_last;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
       pair_upper <= 1'b0;
@@ -316,7 +317,7 @@ module sct_chan_out
   assign word_push = word_valid & word_ready;
   assign dir_ready = word_ready & (state == SEND_DIRECTION);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       direction_count <= '0;
@@ -370,13 +371,13 @@ module sct_chan_out
   assign tap_advance = ~tap_valid | tap_ready;
 
   sct_clock_gate u_tap_skid_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(word_ready),
     .test_enable(scan_en),
     .gated_clk(tap_skid_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_valid <= 1'b0;
       tap_last <= 1'b0;
@@ -399,7 +400,7 @@ module sct_chan_out
     tap_skid_data <= word_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_skid_valid <= 1'b0;
       word_ready <= 1'b0;
@@ -410,6 +411,35 @@ module sct_chan_out
       record_done <= tap_pop & tap_last;
     end
   end
+
+  // unit clock gate
+  logic       unit_busy;
+  logic [3:0] settle_count;
+  logic       unit_enable;
+
+  assign unit_busy = run_start | dir_done | (state != IDLE) | pair_valid | vec_valid | tap_valid | tap_skid_valid
+                   | (|est_valid) | (|pin_valid) | (|relay_valid) | (|first_valid);
+
+  // The gate stays open for fifteen cycles after the last activity, so that the stages
+  // have taken the zero that est_data returns to before the clock stops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= '1;
+    end else if (unit_busy) begin
+      settle_count <= '1;
+    end else if (settle_count != '0) begin
+      settle_count <= settle_count - 4'd1;
+    end
+  end
+
+  assign unit_enable = unit_busy | (settle_count != '0);
+
+  sct_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_enable),
+    .test_enable(scan_en),
+    .gated_clk(unit_clk)
+  );
 
 `ifndef SYNTHESIS
   // a register starts unknown: checks begin only after a reset has been seen
