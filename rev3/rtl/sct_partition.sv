@@ -245,6 +245,7 @@ module sct_partition
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .in_valid(dump_valid),
+    .in_shift(hold_enable),
     .in_row(dump_row),
     .in_word(hold_chain[0]),
     .run_begin(run_begin),

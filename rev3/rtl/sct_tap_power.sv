@@ -5,6 +5,7 @@ module sct_tap_power (
 
   // estimates from the hold chain
   input  logic        in_valid,
+  input  logic        in_shift,
   input  logic [7:0]  in_row,
   input  logic [47:0] in_word,
 
@@ -56,13 +57,38 @@ module sct_tap_power (
   logic               product_clk;
   logic [1:0][39:0]   product;
 
+  logic [4:1]         stage_busy;
+  logic               product_settle;
+  logic               unit_clk;
+
+  // unit gate, open while a dump, its pipeline tail, the noise update or the
+  // threshold product can change a register
+  sct_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(in_shift | in_valid | (|stage_busy) | run_begin | (step != 4'd0) | product_settle | noise_load | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(unit_clk)
+  );
+
+  // a hold-chain shift reaches the store word four cycles later, and the
+  // product's last step reaches the keep bit one cycle later
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_busy <= '0;
+      product_settle <= 1'b0;
+    end else begin
+      stage_busy <= {stage_busy[3:1], in_shift | in_valid};
+      product_settle <= run_begin | (step != 4'd0);
+    end
+  end
+
   // partial products of the two squares, 16-bit values from bits [23:8]
   assign high_i = in_word[23:16];
   assign low_i = in_word[15:8];
   assign high_q = in_word[47:40];
   assign low_q = in_word[39:32];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_a <= 1'b0;
     end else begin
@@ -70,7 +96,7 @@ module sct_tap_power (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     row_a <= in_row;
     word_a <= in_word;
     high_square_i <= high_i * high_i;
@@ -82,7 +108,7 @@ module sct_tap_power (
   end
 
   // the two squares, then their sum, which is never negative and fits 32 bits
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_b <= 1'b0;
       valid_c <= 1'b0;
@@ -92,7 +118,7 @@ module sct_tap_power (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     row_b <= row_a;
     word_b <= word_a;
     square_i <= (32'(high_square_i) << 16) + (32'(cross_i) << 9) + {16'd0, low_square_i};
@@ -105,7 +131,7 @@ module sct_tap_power (
   // threshold and store word
   assign keep = {4'd0, power_c} >= product[row_c[7]][39:4];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
@@ -113,13 +139,13 @@ module sct_tap_power (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     out_row <= row_c;
     out_word <= {keep, word_c};
   end
 
   // noise of the run, mean power of its 128 estimates per antenna
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       power_total <= '0;
       count <= 8'd0;
@@ -142,7 +168,7 @@ module sct_tap_power (
     logic [1:0][31:0] kind_noise;
 
     sct_clock_gate u_noise_gate (
-      .clk(clk),
+      .clk(unit_clk),
       .enable((noise_load & (run_kind == 1'(k))) | ~rst_n),
       .test_enable(scan_en),
       .gated_clk(noise_clk[k])
@@ -161,7 +187,7 @@ module sct_tap_power (
   end
 
   // noise times THRESH by shift and add, high bit first, in the first eight cycles of a run
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= 4'd0;
     end else if (run_begin) begin
@@ -174,7 +200,7 @@ module sct_tap_power (
   assign step_bit = run_thresh[3'(step - 4'd1)];
 
   sct_clock_gate u_product_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(run_begin | (step != 4'd0)),
     .test_enable(scan_en),
     .gated_clk(product_clk)
