@@ -184,8 +184,16 @@ def generate(args):
         if (level, unit) not in by_unit or not expression:
             raise ActivityError(f"busy signal {entry}: no such unit")
         prefix = f"{root}.{level}." if level != "top" else f"{root}."
-        terms = " || ".join(f"({prefix}{path.split('!=')[0]} !== {prefix}{path.split('!=')[1]})" if "!=" in path
-                            else f"({prefix}{path} === 1'b1)" for path in expression.split("+"))
+        terms = []
+        for path in expression.split("+"):
+            if "!=" in path:
+                left, right = path.split("!=")
+                terms.append(f"({prefix}{left} !== {prefix}{right})")
+            elif path.startswith("!"):
+                terms.append(f"({prefix}{path[1:]} === 1'b0)")
+            else:
+                terms.append(f"({prefix}{path} === 1'b1)")
+        terms = " || ".join(terms)
         busy.append((level, unit, expression, terms, units.index((level, unit))))
     for number, (level, unit, expression, terms, unit_number) in enumerate(busy):
         unit_terms = " || ".join(f"changed[{index}]" for index in by_unit[(level, unit)])
@@ -287,7 +295,7 @@ def main():
     make.add_argument("--rtl", type=Path, required=True, help="RTL folder, for the unpacked arrays")
     make.add_argument("--dut", default="sct_tb.dut")
     make.add_argument("--busy", nargs="*", default=[],
-                      help="LEVEL:UNIT=PATH+PATH, signals whose OR marks the unit's busy cycles")
+                      help="LEVEL:UNIT=TERM+TERM, whose OR marks the unit's busy cycles; a term is PATH, !PATH or PATH!=PATH")
     make.add_argument("--output", type=Path, required=True)
     read = commands.add_parser("report")
     read.add_argument("--log", type=Path, required=True)
