@@ -84,6 +84,8 @@ module sct_code_gen
     end
   endfunction
 
+  logic          unit_clk;
+
   // decision input register
   logic          in_valid;
   logic          in_last;
@@ -177,10 +179,11 @@ module sct_code_gen
   logic [31:0]   code_word;
   logic [31:0]   symbol_half;
 
-  // decision input register, loaded whenever ready
+  // decision input register, loaded by a valid word only, since the words between
+  // decisions are never consumed
   sct_clock_gate u_in_gate (
-    .clk(clk),
-    .enable(dec_ready),
+    .clk(unit_clk),
+    .enable(dec_ready & dec_valid),
     .test_enable(scan_en),
     .gated_clk(in_clk)
   );
@@ -190,7 +193,7 @@ module sct_code_gen
     in_data <= dec_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
       dec_ready <= 1'b0;
@@ -214,7 +217,7 @@ module sct_code_gen
   assign take_long = symbol_shift & (word_index == LAST_WORD) & ~in_last;
   assign take_short = consume & ~discard & (word_index != LAST_WORD) & in_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_index <= '0;
       discard <= 1'b0;
@@ -238,7 +241,7 @@ module sct_code_gen
 
   // header
   sct_clock_gate u_header_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(header_load),
     .test_enable(scan_en),
     .gated_clk(header_clk)
@@ -254,7 +257,7 @@ module sct_code_gen
   assign symbol_rotate = run_active & run_kind & accumulate & (code_chip[4:0] == 5'd31);
 
   sct_clock_gate u_symbol_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(symbol_shift | symbol_rotate),
     .test_enable(scan_en),
     .gated_clk(symbol_clk)
@@ -272,7 +275,7 @@ module sct_code_gen
   assign current_chip_inc = current_chip + 10'd1;
   assign window_done = chip_seen & ~chip_seen_slot & current_live & (current_chip_inc == WINDOW_LAST);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_pos <= '0;
       slot_started <= 1'b0;
@@ -301,7 +304,7 @@ module sct_code_gen
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (chip_seen & chip_seen_slot) begin
       current_pos0 <= ring_pos;
     end
@@ -324,7 +327,7 @@ module sct_code_gen
 
   // pending midamble window
   sct_clock_gate u_pending_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(window_done),
     .test_enable(scan_en),
     .gated_clk(pending_clk)
@@ -337,7 +340,7 @@ module sct_code_gen
     pending_pos496 <= ring_pos_inc;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
       pending_age <= '0;
@@ -352,7 +355,7 @@ module sct_code_gen
   // the last two slots whose midamble records were sent, latest first. The older one stays
   // open because slot N's decisions may arrive after slot N+1's midamble record has left.
   sct_clock_gate u_sent_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(go_midamble),
     .test_enable(scan_en),
     .gated_clk(sent_clk)
@@ -376,7 +379,7 @@ module sct_code_gen
   assign sent_match[1] = sent_open[1] & (buf_slot == sent_slot[1]) & ~sent_match[0];
   assign sent_close = (go_refined | drop_late | drop_check) ? sent_match : 2'b00;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       sent_open <= '0;
     end else if (go_midamble) begin
@@ -402,7 +405,7 @@ module sct_code_gen
   assign buf_release = drop_stale | drop_late | (run_end & run_kind);
   assign buf_full_next = take_full | (buf_full & ~buf_release);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       buf_full <= 1'b0;
       record_busy <= 1'b0;
@@ -438,7 +441,7 @@ module sct_code_gen
 
   // run description, held until the next run starts
   sct_clock_gate u_run_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(go),
     .test_enable(scan_en),
     .gated_clk(run_clk)
@@ -467,7 +470,7 @@ module sct_code_gen
   assign field_end = run_kind ? (read_count == REFINE_FIELD_LAST) : (read_count == MID_PASS_LAST);
   assign run_end = run_active & field_end & (field | ~run_kind) & (pass_count == LAST_PASS);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_active <= 1'b0;
       pass_count <= '0;
@@ -502,7 +505,7 @@ module sct_code_gen
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (run_start) begin
       read_addr <= run_pos_first;
     end else if (run_active) begin
@@ -521,7 +524,7 @@ module sct_code_gen
   assign midamble_rotate = run_active & ~run_kind & accumulate;
 
   sct_clock_gate u_midamble_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(midamble_load | midamble_rotate),
     .test_enable(scan_en),
     .gated_clk(midamble_clk)
@@ -558,13 +561,13 @@ module sct_code_gen
 
   // broadcast registers
   sct_clock_gate u_out_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(run_active),
     .test_enable(scan_en),
     .gated_clk(out_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       chip_valid <= 1'b0;
       chip_acc <= 1'b0;
@@ -592,6 +595,35 @@ module sct_code_gen
     chip_addr <= read_addr;
     chip_code <= code_word;
   end
+
+  // unit clock gate
+  logic       unit_busy;
+  logic [2:0] settle_count;
+  logic       unit_enable;
+
+  assign unit_busy = chip_seen | dec_valid | in_valid | run_active | record_done | (current_live & ~joined);
+
+  // The gate stays open for seven cycles after the last event, long enough for a full
+  // buffer, a pending window or a finished record to start its run, and for the
+  // ready, event and broadcast flags to fall.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= '1;
+    end else if (unit_busy) begin
+      settle_count <= '1;
+    end else if (settle_count != '0) begin
+      settle_count <= settle_count - 3'd1;
+    end
+  end
+
+  assign unit_enable = unit_busy | (settle_count != '0);
+
+  sct_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_enable),
+    .test_enable(scan_en),
+    .gated_clk(unit_clk)
+  );
 
 `ifndef SYNTHESIS
   // a register starts unknown: checks begin only after a reset has been seen
