@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Workload power of one signed-off level by unit and class.
-
-Groups the instance table of a sign-off power run by unit (the first level of
-hierarchy) and by class, the clock tree traced on the level's routed netlist.
-It runs no power analysis: every figure is a sum of the table's rows, except
-the split of a register into its clock pin and its data, which is an estimate
-from the typical Liberty at sign-off's own pin activities.
-"""
+"""Workload power of a signed-off level by unit and class, from sign-off's instance table."""
 
 import argparse
 import collections

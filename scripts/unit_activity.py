@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Unit activity over a bench run: the monitor's generator and the log's reader.
-
-generate: writes a monitor bound into the top bench from synthesis's register
-records, which counts for every register and unit the core cycles in which it
-changes, and for every SRAM macro its clock edges and its accesses.
-report: reads the monitor's lines from the simulation log into tables.
-"""
+"""Unit activity over a bench run: the monitor's generator and the reader of its log."""
 
 import argparse
 import collections
@@ -276,7 +270,7 @@ def report(args):
     out.append("")
     out.append("registers by cycles changed (cycles without an access of their macro, for the wrappers)")
     for level, unit, signal, count, idle in sorted(signals, key=lambda row: (row[0], -row[3])):
-        idle_text = f" {idle:8d}" if idle or "u_macro" in signal or signal.split(".")[-1].endswith("_fall") else ""
+        idle_text = f" {idle:8d}" if signal.split(".")[-1].endswith("_fall") else ""
         out.append(f"{level:8} {signal:56} {count:8d} {100 * count / cycles:7.2f}%{idle_text}")
     text = "\n".join(out) + "\n"
     sys.stdout.write(text)
