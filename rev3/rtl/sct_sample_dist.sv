@@ -43,6 +43,7 @@ module sct_sample_dist (
   output logic [3:0][7:0]      part_cfg_thresh
 );
 
+  logic         unit_clk;
   logic         join_ok;
   logic         forward;
   logic         smp_valid_mid;
@@ -67,7 +68,7 @@ module sct_sample_dist (
   assign join_ok = cfg_run & cfg_synced & sweep_done & link_ok;
   assign forward = in_valid & join_ok & (joined | in_slot);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       joined <= 1'b0;
     end else if (!join_ok) begin
@@ -79,13 +80,13 @@ module sct_sample_dist (
 
   // central sample stage
   sct_clock_gate u_smp_gate_mid (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(forward),
     .test_enable(scan_en),
     .gated_clk(smp_clk_mid)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_valid_mid <= 1'b0;
       smp_slot_mid <= 1'b0;
@@ -104,13 +105,13 @@ module sct_sample_dist (
 
   // central broadcast stage
   sct_clock_gate u_chip_gate_mid (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(chip_valid),
     .test_enable(scan_en),
     .gated_clk(chip_clk_mid)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       chip_valid_mid <= 1'b0;
       chip_acc_mid <= 1'b0;
@@ -150,20 +151,20 @@ module sct_sample_dist (
     logic        chip_kind_part;
 
     sct_clock_gate u_smp_gate (
-      .clk(clk),
+      .clk(unit_clk),
       .enable(smp_valid_mid),
       .test_enable(scan_en),
       .gated_clk(smp_clk_part[n])
     );
 
     sct_clock_gate u_chip_gate (
-      .clk(clk),
+      .clk(unit_clk),
       .enable(chip_valid_mid),
       .test_enable(scan_en),
       .gated_clk(chip_clk_part[n])
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         part_smp_valid[n] <= 1'b0;
         part_smp_slot[n] <= 1'b0;
@@ -208,6 +209,34 @@ module sct_sample_dist (
     assign part_chip_pass[n] = chip_pass_part;
     assign part_chip_kind[n] = chip_kind_part;
   end
+
+  // unit clock gate
+  logic       unit_busy;
+  logic [1:0] settle_count;
+  logic       unit_enable;
+
+  assign unit_busy = in_valid | chip_valid | (joined & ~join_ok) | (cfg_thresh != cfg_thresh_mid);
+
+  // The gate stays open for three cycles after the last input, so that the central and
+  // per-partition stages take its end and the threshold's copies follow it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= '1;
+    end else if (unit_busy) begin
+      settle_count <= '1;
+    end else if (settle_count != '0) begin
+      settle_count <= settle_count - 2'd1;
+    end
+  end
+
+  assign unit_enable = unit_busy | (settle_count != '0);
+
+  sct_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_enable),
+    .test_enable(scan_en),
+    .gated_clk(unit_clk)
+  );
 
 `ifndef SYNTHESIS
   // a register starts unknown: checks begin only after a reset has been seen
