@@ -3,6 +3,7 @@ module sct_part_ctrl
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // chip broadcast, from the input registers
   input  logic                  chip_valid,
@@ -58,12 +59,21 @@ module sct_part_ctrl
   logic [4:0]        dump_lane;
   logic              dump_end;
   logic              dump_valid_next;
+  logic              unit_clk;
+
+  // unit gate, open from the first chip of a run until the dump and the busy flag are done
+  sct_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(chip_valid | (|pipe_valid) | pipe_acc[6] | pipe_first[6] | pipe_last[6] | last_done | hold_enable | est_done | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(unit_clk)
+  );
 
   // run framing
   assign run_start = chip_valid & ~run_active;
   assign run_end = chip_valid & chip_last & (chip_pass == 5'(PASSES - 1));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_active <= 1'b0;
       run_begin <= 1'b0;
@@ -82,7 +92,7 @@ module sct_part_ctrl
   end
 
   // codes and flags delayed to meet the ring read data
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pipe_valid <= '0;
       pipe_acc <= '0;
@@ -96,7 +106,7 @@ module sct_part_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     pipe_code <= {pipe_code[5:2], chip_code};
     pipe_pass <= {pipe_pass[5:2], chip_pass};
   end
@@ -112,7 +122,7 @@ module sct_part_ctrl
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_delay <= '0;
       lane_user <= '0;
@@ -127,7 +137,7 @@ module sct_part_ctrl
   end
 
   // hold load two cycles after the last accumulate, then one estimate a cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_done <= 1'b0;
       hold_load <= 1'b0;
@@ -137,7 +147,7 @@ module sct_part_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (pipe_last[6]) begin
       dump_base <= 10'(pipe_pass[6]) * 10'(LANES);
     end
@@ -153,7 +163,7 @@ module sct_part_ctrl
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_valid <= 1'b0;
       dump_ant <= 1'b0;

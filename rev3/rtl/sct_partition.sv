@@ -190,6 +190,7 @@ module sct_partition
   sct_part_ctrl u_ctrl (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .chip_valid(chip_valid_q),
     .chip_acc(chip_acc_q),
     .chip_first(chip_first_q),
