@@ -261,6 +261,7 @@ module sct_partition
   sct_tap_store u_tap_store (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .run_begin(run_begin),
     .store_valid(power_valid),
     .store_row(power_row),

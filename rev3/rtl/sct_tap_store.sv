@@ -3,6 +3,7 @@ module sct_tap_store
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        run_begin,
 
@@ -51,13 +52,24 @@ module sct_tap_store
   logic [DEPTH-1:0]       move_valid;
   logic [DEPTH-1:0][48:0] move_word;
 
+  logic                   unit_clk;
+
+  // unit gate, open while a write, a read or the output queue is under way,
+  // so that a stalled est_ready keeps it open until the queue drains
+  sct_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(run_begin | store_valid | read_go | mem_req | (|read_stage) | (|slot_valid) | pop_done | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(unit_clk)
+  );
+
   // reads wait for both antennas of a pair and for queue space, and writes go first
   assign read_go = ~store_valid
                  & ~read_index[8]
                  & ({1'b0, read_index[7:1]} < stored_pairs)
                  & (credits < 3'(DEPTH));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       stored_pairs <= 8'd0;
       read_index <= 9'd0;
@@ -81,7 +93,7 @@ module sct_tap_store
   end
 
   // memory requests
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_req <= 1'b0;
       mem_write <= 1'b0;
@@ -91,13 +103,13 @@ module sct_tap_store
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     mem_addr <= store_valid ? store_row : {read_index[0], read_index[7:1]};
     mem_wdata <= store_word;
   end
 
   // read data reaches the queue three cycles after the decision
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_stage <= '0;
       last_stage <= '0;
@@ -137,7 +149,7 @@ module sct_tap_store
 
   assign pop = slot_valid[0] & est_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
       slot_word <= '0;
