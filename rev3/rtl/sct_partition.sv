@@ -78,6 +78,8 @@ module sct_partition
   logic                  dump_valid;
   logic [7:0]            dump_row;
   logic [2*LANES:0][47:0] hold_chain;
+  logic                  lane_open;
+  logic                  lane_clk;
 
   logic        power_valid;
   logic [7:0]  power_row;
@@ -216,11 +218,29 @@ module sct_partition
     .sts_busy(sts_busy)
   );
 
+  // lane gate, open in the cycle after a read word, a lane update, an accumulate
+  // or a first flag, and while the hold chain shifts; a lane update comes with
+  // ring_word_valid, since both follow chip_valid four cycles late
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lane_open <= 1'b0;
+    end else begin
+      lane_open <= ring_word_valid | lane_acc | lane_first;
+    end
+  end
+
+  sct_clock_gate u_lane_gate (
+    .clk(core_clk),
+    .enable(lane_open | hold_enable | ~core_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(lane_clk)
+  );
+
   // lanes, chained pair by pair for the dump
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     for (genvar a = 0; a < 2; a++) begin : g_antenna
       sct_lane u_lane (
-        .clk(core_clk),
+        .clk(lane_clk),
         .rst_n(core_rst_n),
         .scan_en(scan_en),
         .samples(antenna_taps[a]),
