@@ -53,11 +53,21 @@ module sct_ring (
   logic [4:2][47:0] bypass;
   logic [4:2]       bypass_clk;
   logic [47:0]      bank_word;
+  logic             unit_clk;
+
+  // unit gate, open while a chip arrives or waits in the buffer, while a read
+  // or a bank request is under way, and until the read word is out
+  sct_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(smp_valid | buffer_full | read_valid | (|bank_req) | (|pipe_valid) | word_valid | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(unit_clk)
+  );
 
   // chip intake and ring index
   assign incoming = smp_valid & (joined | smp_slot);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       joined <= 1'b0;
       write_bank <= 2'd0;
@@ -89,7 +99,7 @@ module sct_ring (
   end
 
   // write buffer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_full <= 1'b0;
       overrun <= 1'b0;
@@ -100,7 +110,7 @@ module sct_ring (
   end
 
   sct_clock_gate u_buffer_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(incoming),
     .test_enable(scan_en),
     .gated_clk(buffer_clk)
@@ -113,7 +123,7 @@ module sct_ring (
   end
 
   // bank requests
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_req <= 3'b000;
       bank_write <= 3'b000;
@@ -123,14 +133,14 @@ module sct_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int b = 0; b < 3; b++) begin
       bank_addr[b] <= read_on[b] ? read_row : buffer_row;
     end
   end
 
   sct_clock_gate u_wdata_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(drain),
     .test_enable(scan_en),
     .gated_clk(wdata_clk)
@@ -141,7 +151,7 @@ module sct_ring (
   end
 
   // read pipeline to the wrapper outputs
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pipe_valid <= '0;
       pipe_hit <= '0;
@@ -151,27 +161,27 @@ module sct_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     pipe_bank <= {pipe_bank[3:2], read_bank};
   end
 
   // a read of the buffered chip takes the buffer's copy along
   sct_clock_gate u_bypass2_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(hit),
     .test_enable(scan_en),
     .gated_clk(bypass_clk[2])
   );
 
   sct_clock_gate u_bypass3_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(pipe_hit[2]),
     .test_enable(scan_en),
     .gated_clk(bypass_clk[3])
   );
 
   sct_clock_gate u_bypass4_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(pipe_hit[3]),
     .test_enable(scan_en),
     .gated_clk(bypass_clk[4])
@@ -198,7 +208,7 @@ module sct_ring (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
     end else begin
@@ -206,7 +216,7 @@ module sct_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     word <= pipe_hit[4] ? bypass[4] : bank_word;
   end
 
