@@ -54,6 +54,7 @@ module sct_partition
   logic [7:0]  cfg_thresh_q;
 
   logic [2:0]       ring_req;
+  logic [2:0]       ring_req_next;
   logic [2:0]       ring_write;
   logic [2:0][8:0]  ring_addr;
   logic [47:0]      ring_wdata;
@@ -86,6 +87,7 @@ module sct_partition
   logic [48:0] power_word;
 
   logic        store_req;
+  logic        store_req_next;
   logic        store_write;
   logic [7:0]  store_addr;
   logic [48:0] store_wdata;
@@ -133,6 +135,7 @@ module sct_partition
     .read_valid(chip_valid_q),
     .read_addr(chip_addr_q),
     .bank_req(ring_req),
+    .bank_req_next(ring_req_next),
     .bank_write(ring_write),
     .bank_addr(ring_addr),
     .bank_wdata(ring_wdata),
@@ -145,6 +148,8 @@ module sct_partition
   sct_sram_512x64 u_ring0 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .req_next(ring_req_next[0]),
     .req(ring_req[0]),
     .write(ring_write[0]),
     .addr(ring_addr[0]),
@@ -155,6 +160,8 @@ module sct_partition
   sct_sram_512x64 u_ring1 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .req_next(ring_req_next[1]),
     .req(ring_req[1]),
     .write(ring_write[1]),
     .addr(ring_addr[1]),
@@ -165,6 +172,8 @@ module sct_partition
   sct_sram_512x64 u_ring2 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .req_next(ring_req_next[2]),
     .req(ring_req[2]),
     .write(ring_write[2]),
     .addr(ring_addr[2]),
@@ -287,6 +296,7 @@ module sct_partition
     .store_row(power_row),
     .store_word(power_word),
     .mem_req(store_req),
+    .mem_req_next(store_req_next),
     .mem_write(store_write),
     .mem_addr(store_addr),
     .mem_wdata(store_wdata),
@@ -301,6 +311,8 @@ module sct_partition
   sct_sram_256x64 u_tapstore (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .req_next(store_req_next),
     .req(store_req),
     .write(store_write),
     .addr(store_addr),

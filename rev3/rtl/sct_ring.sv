@@ -14,6 +14,7 @@ module sct_ring (
 
   // bank wrappers
   output logic [2:0]       bank_req,
+  output logic [2:0]       bank_req_next,
   output logic [2:0]       bank_write,
   output logic [2:0][8:0]  bank_addr,
   output logic [47:0]      bank_wdata,
@@ -123,6 +124,8 @@ module sct_ring (
   end
 
   // bank requests
+  assign bank_req_next = read_on | write_on;
+
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_req <= 3'b000;

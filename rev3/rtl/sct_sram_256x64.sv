@@ -1,6 +1,8 @@
 module sct_sram_256x64 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic          req_next,
   input  logic          req,
   input  logic          write,
   input  logic [7:0]  addr,
@@ -14,10 +16,21 @@ module sct_sram_256x64 (
   logic [48:0] wdata_fall;
   logic [63:0] macro_dout;
   logic          read_pending;
+  logic          input_clk;
+  logic          rdata_clk;
 
   // Inputs are launched on the falling edge for half a period of hold into the macro.
   // They need no reset, since req is low during reset and is copied at the first falling edge.
-  always_ff @(negedge clk) begin
+  // Their gate is open ahead of a request (req_next) and while one ends, so the address and
+  // data are held between accesses, and in reset, so that req_fall still starts low.
+  sct_clock_gate u_input_gate (
+    .clk(clk),
+    .enable(req_next | req | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(negedge input_clk) begin
     req_fall <= req;
     write_fall <= write;
     addr_fall <= addr;
@@ -53,7 +66,14 @@ module sct_sram_256x64 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  sct_clock_gate u_rdata_gate (
+    .clk(clk),
+    .enable(read_pending),
+    .test_enable(scan_en),
+    .gated_clk(rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if (read_pending) begin
       rdata <= macro_dout[48:0];
     end

@@ -14,6 +14,7 @@ module sct_tap_store
 
   // memory wrapper
   output logic        mem_req,
+  output logic        mem_req_next,
   output logic        mem_write,
   output logic [7:0]  mem_addr,
   output logic [48:0] mem_wdata,
@@ -93,6 +94,8 @@ module sct_tap_store
   end
 
   // memory requests
+  assign mem_req_next = store_valid | read_go;
+
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_req <= 1'b0;
