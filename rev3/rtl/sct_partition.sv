@@ -52,6 +52,8 @@ module sct_partition
   logic [4:0]  chip_pass_q;
   logic        chip_kind_q;
   logic [7:0]  cfg_thresh_q;
+  logic        smp_clk;
+  logic        chip_clk;
 
   logic [2:0]       ring_req;
   logic [2:0]       ring_req_next;
@@ -115,12 +117,34 @@ module sct_partition
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // The data buses load only with their valid, since the top changes them only then. The
+  // chip gate is also open in reset, where the top clears chip_pass and chip_kind.
+  sct_clock_gate u_smp_gate (
+    .clk(core_clk),
+    .enable(smp_valid),
+    .test_enable(scan_en),
+    .gated_clk(smp_clk)
+  );
+
+  sct_clock_gate u_chip_gate (
+    .clk(core_clk),
+    .enable(chip_valid | ~core_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(chip_clk)
+  );
+
+  always_ff @(posedge smp_clk) begin
     smp_data_q <= smp_data;
+  end
+
+  always_ff @(posedge chip_clk) begin
     chip_addr_q <= chip_addr;
     chip_code_q <= chip_code;
     chip_pass_q <= chip_pass;
     chip_kind_q <= chip_kind;
+  end
+
+  always_ff @(posedge core_clk) begin
     cfg_thresh_q <= cfg_thresh;
   end
 
