@@ -417,7 +417,9 @@ module sct_chan_out
   logic [3:0] settle_count;
   logic       unit_enable;
 
-  assign unit_busy = run_start | dir_done | (state != IDLE) | pair_valid | vec_valid | tap_valid | tap_skid_valid
+  // A record waiting for pairs, directions or their end changes nothing until these arrive.
+  assign unit_busy = run_start | dir_done | dir_valid | (state == SEND_HEADER) | ((state == SEND_TRAILER) & direction_seen)
+                   | pair_valid | vec_valid | tap_valid | tap_skid_valid
                    | (|est_valid) | (|pin_valid) | (|relay_valid) | (|first_valid);
 
   // The gate stays open for fifteen cycles after the last activity, so that the stages
