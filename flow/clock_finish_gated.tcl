@@ -587,5 +587,9 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# The slack left over is given to power: cells on paths with room are sized
+# down to the margin, so that routing and the ECO still have some in hand.
+repair_timing -recover_power 100 -setup_margin $::env(POWER_RECOVER_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

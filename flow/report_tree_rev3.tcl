@@ -121,6 +121,18 @@ foreach clock [get_clocks *] {
   puts $out [format "%s insertion %.3f skew %.3f" $name $high [expr {$high - $low}]]
 }
 
+# the slowest edge at a register or macro clock pin
+set slowest 0.0
+set slowest_pin ""
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew != "" && $slew > $slowest} {
+    set slowest $slew
+    set slowest_pin [get_full_name $pin]
+  }
+}
+puts $out [format "clock_pin_slew %.3f %s" $slowest $slowest_pin]
+
 # the tree's own cells by kind and size
 set census [dict create]
 foreach pin [get_pins -hierarchical -filter "direction == output" *] {

@@ -10,3 +10,14 @@ endif
 export DONT_USE_CELLS += $(REV3_BANNED)
 export RCX_RULES = $(KIT_UPDATE_DIR)/rcx_patterns.nom.rules
 export KIT_UPDATE_DIR
+
+# the tree's finishing step walks through the clock gates, and the slack that
+# repair leaves goes to smaller cells
+export POST_CTS_TCL = $(FLOW_DIR)/clock_finish_gated.tcl
+export POWER_RECOVER_MARGIN = 0.1
+
+# Leaf clusters no wider than 150 um: the first gated partition's tree came
+# 0.6 ns later from the evening after it, which added delay to meet the SRAM
+# read-capture registers along the SRAM column (0.2 ns late as built).
+export CTS_CLUSTER_DIAMETER = 150
+export CTS_ARGS += -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER)
