@@ -287,16 +287,22 @@ top-check-floorplan: $(TOP_DIR)/results/3_place.odb
 
 FORCE:
 
-# the whole sign-off: both levels, their kit update and revision 2 built with
-# their hand-off views and the figures of the integration notes, each
-# partition signed off before its top, whose levels check reads the
-# partition's report, the project's own checks beside them, and last the
-# notes' sign-off figures held to the reports
+# the whole sign-off: every level built (the five released and revision
+# 3's two) with their hand-off views and the figures of the integration
+# notes, the project's own checks on every database beside the sign-off
+# runs, and last the notes' sign-off figures held to the reports. The
+# released levels stand signed off from the release 1.2 run, and their
+# layouts are held to it by digest, so only revision 3's two levels are
+# signed off again; SIGNOFF_ALL=1 signs off all seven.
+REV3_SIGNOFF_LEVELS := $(PART)_rev3 $(TOP)_rev3
+SIGNOFF_LEVELS := $(if $(SIGNOFF_ALL),$(PART) $(TOP) $(PART)_eco $(TOP)_eco $(TOP)_rev2) $(REV3_SIGNOFF_LEVELS)
+
 .PHONY: signoff signoff-runs signoff-checks frozen-checks
 signoff:
 	$(MAKE) --no-print-directory gds eco
 	$(MAKE) --no-print-directory rev2-synth rev2
-	$(MAKE) --no-print-directory views-$(TOP) views-$(TOP)_eco views-$(TOP)_rev2 $(FIGURE_FILES)
+	$(MAKE) --no-print-directory rev3
+	$(MAKE) --no-print-directory views-$(TOP) views-$(TOP)_eco views-$(TOP)_rev2 $(FIGURE_FILES) handoff-rev3-levels
 	status=0; \
 	$(MAKE) --no-print-directory -j 2 signoff-runs signoff-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-figures || status=1; \
@@ -309,7 +315,7 @@ signoff:
 # its own folder, since the top's levels check reads the partition's report.
 signoff-runs:
 	status=0; \
-	for config in $(PART) $(TOP) $(PART)_eco $(TOP)_eco $(TOP)_rev2; do \
+	for config in $(SIGNOFF_LEVELS); do \
 		signoff run signoff/$$config.toml --record || status=1; \
 		if grep -q "^$$config:" signoff/pending; then \
 			echo "release of $$config not run: items pending"; \
@@ -320,7 +326,8 @@ signoff-runs:
 	exit $$status
 
 signoff-checks:
-	$(MAKE) --no-print-directory -k released-layouts frozen-checks eco-checks antenna-strict rev2-checks rev2-probes power-sources
+	$(MAKE) --no-print-directory -k released-layouts frozen-checks eco-checks antenna-strict rev2-checks rev2-probes power-sources \
+		rev3-checks
 
 # the released levels rebuild byte for byte: each routed DEF against its
 # SHA-256 from the release run, recorded with that run's sign-off figures
@@ -994,39 +1001,36 @@ figures-update: $(FIGURE_FILES)
 	for level in $(FIGURE_TOPS); do cp $(HANDOFF_DIR)/$$level/$${level}_figures.rst views/ || exit 1; done
 
 # the sign-off figures of the integration notes (static IR drop and power of
-# every level) held to each level's sign-off report, after the sign-offs,
-# which empty their folders; a missing report, figure or row fails
-SIGNOFF_FIGURE_LEVELS := $(PART) $(PART)_eco $(TOP) $(TOP)_eco $(TOP)_rev2
+# every level) held to the reports of the levels signed off in this run, and
+# the released levels' rows to the release 1.2 run's figures; a missing
+# report, figure or row fails
 SIGNOFF_REPORT_DIR ?= build/signoff
+SIGNOFF_RELEASED := $(filter-out $(SIGNOFF_LEVELS),$(RELEASED_LEVELS))
 
-.PHONY: signoff-figures
+.PHONY: signoff-figures signoff-figure-probes
 signoff-figures:
-	python3 scripts/check_signoff_figures.py doc/integration.rst --reports $(SIGNOFF_REPORT_DIR) --level $(SIGNOFF_FIGURE_LEVELS)
+	python3 scripts/check_signoff_figures.py doc/integration.rst --reports $(SIGNOFF_REPORT_DIR) --level $(SIGNOFF_LEVELS) \
+		$(if $(SIGNOFF_RELEASED),--released $(RELEASE_RECORD) --released-level $(SIGNOFF_RELEASED))
 
-# revision 3
+# the check seen to fail on a missing report and on a released figure that
+# differs from the release run's, and the layout check on a changed DEF
+FIGURE_PROBE_DIR := $(CHECK_DIR)/figure_probes
 
-# The next base-layer revision: revision 2's function with clock gates ahead
-# of each unit's own, built from synthesis on the updated kit. Its RTL is
-# rev3/rtl, a copy of revision 2's patched RTL with its own changes; its bench
-# is revision 2's patched bench with the new ID, and reads revision 2's cases.
-REV3 := rev3
-REV3_RTL_DIR := $(REV3)/rtl
-REV3_SRC := build/rev3/src
-REV3_ID := 0x53435403
-
-.PHONY: rev3-src
-rev3-src: $(REV3_SRC)/applied
-
-build/rev3/stamps/src: build/rev2/stamps/src $(REV3)/bench.patch FORCE
-	$(call stamp)
-
-$(REV3_SRC)/applied: build/rev3/stamps/src $(REV2_SRC)/applied
-	rm -rf $(REV3_SRC)
-	mkdir -p $(REV3_SRC)
-	cp -r $(REV2_SRC)/tb $(REV2_SRC)/model $(REV3_SRC)/
-	patch -d $(REV3_SRC) -p1 --no-backup-if-mismatch --quiet < $(REV3)/bench.patch
-	touch $@
-
-include mk/power.mk
-include mk/rev3.mk
-include mk/rev3_proof.mk
+signoff-figure-probes:
+	rm -rf $(FIGURE_PROBE_DIR)
+	mkdir -p $(FIGURE_PROBE_DIR)/reports $(FIGURE_PROBE_DIR)/build/$(PART)/results
+	! python3 scripts/check_signoff_figures.py doc/integration.rst --reports $(FIGURE_PROBE_DIR)/reports \
+		--level $(REV3_SIGNOFF_LEVELS) --released $(RELEASE_RECORD) --released-level $(RELEASED_LEVELS) \
+		> $(FIGURE_PROBE_DIR)/missing.log
+	grep -h "^FAIL $(PART)_rev3: no sign-off report" $(FIGURE_PROBE_DIR)/missing.log
+	sed -e '/"$(PART)_eco"/,/power_mw/s/"power_mw": \([0-9]*\)\./"power_mw": 1\1./' $(RELEASE_RECORD) > $(FIGURE_PROBE_DIR)/record.json
+	test "$$(diff $(RELEASE_RECORD) $(FIGURE_PROBE_DIR)/record.json | grep -c '^>')" = 1
+	! python3 scripts/check_signoff_figures.py doc/integration.rst --reports $(FIGURE_PROBE_DIR)/reports \
+		--level $(REV3_SIGNOFF_LEVELS) --released $(FIGURE_PROBE_DIR)/record.json --released-level $(RELEASED_LEVELS) \
+		> $(FIGURE_PROBE_DIR)/changed.log
+	grep -h "^FAIL $(PART)_eco: power on the workload .* stale" $(FIGURE_PROBE_DIR)/changed.log
+	sed -e '$$s/$$/ /' $(PART_DIR)/results/6_final.def > $(FIGURE_PROBE_DIR)/build/$(PART)/results/6_final.def
+	! python3 scripts/released.py check $(RELEASE_RECORD) --build $(FIGURE_PROBE_DIR)/build --level $(PART) \
+		> $(FIGURE_PROBE_DIR)/layout.log
+	grep -h "^FAIL $(PART): .* has SHA-256" $(FIGURE_PROBE_DIR)/layout.log
+	@echo "the figure and layout checks failed on each fault"
