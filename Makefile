@@ -1034,3 +1034,31 @@ signoff-figure-probes:
 		> $(FIGURE_PROBE_DIR)/layout.log
 	grep -h "^FAIL $(PART): .* has SHA-256" $(FIGURE_PROBE_DIR)/layout.log
 	@echo "the figure and layout checks failed on each fault"
+
+# revision 3
+
+# The next base-layer revision: revision 2's function with clock gates ahead
+# of each unit's own, built from synthesis on the updated kit. Its RTL is
+# rev3/rtl, a copy of revision 2's patched RTL with its own changes; its bench
+# is revision 2's patched bench with the new ID, and reads revision 2's cases.
+REV3 := rev3
+REV3_RTL_DIR := $(REV3)/rtl
+REV3_SRC := build/rev3/src
+REV3_ID := 0x53435403
+
+.PHONY: rev3-src
+rev3-src: $(REV3_SRC)/applied
+
+build/rev3/stamps/src: build/rev2/stamps/src $(REV3)/bench.patch FORCE
+	$(call stamp)
+
+$(REV3_SRC)/applied: build/rev3/stamps/src $(REV2_SRC)/applied
+	rm -rf $(REV3_SRC)
+	mkdir -p $(REV3_SRC)
+	cp -r $(REV2_SRC)/tb $(REV2_SRC)/model $(REV3_SRC)/
+	patch -d $(REV3_SRC) -p1 --no-backup-if-mismatch --quiet < $(REV3)/bench.patch
+	touch $@
+
+include mk/power.mk
+include mk/rev3.mk
+include mk/rev3_proof.mk
