@@ -1,1 +1,44 @@
 # revision-3 clock-gate proofs and equivalence with revision 2
+
+# Each proof runs on its own core; PROOF_RTL points the proofs at another copy
+# of the RTL, as the probes do.
+PROOF_DIR := build/proof
+PROOF_CONFIG := formal/rev3.yaml
+PROOF_RTL ?= $(REV3_RTL_DIR)
+PROOF_JOBS ?= 4
+PROOF_SCRIPTS := scripts/gate_proof.py scripts/gate_proof_netlist.py
+GATE_PROOF = python3 scripts/gate_proof.py --config $(PROOF_CONFIG) --rtl $(PROOF_RTL) \
+	--gold-rtl $(REV2_RTL_DIR) --jobs $(PROOF_JOBS)
+PROOF_INPUTS := $(wildcard $(PROOF_RTL)/*.sv) $(PROOF_CONFIG) $(PROOF_SCRIPTS) $(REV2_SRC)/applied
+
+.PHONY: rev3-proofs rev3-rtl-equiv rev3-proof-probes
+
+# every register under a new gate: where revision 2 would load a new value,
+# the gate is open
+rev3-proofs: $(PROOF_DIR)/gates.txt
+	cat $<
+
+$(PROOF_DIR)/gates.txt: $(PROOF_INPUTS)
+	@mkdir -p $(@D)
+	rm -f $@
+	$(GATE_PROOF) gates --work $(PROOF_DIR)/gates --summary $@.new
+	mv $@.new $@
+
+# revision 3 against revision 2, registers paired by name, gates taken as
+# enables, held registers as cut points; it takes the gate proofs as proven
+rev3-rtl-equiv: $(PROOF_DIR)/equivalence.txt
+	cat $<
+
+$(PROOF_DIR)/equivalence.txt: $(PROOF_DIR)/gates.txt
+	rm -f $@
+	$(GATE_PROOF) equiv --work $(PROOF_DIR)/equivalence --gate-results $(PROOF_DIR)/gates --summary $@.new
+	mv $@.new $@
+
+# each proof seen to fail on a copy of the RTL with one term of a gate
+# enable dropped
+rev3-proof-probes: $(PROOF_DIR)/gates.txt
+	rm -f $(PROOF_DIR)/probes.txt
+	$(GATE_PROOF) probes --work $(PROOF_DIR)/probes --gate-results $(PROOF_DIR)/gates \
+		--summary $(PROOF_DIR)/probes.txt.new
+	mv $(PROOF_DIR)/probes.txt.new $(PROOF_DIR)/probes.txt
+	cat $(PROOF_DIR)/probes.txt

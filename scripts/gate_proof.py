@@ -1,0 +1,693 @@
+#!/usr/bin/env python3
+import argparse
+import copy
+import json
+import re
+import shutil
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+import yaml
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from gate_proof_netlist import elaborate, merge  # noqa: E402
+
+GATE_ENGINE = "smtbmc yices"
+EQUIV_ENGINE = "smtbmc yices"
+
+
+def safe(name):
+    return re.sub(r"[^A-Za-z0-9_]+", "_", name).strip("_")
+
+
+def register_name(net, name, cell):
+    if "$driver$" in name:
+        return name.replace("$driver$", "")
+    return net.name_of(cell["connections"]["Q"]) or name
+
+
+def registers(net):
+    # every register with the gates on its clock, nearest first
+    found = {}
+    for name, cell in net.flops():
+        chain, root = net.clock_path(cell["connections"]["CLK"][0])
+        found[register_name(net, name, cell)] = (name, cell, chain, root)
+    return found
+
+
+def environment(net, clock, reset, hold_low, free=(), reset_cycles=16):
+    # one step is half a clock period: the clock toggles every step, starts
+    # low, and inputs move only at a rising edge, as registers drive them.
+    # A reset is held for a number of rising edges, as the specification's
+    # minimum length is longer still.
+    init = net.initstate()
+    clock_bits = net.net(clock)
+    last_clock = net.past(clock_bits)
+    net.check("$assume", "env_clock_toggles", net.or_(init, net.ne(clock_bits, last_clock)))
+    net.check("$assume", "env_clock_starts_low", net.or_(net.not_(init), net.not_(clock_bits)))
+    rose = net.and_(clock_bits, net.not_(last_clock))
+    for port, data in net.module["ports"].items():
+        if data["direction"] != "input" or port == clock or port in free:
+            continue
+        bits = data["bits"]
+        if port in hold_low:
+            net.check("$assume", "env_{}_low".format(port), net.is_value(bits, 0))
+            continue
+        net.check("$assume", "env_{}_steady".format(port), net.or_(init, rose, net.eq(bits, net.past(bits))))
+    if reset:
+        asserted = net.not_(net.net(reset))
+        net.check("$assume", "env_reset_at_start", net.or_(net.not_(init), asserted))
+        history = []
+        stage = asserted
+        for _ in range(reset_cycles):
+            held = net.fresh(1)
+            net.add("$ff", {"WIDTH": 1}, {"D": net.mux(held, stage, rose)}, {"Q": held})
+            net.check("$assume", "env_reset_start_{}".format(len(history)), net.or_(net.not_(init), net.not_(held)))
+            history.append(held)
+            stage = held
+        released = net.and_(net.not_(asserted), net.past(asserted))
+        net.check("$assume", "env_reset_length", net.or_(init, net.not_(released), net.and_(*history)))
+    return clock_bits
+
+
+def write_sby(folder, mode, depth, timeout, engine, multiclock):
+    (folder / "proof.sby").write_text("\n".join([
+        "[options]",
+        "mode {}".format(mode),
+        "depth {}".format(depth),
+        "multiclock {}".format("on" if multiclock else "off"),
+        "timeout {}".format(timeout),
+        "",
+        "[engines]",
+        engine,
+        "",
+        "[script]",
+        "read_json model.json",
+        "prep -top proof",
+        "",
+        "[files]",
+        "model.json",
+        "",
+    ]))
+
+
+def run_sby(folder):
+    started = time.time()
+    shutil.rmtree(folder / "proof", ignore_errors=True)
+    with open(folder / "sby.out", "w") as out:
+        subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, stdout=out, stderr=subprocess.STDOUT)
+    seconds = time.time() - started
+    status_file = folder / "proof" / "status"
+    status = status_file.read_text().split()[0] if status_file.exists() else "ERROR"
+    text = (folder / "sby.out").read_text()
+    failed = sorted(set(re.findall(r"Assert failed in proof: (\S+)", text)))
+    return status, failed, seconds
+
+
+def finish(folder, name, status, failed, seconds, properties, note):
+    result = {"status": status, "seconds": round(seconds, 1), "failed": failed, "properties": properties}
+    (folder / "result.json").write_text(json.dumps(result, indent=1) + "\n")
+    line = "{}: {} in {:.0f} s, {}".format(name, status, seconds, note)
+    if failed:
+        line += "; failed {}".format(" ".join(failed))
+    return line, result
+
+
+# invariants, written as expressions over registers and nets:
+# names, name[bit], integers, ( ), !, ==, !=, &, |, ->
+
+TOKEN = re.compile(r"\s*(->|==|!=|[!&|()]|\d+|[A-Za-z_][\w.$]*(?:\[\d+\])*(?:\.[A-Za-z_][\w$]*(?:\[\d+\])*)*)")
+
+
+def invariant(net, regs, text):
+    tokens = []
+    position = 0
+    text = text.strip()
+    while position < len(text):
+        found = TOKEN.match(text, position)
+        if not found:
+            raise SystemExit("cannot read invariant {} at {}".format(text, text[position:]))
+        tokens.append(found.group(1))
+        position = found.end()
+    tokens.append(None)
+
+    def peek():
+        return tokens[0]
+
+    def take():
+        return tokens.pop(0)
+
+    def boolean(bits):
+        return bits if len(bits) == 1 else net.unary("$reduce_or", bits)
+
+    def operand():
+        token = take()
+        if token == "(":
+            value = implication()
+            if take() != ")":
+                raise SystemExit("unbalanced invariant {}".format(text))
+            return value
+        if token == "!":
+            return net.not_(boolean(operand()))
+        if token.isdigit():
+            return ("const", int(token))
+        return name(token)
+
+    def name(token):
+        if token in regs:
+            return regs[token][1]["connections"]["Q"]
+        if token in net.netnames:
+            return net.net(token)
+        found = re.fullmatch(r"(.+)\[(\d+)\]", token)
+        if found:
+            return [name(found.group(1))[int(found.group(2))]]
+        raise SystemExit("no register or net {} in invariant {}".format(token, text))
+
+    def compare():
+        left = operand()
+        while peek() in ("==", "!="):
+            kind = take()
+            right = operand()
+            if isinstance(right, tuple):
+                right = [str((right[1] >> i) & 1) for i in range(len(left))]
+            left = net.eq(left, right) if kind == "==" else net.ne(left, right)
+        return left
+
+    def conjunction():
+        left = boolean(compare())
+        while peek() == "&":
+            take()
+            left = net.and_(left, boolean(compare()))
+        return left
+
+    def disjunction():
+        left = conjunction()
+        while peek() == "|":
+            take()
+            left = net.or_(left, conjunction())
+        return left
+
+    def implication():
+        left = disjunction()
+        if peek() == "->":
+            take()
+            return net.or_(net.not_(left), implication())
+        return left
+
+    value = implication()
+    if peek() is not None:
+        raise SystemExit("cannot read invariant {} at {}".format(text, peek()))
+    return value
+
+
+# gate proofs
+
+def property_label(kind, gate, register):
+    return "{}__{}__{}".format(kind, safe(gate), safe(register))
+
+
+def gate_properties(net, found, new_gates, opened, root_bits, held):
+    # wherever revision 2 would load a new value, every new gate above the
+    # register is open; a register with an asynchronous clear also needs its
+    # new gates open while the clear is held wherever its old gates are
+    written = []
+    for register, (name, cell, chain, root) in sorted(found.items()):
+        new = [g for g in chain if g in new_gates]
+        if not new or register in held:
+            continue
+        d, q, clock_bit, polarity, active = net.flop_parts(cell)
+        edge_next = net.is_value(root_bits, 1 - polarity)
+        old_open = net.and_(*[opened[g] for g in chain if g not in new_gates])
+        change = net.ne(d, q)
+        if active is None:
+            load = net.and_(edge_next, old_open, change)
+        else:
+            load = net.and_(edge_next, old_open, change, net.not_(active))
+        for gate in new:
+            net.check("$assert", property_label("load", gate, register), net.or_(net.not_(load), opened[gate]))
+            written.append(("load", gate, register))
+            if active is not None:
+                clear = net.and_(edge_next, old_open, active)
+                net.check("$assert", property_label("reset", gate, register), net.or_(net.not_(clear), opened[gate]))
+                written.append(("reset", gate, register))
+    return written
+
+
+def gate_proof(args, name, scope, config):
+    folder = Path(args.work) / name
+    shutil.rmtree(folder, ignore_errors=True)
+    top = scope["top"]
+    boxes = scope.get("boxes", [])
+    old = elaborate(args.gold_rtl, top, folder, "rev2", boxed=boxes)
+    new = elaborate(args.rtl, top, folder, "rev3", boxed=boxes)
+    new_gates = sorted(set(new.gates()) - set(old.gates()))
+    checked = [g for g in new_gates if any(re.fullmatch(p, g) for p in scope.get("only", [".*"]))]
+    held = set(scope.get("held", []) or [])
+    found = registers(new)
+    lost = sorted(set(registers(old)) - set(found))
+    if lost:
+        raise SystemExit("{}: registers of revision 2 not found in revision 3: {}".format(name, " ".join(lost)))
+    under = {r: v for r, v in found.items() if any(g in checked for g in v[2])}
+    for register, (_, _, chain, _) in under.items():
+        apart = [g for g in chain if g in new_gates and g not in checked]
+        if apart:
+            raise SystemExit("{}: {} is under new gates {} that this scope does not prove".format(
+                name, register, " ".join(apart)))
+    unknown = sorted(held - set(under))
+    if unknown:
+        raise SystemExit("{}: held registers under no new gate: {}".format(name, " ".join(unknown)))
+    with open(folder / "registers.txt", "w") as out:
+        for gate in new_gates:
+            out.write("gate {}{}\n".format(gate, "" if gate in checked else " (proven in another scope)"))
+        for register, (_, _, chain, root) in sorted(under.items()):
+            out.write("{} {} under {} from {}\n".format("held" if register in held else "proven", register,
+                                                        " < ".join(chain), root))
+    if not new_gates:
+        return finish(folder, name, "PASS", [], 0, [], "no new gate in {}".format(top))
+    opened = new.model_gates()
+    new.free_macro_outputs()
+    root_bits = environment(new, scope["clock"], scope.get("reset"), config.get("hold_low", []),
+                            scope.get("free", []), config.get("reset_cycles", 16))
+    written = gate_properties(new, under, new_gates, opened, root_bits, held)
+    for index, text in enumerate(scope.get("invariants", []) or []):
+        new.check("$assert", "invariant_{}".format(index), invariant(new, found, text))
+    new.drop_outputs()
+    new.write(folder / "model.json")
+    depth = scope.get("depth", config.get("depth", 20))
+    write_sby(folder, "prove", depth, config.get("timeout", 600), GATE_ENGINE, True)
+    status, failed, seconds = run_sby(folder)
+    if status == "UNKNOWN" and args.expect_fail:
+        # an induction step that fails is followed by a deeper search for
+        # a real trace, so that a probe shows a reachable failure
+        write_sby(folder, "bmc", config.get("probe_depth", 60), config.get("timeout", 600), GATE_ENGINE, True)
+        status, failed, more = run_sby(folder)
+        seconds += more
+    at = scope.get("at", [""])
+    prefixes = list(at)
+    if scope.get("level") == "partition":
+        prefixes += [".".join(x for x in (part, a) if x) for part in config["partitions"] for a in at]
+    proven = [property_label(kind, (p + "." if p else "") + gate, (p + "." if p else "") + register)
+              for p in prefixes for kind, gate, register in written]
+    note = "{} new gates, {} registers under them ({} held), {} properties, depth {}".format(
+        len(checked), len(under), len(held), len(written), depth)
+    line, result = finish(folder, name, status, failed, seconds, proven, note)
+    return line, result
+
+
+# equivalence
+
+def macro_pins(net, gold_cell, gate_cell, label):
+    # the macro acts at a rising edge and ignores its address and enables
+    # while it is not enabled, and its data and mask where it does not write;
+    # both copies read the same data out
+    gold_conn = gold_cell["connections"]
+    gate_conn = gate_cell["connections"]
+    enabled = gold_conn["A_MEN"]
+    writing = net.and_(enabled, gold_conn["A_WEN"])
+    written = []
+    for port, bits in sorted(gold_conn.items()):
+        other = gate_conn[port]
+        if gold_cell["port_directions"][port] == "output":
+            net.anyseq(bits)
+            net.add("$pos", {"A_SIGNED": 0, "A_WIDTH": len(bits), "Y_WIDTH": len(bits)}, {"A": bits},
+                    {"Y": other})
+            continue
+        if port == "A_CLK":
+            continue
+        if port in ("A_ADDR", "A_WEN", "A_REN"):
+            when = enabled
+        elif port == "A_DIN":
+            when = writing
+            bits = net.binary("$and", bits, gold_conn["A_BM"], len(bits))
+            other = net.binary("$and", other, gate_conn["A_BM"], len(other))
+        elif port == "A_BM":
+            when = writing
+        else:
+            when = ["1"]
+        check = "{}__{}".format(label, port)
+        net.check("$assert", check, net.or_(net.not_(when), net.eq(bits, other)))
+        written.append(check)
+    return written
+
+
+def readers_of(net, bits):
+    # registers, macro pins, gate enables and ports that the bits reach
+    # through logic
+    loads = {}
+    for name, cell in net.cells.items():
+        for port, connected in cell["connections"].items():
+            if cell["port_directions"].get(port) == "input":
+                for bit in connected:
+                    if isinstance(bit, int):
+                        loads.setdefault(bit, []).append((name, port))
+    found = set()
+    seen = set(bits)
+    todo = list(bits)
+    while todo:
+        bit = todo.pop()
+        for name, port in loads.get(bit, []):
+            cell = net.cells[name]
+            if cell["type"] in ("$dff", "$adff", "$aldff"):
+                found.add(register_name(net, name, cell))
+                continue
+            if cell["type"].startswith("RM_IHPSG13") or cell["type"] == "sct_clock_gate":
+                found.add("{}.{}".format(name, port))
+                continue
+            for out_port, out_bits in cell["connections"].items():
+                if cell["port_directions"].get(out_port) == "output":
+                    for out in out_bits:
+                        if isinstance(out, int) and out not in seen:
+                            seen.add(out)
+                            todo.append(out)
+    for port, data in net.module["ports"].items():
+        if data["direction"] == "output" and seen & set(b for b in data["bits"] if isinstance(b, int)):
+            found.add("port " + port)
+    return sorted(found)
+
+
+def gold_with_id(args, folder):
+    # revision 2 with revision 3's ID, the one intended difference
+    target_folder = folder / "rev2_rtl"
+    shutil.rmtree(target_folder, ignore_errors=True)
+    shutil.copytree(args.gold_rtl, target_folder)
+    pattern = re.compile(r"^\s*localparam logic \[31:0\] BLOCK_ID = .*$", re.M)
+    new_line = pattern.findall((Path(args.rtl) / "sct_ahb_slave.sv").read_text())
+    target = target_folder / "sct_ahb_slave.sv"
+    text, count = pattern.subn(new_line[0] if len(new_line) == 1 else "", target.read_text())
+    if len(new_line) != 1 or count != 1:
+        raise SystemExit("the ID line is not found once in each design")
+    target.write_text(text)
+    return target_folder
+
+
+def next_state(net, cell, chain, updates, opened):
+    # gates taken as enables: the value after the edge, or the value held
+    d, q, clock_bit, polarity, active = net.flop_parts(cell)
+    value = net.mux(q, d, net.and_(*[opened[g] for g in chain])) if updates else q
+    if active is not None:
+        if cell["type"] == "$adff":
+            reset_value = [c for c in reversed(cell["parameters"]["ARST_VALUE"])]
+        else:
+            reset_value = cell["connections"]["AD"]
+        value = net.mux(value, reset_value, active)
+    return value
+
+
+def select(net, regs, name, bits_of):
+    # a register, or one bit of it as name[index]
+    found = re.fullmatch(r"(.+)\[(\d+)\]", name)
+    if name in regs:
+        return net.unary("$reduce_or", bits_of(name))
+    if found and found.group(1) in regs:
+        return [bits_of(found.group(1))[int(found.group(2))]]
+    raise SystemExit("valid condition {} is no register".format(name))
+
+
+def equivalence_phase(args, name, scope, config, phase, gold, gate, folder):
+    # one edge of the clock on two copies that start in a state where the
+    # paired registers hold the same value, held registers agree while
+    # their readers take them, and the gate proofs hold
+    polarity = 1 if phase == "rise" else 0
+    held = scope.get("held", {}) or {}
+    gold = copy.deepcopy(gold)
+    gate = copy.deepcopy(gate)
+    gold_regs = registers(gold)
+    gate_regs = registers(gate)
+    new_gates = sorted(set(gate.gates()) - set(gold.gates()))
+    net, move = merge(gold, gate)
+
+    def moved(entry):
+        cell_name, cell, chain, root = entry
+        return "gate." + cell_name, net.cells["gate." + cell_name], ["gate." + g for g in chain], root
+
+    gold_regs = {r: ("gold." + c, net.cells["gold." + c], ["gold." + g for g in ch], root)
+                 for r, (c, _, ch, root) in gold_regs.items()}
+    gate_regs = {r: moved(v) for r, v in gate_regs.items()}
+    for port in config.get("hold_low", []):
+        if port in net.module["ports"]:
+            net.check("$assume", "env_{}_low".format(port), net.is_value(net.module["ports"][port]["bits"], 0))
+    checks = []
+    assumed = []
+    report = []
+
+    # a gate is open at a rising edge as its enable is, and at a falling
+    # edge as its latch took the enable at the rising edge before: the
+    # latches of gates above falling-edge registers are state here, shared
+    # by the two copies where the gate is in both
+    falling = {g for regs in (gold_regs, gate_regs) for _, cell, chain, _ in regs.values()
+               if int(cell["parameters"]["CLK_POLARITY"], 2) == 0 for g in chain}
+    opened = {}
+    for gate_cell in sorted(n for n, c in net.cells.items() if c["type"] == "sct_clock_gate"):
+        conn = net.cells[gate_cell]["connections"]
+        enable = net.or_(conn["enable"], conn["test_enable"])
+        if phase == "rise":
+            opened[gate_cell] = enable
+        elif gate_cell.startswith("gate.") and "gold." + gate_cell[5:] in opened:
+            opened[gate_cell] = opened["gold." + gate_cell[5:]]
+        else:
+            opened[gate_cell] = net.fresh(1)
+            net.anyseq(opened[gate_cell])
+    if phase == "rise":
+        for gate_cell in sorted(g for g in falling if g.startswith("gate.") and "gold." + g[5:] in opened):
+            label = "latch__" + safe(gate_cell[5:])
+            net.check("$assert", label, net.eq(opened[gate_cell], opened["gold." + gate_cell[5:]]))
+            checks.append(label)
+
+    # gate proofs taken as proven, for the registers that load at this edge
+    for register, (cell_name, cell, chain, root) in sorted(gate_regs.items()):
+        new = [g for g in chain if g[len("gate."):] in new_gates]
+        if not new or register in held:
+            continue
+        d, q, clock_bit, cell_polarity, active = net.flop_parts(cell)
+        if cell_polarity != polarity:
+            continue
+        old = [g for g in chain if g not in new]
+        load = net.and_(*[opened[g] for g in old], net.ne(d, q))
+        if active is not None:
+            load = net.and_(load, net.not_(active))
+        for gate_cell in new:
+            label = property_label("load", gate_cell[len("gate."):], register)
+            net.check("$assume", "gate_" + label, net.or_(net.not_(load), opened[gate_cell]))
+            assumed.append(label)
+
+    # the state after the edge
+    after = {}
+    for copy_name, regs in (("gold", gold_regs), ("gate", gate_regs)):
+        for register, (cell_name, cell, chain, root) in regs.items():
+            updates = int(cell["parameters"]["CLK_POLARITY"], 2) == polarity
+            after[copy_name, register] = next_state(net, cell, chain, updates, opened)
+
+    # registers cut: paired ones share one free value
+    def valid_of(register, when):
+        names = held[register].get("valid") or []
+        names = [names] if isinstance(names, str) else names
+        if not names:
+            raise SystemExit("held register {} names no valid condition".format(register))
+        if when == "after":
+            return net.and_(*[select(net, gate_regs, v, lambda r: after["gate", r]) for v in names])
+        return net.and_(*[select(net, gate_regs, v, lambda r: gate_regs[r][1]["connections"]["Q"])
+                          for v in names])
+
+    for register in sorted(set(gold_regs) | set(gate_regs)):
+        if register not in gate_regs:
+            report.append("only in revision 2: {}".format(register))
+            gold_q = gold_regs[register][1]["connections"]["Q"]
+            net.anyseq(gold_q)
+            continue
+        gate_q = gate_regs[register][1]["connections"]["Q"]
+        if register not in gold_regs:
+            report.append("only in revision 3: {}".format(register))
+            net.anyseq(gate_q)
+            continue
+        gold_q = gold_regs[register][1]["connections"]["Q"]
+        if len(gold_q) != len(gate_q):
+            raise SystemExit("{} has another width in revision 3".format(register))
+        label = safe(register)
+        same_after = net.eq(after["gold", register], after["gate", register])
+        net.anyseq(gold_q)
+        if register in held:
+            net.anyseq(gate_q)
+            net.check("$assume", "held_before__" + label,
+                      net.or_(net.not_(valid_of(register, "before")), net.eq(gold_q, gate_q)))
+            net.check("$assert", "held__" + label, net.or_(net.not_(valid_of(register, "after")), same_after))
+            checks.append("held__" + label)
+        else:
+            net.add("$pos", {"A_SIGNED": 0, "A_WIDTH": len(gold_q), "Y_WIDTH": len(gold_q)}, {"A": gold_q},
+                    {"Y": gate_q})
+            net.check("$assert", "pair__" + label, same_after)
+            checks.append("pair__" + label)
+
+    for register in sorted(held):
+        if register not in gate_regs or register not in gold_regs:
+            raise SystemExit("held register {} is not in both designs".format(register))
+
+    # macros at their pins, sampled at a rising edge
+    gold_macros = {n[len("gold."):]: c for n, c in net.cells.items() if n.startswith("gold.")
+                   and c["type"].startswith("RM_IHPSG13")}
+    gate_macros = {n[len("gate."):]: c for n, c in net.cells.items() if n.startswith("gate.")
+                   and c["type"].startswith("RM_IHPSG13")}
+    if set(gold_macros) != set(gate_macros):
+        raise SystemExit("the macros differ: {}".format(" ".join(sorted(set(gold_macros) ^ set(gate_macros)))))
+    for macro in sorted(gate_macros):
+        del net.cells["gold." + macro]
+        del net.cells["gate." + macro]
+        pins = macro_pins(net, gold_macros[macro], gate_macros[macro], "macro__" + safe(macro))
+        if phase != "rise":
+            for pin in pins:
+                net.cells[pin]["connections"]["EN"] = ["0"]
+        else:
+            checks += pins
+
+    # outputs, in the state before the edge
+    for port, data in gold.module["ports"].items():
+        if data["direction"] == "output":
+            net.check("$assert", "port__" + port, net.eq(data["bits"], move(gate.module["ports"][port]["bits"])))
+            checks.append("port__" + port)
+
+    # what remains of the registers and gates
+    for cell_name in [n for n, c in net.cells.items() if c["type"] in ("$dff", "$adff", "$aldff", "sct_clock_gate")]:
+        del net.cells[cell_name]
+    net.drop_outputs()
+    phase_folder = folder / phase
+    phase_folder.mkdir(parents=True, exist_ok=True)
+    net.write(phase_folder / "model.json")
+    write_sby(phase_folder, "bmc", 1, config.get("timeout", 600), EQUIV_ENGINE, False)
+    status, failed, seconds = run_sby(phase_folder)
+    return status, failed, seconds, checks, assumed, report
+
+
+def equivalence(args, name, scope, config):
+    folder = Path(args.work) / name
+    shutil.rmtree(folder, ignore_errors=True)
+    top = scope["top"]
+    gold = elaborate(gold_with_id(args, folder), top, folder, "rev2")
+    gate = elaborate(args.rtl, top, folder, "rev3")
+    held = scope.get("held", {}) or {}
+
+    # readers of each held register, as named in the configuration
+    gate_regs = registers(gate)
+    lines = []
+    for register in sorted(held):
+        if register not in gate_regs:
+            raise SystemExit("held register {} not found".format(register))
+        readers = readers_of(gate, gate_regs[register][1]["connections"]["Q"])
+        declared = sorted(held[register].get("readers", []))
+        valid = held[register].get("valid")
+        lines.append("held {} while {}, read by {}".format(
+            register, " & ".join([valid] if isinstance(valid, str) else valid), ", ".join(readers)))
+        if declared != readers:
+            raise SystemExit("readers of {} are {}, the configuration names {}".format(
+                register, " ".join(readers), " ".join(declared) or "none"))
+
+    statuses = []
+    failed = []
+    seconds = 0
+    checks = []
+    assumed = []
+    for phase in ("rise", "fall"):
+        status, phase_failed, phase_seconds, phase_checks, phase_assumed, report = equivalence_phase(
+            args, name, scope, config, phase, gold, gate, folder)
+        statuses.append(status)
+        failed += ["{}:{}".format(phase, f) for f in phase_failed]
+        seconds += phase_seconds
+        checks += phase_checks
+        assumed += phase_assumed
+    lines += report
+
+    # every gate property assumed here must have been proven
+    proven = set()
+    for result in Path(args.gate_results).glob("*/result.json"):
+        data = json.loads(result.read_text())
+        if data["status"] == "PASS":
+            proven.update(data["properties"])
+    unproven = [a for a in assumed if a not in proven]
+    for label in unproven:
+        lines.append("assumed and not proven: {}".format(label))
+    (folder / "report.txt").write_text("\n".join(lines) + "\n")
+    status = "PASS" if all(s == "PASS" for s in statuses) and not unproven else \
+        ("FAIL" if "FAIL" in statuses or unproven else statuses[0] if statuses[0] != "PASS" else statuses[1])
+    if unproven:
+        failed += ["unproven:" + u for u in unproven]
+    note = "{} checks over both edges, {} gate properties assumed ({} not proven), {} held registers".format(
+        len(checks), len(assumed), len(unproven), len(held))
+    line, result = finish(folder, name, status, failed, seconds, checks, note)
+    return line, result
+
+
+def probe(args, name, entry, config):
+    # a copy of the RTL with one term of a gate enable dropped, on which
+    # the named proof must fail on a property that the entry names
+    folder = Path(args.work) / name
+    shutil.rmtree(folder, ignore_errors=True)
+    rtl = folder / "rtl"
+    shutil.copytree(args.rtl, rtl)
+    target = rtl / entry["file"]
+    text = target.read_text()
+    if text.count(entry["drop"]) != 1:
+        raise SystemExit("{}: the text to drop is found {} times in {}".format(
+            name, text.count(entry["drop"]), entry["file"]))
+    target.write_text(text.replace(entry["drop"], entry.get("keep", ""), 1))
+    kind, scope = entry["run"].split()
+    probe_args = argparse.Namespace(**vars(args))
+    probe_args.rtl = str(rtl)
+    probe_args.work = str(folder)
+    probe_args.expect_fail = entry["expect"]
+    if kind == "gates":
+        line, result = gate_proof(probe_args, scope, config["gates"][scope], config)
+    else:
+        line, result = equivalence(probe_args, scope, config["equivalence"][scope], config)
+    pattern = re.compile(entry["expect"])
+    hits = [f for f in result["failed"] if pattern.search(f)]
+    if result["status"] == "PASS" or not hits:
+        return "{}: not seen to fail ({})".format(name, line), {"status": "FAIL", "failed": []}
+    return "{}: fails as expected, {} ({})".format(name, " ".join(hits), result["status"]), \
+        {"status": "PASS", "failed": []}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("command", choices=["gates", "equiv", "probes"])
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--rtl", required=True)
+    parser.add_argument("--gold-rtl", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--gate-results", help="folder of the gate proofs that the equivalence takes as proven")
+    parser.add_argument("--only", nargs="*")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--summary", help="where the result lines go")
+    parser.add_argument("--expect-fail", help="a probe: pass only if the run fails on a property matching this")
+    args = parser.parse_args()
+    config = yaml.safe_load(Path(args.config).read_text())
+    section, run = {"gates": ("gates", gate_proof), "equiv": ("equivalence", equivalence),
+                    "probes": ("probes", probe)}[args.command]
+    lines = {}
+
+    def one(item):
+        name, scope = item
+        try:
+            line, result = run(args, name, scope, config)
+        except SystemExit as error:
+            line, result = "{}: ERROR, {}".format(name, error), {"status": "ERROR", "failed": [str(error)]}
+        print(line, flush=True)
+        lines[name] = line
+        return result
+
+    items = [(n, s) for n, s in (config.get(section) or {}).items() if not args.only or n in args.only]
+    started = time.time()
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(one, items))
+    if args.summary:
+        with open(args.summary, "w") as out:
+            for name, _ in items:
+                out.write(lines[name] + "\n")
+            out.write("{} of {} passed in {:.0f} s on {} jobs\n".format(
+                sum(r["status"] == "PASS" for r in results), len(results), time.time() - started, args.jobs))
+    if not results or any(r["status"] != "PASS" for r in results):
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
