@@ -70,11 +70,12 @@ module sct_tap_power (
     .gated_clk(unit_clk)
   );
 
-  // a hold-chain shift reaches the store word four cycles later, and the
-  // product's last step reaches the keep bit one cycle later
+  // A hold-chain shift reaches the store word four cycles later, and the product's last
+  // step reaches the keep bit one cycle later. The stages count as busy after a reset, since
+  // a short one leaves the cleared row on its way through them.
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_busy <= '0;
+      stage_busy <= '1;
       product_settle <= 1'b0;
     end else begin
       stage_busy <= {stage_busy[3:1], in_shift | in_valid};
