@@ -21,3 +21,7 @@ export POWER_RECOVER_MARGIN = 0.1
 # read-capture registers along the SRAM column (0.2 ns late as built).
 export CTS_CLUSTER_DIAMETER = 150
 export CTS_ARGS += -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER)
+
+# spare clusters anchor on no register in or beside a channel between
+# partitions, where the top's placement can leave registers
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_rev3.tcl

@@ -26,7 +26,7 @@ REV3_TOP_SETTINGS := $(REV3_SETTINGS) $(REV3_TOP_CONFIG) $(TOP_CONFIG) flow/$(TO
 	$(wildcard flow/$(TOP)/*.tcl) $(wildcard flow/$(TOP)_rev3/*) constraints/$(TOP).crossings.sdc
 REV3_ESTIMATE := $(filter-out $(ESTIMATE_RULES),$(ESTIMATE_FILES))
 REV3_FLOOR_SCRIPTS := $(filter-out $(ESTIMATE_RULES),$(FLOOR_SCRIPTS))
-REV3_PLACE_SCRIPTS := $(filter-out $(ESTIMATE_RULES),$(PLACE_SCRIPTS))
+REV3_PLACE_SCRIPTS := $(filter-out $(ESTIMATE_RULES),$(PLACE_SCRIPTS)) flow/global_place_rev3.tcl flow/spares_rev3.tcl
 REV3_CTS_SCRIPTS := $(REV3_ESTIMATE) flow/clock_prepare.tcl flow/clock_finish.tcl flow/clock_finish_gated.tcl flow/shift_hold_rev3.tcl \
 	flow/report_clock.tcl flow/report_macros.tcl flow/report_tree_rev3.tcl
 REV3_ROUTE_SCRIPTS := $(REV3_ESTIMATE) flow/route_prepare.tcl flow/report_route_rev3.tcl flow/report_macros.tcl \
@@ -198,13 +198,29 @@ $(REV3_TOP_DIR)/results/6_final.odb: $(REV3_TOP_DIR)/stamps/route
 $(REV3_TOP_DIR)/results/6_final.gds: $(REV3_TOP_DIR)/results/6_final.odb $(REV3_PART_DIR)/results/6_final.gds
 	$(call rev3_flow,$(REV3_TOP_DIR),$(REV3_TOP_CONFIG)) do-gds
 
+# one flat session of a corner and mode, as the Makefile's flat check runs
+# it; $(1) the top's results, $(2) the partition's
+define rev3_flat_session
+	@mkdir -p $(@D)
+	rm -f $@
+	FLAT_CORNER=$(call flat_word,1) FLAT_MODE=$(call flat_word,2) FLAT_TOP=$(TOP) FLAT_PART=$(PART) \
+	FLAT_LIBERTY='$(abspath $(FLAT_LIBS_$(call flat_word,1)))' FLAT_SDC=constraints/$(TOP).$(call flat_word,2).sdc \
+	FLAT_TOP_RESULTS=$(1) FLAT_PART_RESULTS=$(2) FLAT_REPORT=$@ \
+	$(call run_pnr,flow/flat_timing.tcl,$(@D)/$*.log)
+endef
+
 # flat insertion and skew at the top's tree stage: the tree is written out as
 # routed results, with wires estimated at each corner, and timed across the
 # levels over the routed partition; slack is read after routing
 REV3_TREE_DIR := $(REV3_SCRATCH)/tree_$(TOP)
 REV3_TREE_REPORTS := $(foreach corner,slow fast,$(REV3_TREE_DIR)/flat/$(corner)_func.rpt)
+
+$(REV3_TREE_DIR)/flat/%.rpt: THREADS = 1
+$(REV3_TREE_DIR)/flat/%.rpt: $(SRAM_VIEWS) FORCE
+	$(call rev3_flat_session,$(REV3_TREE_DIR)/results,$(REV3_PART_DIR)/results)
+
 .PHONY: rev3-top-tree-flat
-rev3-top-tree-flat: $(REV3_TOP_DIR)/results/4_cts.odb $(REV3_PART_DIR)/results/6_final.odb
+rev3-top-tree-flat: $(SRAM_VIEWS)
 	rm -rf $(REV3_TREE_DIR)
 	for pair in slow:max fast:min; do \
 		$(call rev3_flow,$(REV3_TOP_DIR),$(REV3_TOP_CONFIG)) CORNERS=$${pair%:*} \
@@ -212,8 +228,7 @@ rev3-top-tree-flat: $(REV3_TOP_DIR)/results/4_cts.odb $(REV3_PART_DIR)/results/6
 			TREE_EXPORT_DIR=$(abspath $(REV3_TREE_DIR))/results run \
 			RUN_SCRIPT=$(abspath flow/tree_export_rev3.tcl) RUN_LOG_NAME_STEM=4_tree_export_$${pair%:*} || exit 1; \
 	done
-	-$(MAKE) --no-print-directory -k -j 2 $(REV3_TREE_REPORTS) TOP_DIR=$(REV3_TREE_DIR) PART_DIR=$(REV3_PART_DIR) \
-		CHECK_DIR=$(REV3_TREE_DIR)
+	-$(MAKE) --no-print-directory -k -j 2 $(REV3_TREE_REPORTS)
 	python3 scripts/check_flat.py --min-slack=-1e9 $(REV3_TREE_REPORTS) > $(REV3_TOP_DIR)/reports/cts_flat.txt; \
 		status=$$?; cat $(REV3_TOP_DIR)/reports/cts_flat.txt; exit $$status
 
@@ -229,6 +244,8 @@ $(eval $(call handoff_figures,$(TOP)_rev3))
 .PHONY: handoff-rev3-levels
 handoff-rev3-levels: $(HANDOFF_FILES_$(PART)_rev3) $(HANDOFF_FILES_$(TOP)_rev3) views-$(TOP)_rev3 figures-$(TOP)_rev3
 
+# The checks read the levels as they stand and never build them, so that a
+# check run while the RTL moves leaves the layouts alone.
 # the project's checks on both levels: equivalence of the routed netlists
 # with rev3/rtl, scan shift through every chain, the four-state reset of the
 # RTL, synthesis and routed netlists with the new ID read, flat timing in
@@ -236,7 +253,6 @@ handoff-rev3-levels: $(HANDOFF_FILES_$(PART)_rev3) $(HANDOFF_FILES_$(TOP)_rev3) 
 # levels' settings, spares by their plan, TopMetal2 spacing, banned cells,
 # antennas at the partitions' pins, the feed points and the figure table
 REV3_CHECK_DIR := $(CHECK_DIR)/rev3
-REV3_LEVELS := PART_DIR=$(REV3_PART_DIR) TOP_DIR=$(REV3_TOP_DIR) RTL_DIR=$(REV3_RTL_DIR) CHECK_DIR=$(REV3_CHECK_DIR)
 REV3_RESET = python3 scripts/reset_x.py --simulate '$(SIM_RUN)'
 
 .PHONY: rev3-checks rev3-route-check rev3-equiv rev3-scan-check rev3-reset-check rev3-flat-timing rev3-floorplan-check \
@@ -249,11 +265,19 @@ rev3-route-check:
 	python3 scripts/check_route.py --level $(PART) --build $(REV3_PART_DIR)
 	python3 scripts/check_route.py --level $(TOP) --build $(REV3_TOP_DIR)
 
-rev3-equiv:
-	$(MAKE) --no-print-directory part-equiv top-equiv $(REV3_LEVELS)
+rev3-equiv: RTL_DIR = $(REV3_RTL_DIR)
+rev3-equiv: $(SRAM_VIEWS)
+	$(call run_equivalence,$(REV3_PART_DIR),$(PART),$(REV3_PART_RTL),\
+		$(SLOW_LIB) $(call macro_libs,$(PART_MACROS),_slow_1p08V_125C.lib),core_clk,)
+	$(call run_equivalence,$(REV3_TOP_DIR),$(TOP),$(REV3_TOP_RTL),\
+		$(SLOW_LIB) $(call macro_libs,$(TOP_MACROS),_slow_1p08V_125C.lib),core_clk link_clk hclk,$(PART))
 
 rev3-scan-check:
-	$(MAKE) --no-print-directory scan-check $(REV3_LEVELS)
+	python3 scripts/scan_shift.py --top $(PART) --netlist $(REV3_PART_DIR)/results/6_final.v \
+		--spare-prefix $(SPARE_PREFIX) --work $(REV3_CHECK_DIR)/$(PART)/scan_shift --simulate '$(SIM_RUN)'
+	python3 scripts/scan_shift.py --top $(TOP) --netlist $(REV3_TOP_DIR)/results/6_final.v $(REV3_PART_DIR)/results/6_final.v \
+		--spare-prefix $(SPARE_PREFIX) --work $(REV3_CHECK_DIR)/$(TOP)/scan_shift --simulate '$(SIM_RUN)' \
+		--notes views/$(TOP)_rev3_figures.rst
 
 rev3-reset-check:
 	$(REV3_RESET) --top $(PART) --rtl $(REV3_RTL_DIR) --work $(REV3_CHECK_DIR)/$(PART)/reset_rtl
@@ -265,8 +289,15 @@ rev3-reset-check:
 	$(REV3_RESET) --top $(TOP) --expect-id $(REV3_ID) --netlist $(REV3_TOP_DIR)/results/6_final.v \
 		$(REV3_PART_DIR)/results/6_final.v --work $(REV3_CHECK_DIR)/$(TOP)/reset_final
 
+REV3_FLAT_REPORTS := $(foreach run,slow_func slow_shift fast_func fast_shift,$(REV3_CHECK_DIR)/flat/$(run).rpt)
+
+$(REV3_CHECK_DIR)/flat/%.rpt: THREADS = 1
+$(REV3_CHECK_DIR)/flat/%.rpt: $(SRAM_VIEWS) FORCE
+	$(call rev3_flat_session,$(REV3_TOP_DIR)/results,$(REV3_PART_DIR)/results)
+
 rev3-flat-timing:
-	$(MAKE) --no-print-directory flat-timing $(REV3_LEVELS)
+	-$(MAKE) --no-print-directory -k -j 4 $(REV3_FLAT_REPORTS)
+	python3 scripts/check_flat.py $(REV3_FLAT_REPORTS)
 
 # the outline, places, pins and scan targets are the released levels', so
 # the layouts are held to the released settings
@@ -281,15 +312,19 @@ rev3-spare-check:
 		--plan $(REV3_TOP_DIR)/results/spares.txt --lef $(REV3_PART_DIR)/results/$(PART).lef
 
 rev3-grid-check:
-	$(MAKE) --no-print-directory top-check-grid top-check-gds TOP_DIR=$(REV3_TOP_DIR)
+	@mkdir -p $(REV3_CHECK_DIR)
+	CHECK_DB=$(REV3_TOP_DIR)/results/6_final.odb CHECK_LAYER=TopMetal2 CHECK_WIDE=5 CHECK_SPACING=5 CHECK_RUN=50 \
+	CHECK_REPORT=$(REV3_CHECK_DIR)/tm2_spacing.rpt $(call run_pnr,flow/check_wide_spacing.tcl,$(REV3_CHECK_DIR)/tm2_spacing.log)
+	tail -1 $(REV3_CHECK_DIR)/tm2_spacing.rpt
+	$(PYTHON_EXE) scripts/check_tm2_gds.py $(REV3_TOP_DIR)/results/6_final.gds --layer 134/0 --wide 5 --spacing 5 --run 50
 
-rev3-banned-check: $(REV3_DONT_USE)
+rev3-banned-check:
 	python3 scripts/check_banned.py --dont-use $(REV3_DONT_USE) $(PART):$(REV3_PART_DIR)/results/6_final.def \
 		$(TOP):$(REV3_TOP_DIR)/results/6_final.def
 
 # antennas at the partitions' pins in the top's GDS, by the strict deck
 .PHONY: antenna-$(TOP)_rev3
-antenna-$(TOP)_rev3: $(ANTENNA_DIR)/strict.drc $(REV3_TOP_DIR)/results/6_final.gds
+antenna-$(TOP)_rev3: $(ANTENNA_DIR)/strict.drc
 	rm -f $(ANTENNA_DIR)/$(TOP)_rev3.lyrdb $(ANTENNA_DIR)/$(TOP)_rev3.log
 	klayout -b -r $< -rd input=$(abspath $(REV3_TOP_DIR)/results/6_final.gds) -rd topcell=$(TOP) \
 		-rd threads=$(ANTENNA_THREADS) -rd report=$(abspath $(ANTENNA_DIR)/$(TOP)_rev3.lyrdb) \
