@@ -121,6 +121,18 @@ foreach clock [get_clocks *] {
   puts $out [format "%s insertion %.3f skew %.3f" $name $high [expr {$high - $low}]]
 }
 
+# the worst setup and hold path at this corner, with the wires estimated
+foreach {kind delay} {setup max hold min} {
+  set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
+  if {$path == ""} {
+    puts $out "worst_$kind none"
+    continue
+  }
+  puts $out [format "worst_%s %.3f %s %s" $kind [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+puts $out [format "tns_setup %.3f" [sta::total_negative_slack -max]]
+
 # the slowest edge at a register or macro clock pin
 set slowest 0.0
 set slowest_pin ""
@@ -132,6 +144,59 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 puts $out [format "clock_pin_slew %.3f %s" $slowest $slowest_pin]
+
+# the clock network by the number of gates above it: tree cells, gates
+# below, and the capacitance that switches on every edge there
+set block [ord::get_db_block]
+foreach clock [get_clocks *] {
+  set port [$block findBTerm [get_full_name $clock]]
+  if {$port == "NULL" || [$port getNet] == "NULL"} {
+    continue
+  }
+  set depths [dict create]
+  set seen [dict create]
+  set front [list [list [$port getNet] 0]]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach item $front {
+      lassign $item net depth
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      if {![dict exists $depths $depth]} {
+        dict set depths $depth {0 0 0.0}
+      }
+      lassign [dict get $depths $depth] cells gates capacitance
+      set capacitance [expr {$capacitance + [get_property [get_nets [$net getName]] capacitance]}]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+          incr cells
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+              lappend next [list [$output getNet] $depth]
+            }
+          }
+        } elseif {[string match sg13g2_*lgcp_* $master] && [[$iterm getMTerm] getName] == "CLK"} {
+          incr gates
+          lappend next [list [[$inst findITerm GCLK] getNet] [expr {$depth + 1}]]
+        }
+      }
+      dict set depths $depth [list $cells $gates $capacitance]
+    }
+    set front $next
+  }
+  foreach depth [lsort -integer [dict keys $depths]] {
+    lassign [dict get $depths $depth] cells gates capacitance
+    puts $out [format "tree_depth %s gates_above %d cells %d gates_below %d capacitance_pf %.3f" \
+      [get_full_name $clock] $depth $cells $gates $capacitance]
+  }
+}
 
 # the tree's own cells by kind and size
 set census [dict create]

@@ -333,3 +333,8 @@ antenna-$(TOP)_rev3: $(ANTENNA_DIR)/strict.drc
 
 rev3-power-sources:
 	python3 scripts/ir_sources.py $(REV3_TOP_DIR)/results/6_final.def --config signoff/$(TOP)_rev3.toml --check
+
+# the figure table committed in views/, from the level's hand-off
+.PHONY: rev3-figures-update
+rev3-figures-update: $(HANDOFF_DIR)/$(TOP)_rev3/$(TOP)_rev3_figures.rst
+	cp $< views/
