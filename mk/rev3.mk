@@ -18,6 +18,8 @@ REV3_DONT_USE := $(KIT_UPDATE_DIR)/dont_use.txt
 REV3_RULES := $(foreach rc,max nom min,$(KIT_UPDATE_DIR)/rcx_patterns.$(rc).rules)
 REV3_SCRATCH := build/flow_rev3
 
+include tools/rev3.mk
+
 # every stage reads the level's own settings and the shared revision-3 ones
 REV3_SETTINGS := flow/rev3.mk $(REV3_DONT_USE) $(REV3_RULES)
 REV3_PART_SETTINGS := $(REV3_SETTINGS) $(REV3_PART_CONFIG) $(PART_CONFIG) flow/$(PART)/place.mk \
@@ -338,3 +340,45 @@ rev3-power-sources:
 .PHONY: rev3-figures-update
 rev3-figures-update: $(HANDOFF_DIR)/$(TOP)_rev3/$(TOP)_rev3_figures.rst
 	cp $< views/
+
+# The tree-stage check seen to fail on review case G1's fault: the
+# partition's tree built with each gate balanced at its input and finished
+# by the released step, which walks no gate, timed flat at its tree stage
+# under the routed top, against the partition's own tree the same way.
+REV3_PROBE_DIR := $(REV3_SCRATCH)/tree_probe
+REV3_PROBE_REPORTS = $(foreach corner,slow fast,$(REV3_PROBE_DIR)/$(1)/flat/$(corner)_func.rpt)
+
+$(REV3_PROBE_DIR)/fault/flat/%.rpt: THREADS = 1
+$(REV3_PROBE_DIR)/fault/flat/%.rpt: $(SRAM_VIEWS) FORCE
+	$(call rev3_flat_session,$(REV3_TOP_DIR)/results,$(REV3_PROBE_DIR)/fault/tree)
+
+$(REV3_PROBE_DIR)/flow/flat/%.rpt: THREADS = 1
+$(REV3_PROBE_DIR)/flow/flat/%.rpt: $(SRAM_VIEWS) FORCE
+	$(call rev3_flat_session,$(REV3_TOP_DIR)/results,$(REV3_PROBE_DIR)/flow/tree)
+
+# $(1) level folder, $(2) folder of the written tree stage
+define rev3_tree_export
+	for pair in slow:max fast:min; do \
+		$(call rev3_flow,$(1),$(REV3_PART_CONFIG)) CORNERS=$${pair%:*} \
+			ESTIMATE_RULES=$(abspath $(KIT_UPDATE_DIR))/rcx_patterns.$${pair#*:}.rules \
+			TREE_EXPORT_DIR=$(abspath $(2)) run \
+			RUN_SCRIPT=$(abspath flow/tree_export_rev3.tcl) RUN_LOG_NAME_STEM=4_tree_export_$${pair%:*} || exit 1; \
+	done
+endef
+
+.PHONY: rev3-tree-probe
+rev3-tree-probe: ESTIMATE_RULES = $(KIT_UPDATE_DIR)/rcx_patterns.nom.rules
+rev3-tree-probe: $(SRAM_VIEWS)
+	rm -rf $(REV3_PROBE_DIR)
+	mkdir -p $(REV3_PROBE_DIR)/fault/results
+	cp $(REV3_PART_DIR)/results/3_place.odb $(REV3_PART_DIR)/results/3_place.sdc $(REV3_PROBE_DIR)/fault/results/
+	$(call rev3_flow,$(REV3_PROBE_DIR)/fault,$(REV3_PART_CONFIG)) FLOW_SDC=$(abspath $(PART_SDC)) \
+		CTS_TOOL_ARGS='$(REV3_GATE_INPUT_TREE_ARGS)' POST_CTS_TCL=$(abspath flow/clock_finish.tcl) do-4_1_cts
+	cp $(REV3_PROBE_DIR)/fault/results/4_1_cts.odb $(REV3_PROBE_DIR)/fault/results/4_cts.odb
+	$(call rev3_tree_export,$(REV3_PROBE_DIR)/fault,$(REV3_PROBE_DIR)/fault/tree)
+	$(call rev3_tree_export,$(REV3_PART_DIR),$(REV3_PROBE_DIR)/flow/tree)
+	-$(MAKE) --no-print-directory -k -j 4 $(call REV3_PROBE_REPORTS,fault) $(call REV3_PROBE_REPORTS,flow)
+	python3 scripts/check_flat.py --min-slack=-1e9 $(call REV3_PROBE_REPORTS,flow)
+	! python3 scripts/check_flat.py --min-slack=-1e9 $(call REV3_PROBE_REPORTS,fault) > $(REV3_PROBE_DIR)/fault.log
+	grep -h "^FAIL slow func: core_clk skew" $(REV3_PROBE_DIR)/fault.log
+	@echo "the tree-stage check failed on the gates balanced at their inputs"
