@@ -16,6 +16,7 @@ KINDS = {
     "sct_top": "frozen top",
     "sct_top_eco": "top after the kit update",
     "sct_top_rev2": "revision 2, the top after the kit update with a metal-only change",
+    "sct_top_rev3": "revision 3, the top built on the updated kit from synthesis",
 }
 CELL_OUTPUTS = ("X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO")
 ID_ADDRESS = 0x000
