@@ -1062,3 +1062,4 @@ $(REV3_SRC)/applied: build/rev3/stamps/src $(REV2_SRC)/applied
 include mk/power.mk
 include mk/rev3.mk
 include mk/rev3_proof.mk
+include mk/power_estimate.mk
