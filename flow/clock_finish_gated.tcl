@@ -335,9 +335,12 @@ foreach item $::sram_clocks {
           set input [sta::db_to_sta_pin $iterm]
           set target [expr {[get_property $input arrival_max_rise] - $excess}]
           set output [clock_output $cell]
+          # A gate's registers spread over its unit, and a net early enough
+          # for them lies further up the tree than a leaf's reach of 200 um.
+          set reach [expr {$gate_delay != "" ? 400 : 200}]
           set nearest ""
           if {![string match sg13g2_buf_* $master] || [leaf_buffer $cell]} {
-            set nearest [lindex [nearby_nets $iterm $root $target 200 $domain $nets [subtree_nets $output]] 0]
+            set nearest [lindex [nearby_nets $iterm $root $target $reach $domain $nets [subtree_nets $output]] 0]
           }
           set joined [expr {$nearest != "" && [lindex $nearest 0] < min(0.05, $excess - 0.02)}]
           if {$gate_delay != ""} {

@@ -113,6 +113,51 @@ proc clear_of_zones {x y} {
   return 1
 }
 
+# A register in a channel lies beyond any cluster's reach, since none may
+# stand there: the top's bus registers, which global placement had left over
+# a partition, were legalized into the channel between the southern
+# partitions, 437 um from the nearest cluster. Each register over a block or
+# in a channel moves out to the nearest place clear of both, and
+# legalizing places it there.
+proc in_channel {x y} {
+  upvar zones zones
+  foreach zone $zones {
+    lassign $zone x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $zone
+    }
+  }
+  return ""
+}
+set moved_out 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_sdf* $master] && ![string match sg13g2_df* $master]} {
+    continue
+  }
+  lassign [center $inst] x y
+  set box [over_block $x $y]
+  if {$box == ""} {
+    set box [in_channel $x $y]
+  }
+  if {$box == ""} {
+    continue
+  }
+  lassign $box x0 y0 x1 y1
+  set moves [list [list [expr {$x - $x0}] [expr {$x0 - $reach_x}] $y] [list [expr {$x1 - $x}] [expr {$x1 + $reach_x}] $y] \
+    [list [expr {$y - $y0}] $x [expr {$y0 - $reach_high}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $reach_low}]]]
+  foreach move [lsort -integer -index 0 $moves] {
+    lassign $move distance new_x new_y
+    if {[clear_of_zones $new_x $new_y] && [in_channel $new_x $new_y] == ""} {
+      lassign [$inst getLocation] left bottom
+      $inst setLocation [expr {$left + $new_x - $x}] [expr {$bottom + $new_y - $y}]
+      incr moved_out
+      break
+    }
+  }
+}
+puts "spares: $moved_out registers moved off the blocks and out of the channels between partitions"
+
 # registers by tile
 set tiles [dict create]
 set registers 0
