@@ -622,6 +622,51 @@ of the partition's routed run of their time.
      - as T20E
      - rev2
 
+   * - P23
+     - partition
+     - revision 3, baseline
+     - 0.020
+     - 0
+     - 0.103
+     - 1
+     - 0
+     - 1.59, 0.52
+     - 23,430
+     - rev3_levels
+   * - T21
+     - top
+     - revision 3, baseline
+     - 0.320
+     - 0
+     - 0.094
+     - 1
+     - 0
+     - 3.26, 0.58 (flat)
+     - 71,825
+     - rev3_levels
+   * - P24
+     - partition
+     - revision 3, gated
+     - 0.051
+     - 0
+     - 0.096
+     - 8
+     - 0
+     - 1.94, 0.58
+     - 24,358
+     - rev3_levels
+   * - T22
+     - top
+     - revision 3, gated
+     - 0.111
+     - 0
+     - 0.076
+     - 4
+     - 0
+     - 3.75, 0.59 (flat)
+     - 72,763
+     - rev3_levels
+
 Cells count placed instances without fill cells. The negative WNS of P14, T8
 and T9 are the scan inputs' paths into the falling-edge SRAM input registers
 (see part_place_final).
@@ -656,3 +701,8 @@ T20R2 is revision 2, made from T20E by metal only (rev2); its WNS is the
 fabric read path through the change to ``ahb_hrdata[0]``, and its hold the
 new chain link into the core copy of ``FREEZE``.
 
+P23 to T22 are revision 3's levels, built from synthesis on the updated kit
+(rev3_levels): P23 and T21 on the RTL before any gate was added, P24 and T22
+on the gated RTL of 67a80f2. Their timing is from the flow's extraction at
+each corner with the updated kit's rules for that corner, in place of the
+±12% on one extraction above.
