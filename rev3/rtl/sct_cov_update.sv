@@ -332,7 +332,9 @@ module sct_cov_update (
 
   sct_sram_256x48 u_cov0 (
     .clk(clk),
+    .input_clk(unit_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .req(bank_req[0]),
     .write(bank_write[0]),
     .addr(bank_addr[0]),
@@ -342,7 +344,9 @@ module sct_cov_update (
 
   sct_sram_256x48 u_cov1 (
     .clk(clk),
+    .input_clk(unit_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .req(bank_req[1]),
     .write(bank_write[1]),
     .addr(bank_addr[1]),
@@ -352,7 +356,9 @@ module sct_cov_update (
 
   sct_sram_256x48 u_cov2 (
     .clk(clk),
+    .input_clk(unit_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .req(bank_req[2]),
     .write(bank_write[2]),
     .addr(bank_addr[2]),

@@ -100,7 +100,9 @@ module sct_dir_track (
 
   sct_sram_64x64 u_dirvec (
     .clk(clk),
+    .input_clk(unit_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .req(vec_req),
     .write(vec_write),
     .addr(vec_addr),

@@ -1,6 +1,8 @@
 module sct_sram_256x48 (
   input  logic          clk,
+  input  logic          input_clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          req,
   input  logic          write,
   input  logic [7:0]  addr,
@@ -14,10 +16,13 @@ module sct_sram_256x48 (
   logic [47:0] wdata_fall;
   logic [47:0] macro_dout;
   logic          read_pending;
+  logic          rdata_clk;
 
   // Inputs are launched on the falling edge for half a period of hold into the macro.
   // They need no reset, since req is low during reset and is copied at the first falling edge.
-  always_ff @(negedge clk) begin
+  // They take the unit's gated clock, on whose rising edges alone the inputs change, so a
+  // falling edge is skipped only where the inputs are unchanged. The macro keeps clk.
+  always_ff @(negedge input_clk) begin
     req_fall <= req;
     write_fall <= write;
     addr_fall <= addr;
@@ -53,7 +58,14 @@ module sct_sram_256x48 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  sct_clock_gate u_rdata_gate (
+    .clk(clk),
+    .enable(read_pending),
+    .test_enable(scan_en),
+    .gated_clk(rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if (read_pending) begin
       rdata <= macro_dout;
     end
