@@ -17,17 +17,30 @@ read_def $::env(POWER_DEF)
 # once the clocks were deleted. The flow's driving cells also name the slow
 # library, which this corner does not load.
 set file [open $::env(POWER_SDC)]
-set ports {}
+set lines [split [read $file] \n]
+close $file
 set clock_ports {}
-foreach line [split [read $file] \n] {
-  if {[regexp {^set_(load|driving_cell)\s} $line]} {
-    regsub {\s-library\s+\S+} $line {} line
-    append ports $line \n
-  } elseif {[regexp {^create_clock\s.*\[get_ports \{?([^\s\}\]]+)\}?\]} $line -> port]} {
+foreach line $lines {
+  if {[regexp {^create_clock\s.*\[get_ports \{?([^\s\}\]]+)\}?\]} $line -> port]} {
     lappend clock_ports $port
   }
 }
-close $file
+# Before the tree one port drives every clock pin, at a slew no tree gives,
+# so there the clock ports can take a given slew in place of their driving
+# cell.
+set clock_slew $::env(POWER_CLOCK_SLEW)
+set ports {}
+foreach line $lines {
+  if {![regexp {^set_(load|driving_cell)\s.*\[get_ports \{?([^\s\}\]]+)\}?\]} $line -> command port]} {
+    continue
+  }
+  if {$clock_slew ne "" && $command eq "driving_cell" && $port in $clock_ports} {
+    append ports "set_input_transition $clock_slew \[get_ports {$port}\]\n"
+    continue
+  }
+  regsub {\s-library\s+\S+} $line {} line
+  append ports $line \n
+}
 set file [open $out/ports.sdc w]
 puts -nonewline $file $ports
 close $file
@@ -54,10 +67,12 @@ foreach inst [all_registers -cells] {
 }
 # the flow names a port's net as the port
 set pending [lmap port $clock_ports { get_nets $port }]
+set clock_loads {}
 while {[llength $pending]} {
   set net [lindex $pending end]
   set pending [lrange $pending 0 end-1]
   foreach pin [get_pins -quiet -of_objects $net -filter {direction == input}] {
+    lappend clock_loads $pin
     set inst [$pin instance]
     if {[dict exists $class [plain $inst]]} {
       continue
@@ -70,6 +85,12 @@ while {[llength $pending]} {
       }
     }
   }
+}
+
+# The clock nets, unbuffered before the tree, would slow every pin on them by
+# their wire alone, so those pins take the given slew too.
+if {$clock_slew ne "" && [llength $clock_loads]} {
+  set_assigned_transition $clock_slew $clock_loads
 }
 
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
@@ -175,6 +196,21 @@ foreach group {clock sequential combinational macro} {
   figure ${group}_power_mw $mw
 }
 figure clock_port_power_mw $port_mw
+
+# mean slew at the registers' clock pins, which the tree sets
+set slews {}
+foreach inst [all_registers -cells] {
+  foreach pin [get_pins -quiet -of_objects $inst -filter {is_clock}] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "no slew at [get_full_name $pin] ($slew)"
+    }
+    lappend slews $slew
+  }
+}
+if {[llength $slews]} {
+  figure clock_pin_slew_ns [expr {[tcl::mathop::+ {*}$slews] / [llength $slews]}]
+}
 
 # the workload's length, for its energy
 set file [open $::env(POWER_SAIF)]

@@ -30,17 +30,28 @@ POWER_RULES ?= $(KIT_UPDATE_DIR)/rcx_patterns.nom.rules
 POWER_LIB_DIR := $(POWER_ESTIMATE_DIR)/lib
 POWER_MACRO_LIBS := $(foreach m,$(SRAMS),$(POWER_LIB_DIR)/$(m)_typ_1p20V_25C.lib)
 
+# $(1) timing view, $(2) its copy for power
+define power_arcs
+	@mkdir -p $(dir $(2))
+	sed -e 's/timing_type *: *rising_edge *;/timing_type : combinational ;/' $(1) > $(2)
+	@test "$$(grep -c 'timing_type : combinational ;' $(2))" -gt "$$(grep -c 'timing_type *: *combinational *;' $(1))" \
+		|| { echo "no clocked output arc in $(1)"; rm -f $(2); exit 1; }
+endef
+
 $(POWER_LIB_DIR)/%.lib: $(MACRO_LIB_DIR)/%.lib
-	@mkdir -p $(@D)
-	sed -e 's/timing_type *: *rising_edge *;/timing_type : combinational ;/' $< > $@
-	@test "$$(grep -c 'timing_type : combinational ;' $@)" -gt "$$(grep -c 'timing_type *: *combinational *;' $<)" \
-		|| { echo "no clocked read arc in $<"; rm -f $@; exit 1; }
+	$(call power_arcs,$<,$@)
 
 # A routed database is read with its own typical extraction; any earlier
 # stage, or POWER_PARASITICS=estimated, takes the router's estimate from the
 # placement.
 POWER_PARASITICS ?= $(if $(filter 6_final,$(STAGE)),extracted,estimated)
 POWER_SPEF = $(if $(filter extracted,$(POWER_PARASITICS)),$(LEVEL_DIR)/results/6_final_typ.spef)
+
+# Before the tree the clock pins take the mean slew that the tree gave them on
+# the revision-1 partition after the tree and the kit-update partition after
+# routing (0.051 and 0.050 ns); the tree's own power is not in a placement's
+# figures.
+POWER_CLOCK_SLEW ?= $(if $(filter 2_% 3_%,$(STAGE)),0.05)
 
 # a top counts every partition at its own estimate
 POWER_PART_DIR ?= $(PART_DIR)
@@ -52,7 +63,12 @@ POWER_NETLISTS = $(POWER_RUN)/netlist.v $(if $(POWER_IS_TOP),$(POWER_PART_DIR)/r
 POWER_BLOCKS = $(if $(POWER_IS_TOP),$(PART):$(POWER_PART_RUN)/power.txt)
 POWER_LEF = $(TECH_LEF) $(SC_LEF) $(call macro_files,lef,$(SRAMS),.lef) \
 	$(if $(POWER_IS_TOP),$(abspath $(POWER_PART_DIR)/results/$(PART).lef))
-POWER_LIBERTY_ALL = $(abspath $(POWER_LIBERTY)) $(if $(POWER_IS_TOP),$(abspath $(POWER_PART_DIR)/results/$(PART)_typ.lib))
+POWER_LIBERTY_ALL = $(abspath $(POWER_LIBERTY)) $(if $(POWER_IS_TOP),$(abspath $(POWER_PART_LIB)))
+
+# The partition's timing view has clocked output arcs as the SRAMs have. It is
+# copied in the recipe and never named as a prerequisite, so that the estimate
+# never rebuilds a level's views.
+POWER_PART_LIB = $(POWER_RUN)/$(PART)_typ.lib
 
 # The report runs in OpenROAD's timer, which sign-off's power check uses; the
 # router's own power figures for the registers came out at 60% of sign-off's
@@ -67,7 +83,7 @@ power-estimate: $(POWER_MACRO_LIBS)
 	@test -z "$(POWER_IS_TOP)" -o -f "$(POWER_PART_RUN)/power.txt" || { echo "a top needs POWER_PART_RUN, the partition's estimate"; exit 1; }
 	rm -rf $(POWER_RUN)
 	mkdir -p $(POWER_RUN)
-	POWER_LIBERTY='$(POWER_LIBERTY_ALL)' POWER_DB=$(LEVEL_DIR)/results/$(STAGE).odb POWER_OUT=$(POWER_RUN) \
+	POWER_LIBERTY='$(abspath $(POWER_LIBERTY))' POWER_DB=$(LEVEL_DIR)/results/$(STAGE).odb POWER_OUT=$(POWER_RUN) \
 	POWER_SPEF='$(POWER_SPEF)' PLATFORM_DIR=$(KIT) TECH_LEF=$(TECH_LEF) ESTIMATE_RULES=$(abspath $(POWER_RULES)) \
 	LAYER_PARASITICS_FILE=$(abspath tools/estimate_rc.tcl) \
 	$(call run_pnr,flow/power_stage.tcl,$(POWER_RUN)/stage.log)
@@ -81,9 +97,10 @@ power-report: $(POWER_MACRO_LIBS)
 	$(power_report)
 
 define power_report
+	$(if $(POWER_IS_TOP),$(call power_arcs,$(POWER_PART_DIR)/results/$(PART)_typ.lib,$(POWER_PART_LIB)))
 	POWER_LEF='$(POWER_LEF)' POWER_LIBERTY='$(POWER_LIBERTY_ALL)' POWER_DEF=$(POWER_RUN)/stage.def \
 	POWER_SDC=$(LEVEL_DIR)/results/$(STAGE).sdc POWER_SPEF=$(or $(POWER_SPEF),$(POWER_RUN)/estimate.spef) \
-	POWER_BLOCKS='$(POWER_BLOCKS)' POWER_SAIF=$(POWER_RUN)/activity.saif POWER_SCOPE=$(subst .,/,$(POWER_SCOPE)) \
+	POWER_BLOCKS='$(POWER_BLOCKS)' POWER_CLOCK_SLEW='$(POWER_CLOCK_SLEW)' POWER_SAIF=$(POWER_RUN)/activity.saif POWER_SCOPE=$(subst .,/,$(POWER_SCOPE)) \
 	POWER_OUT=$(POWER_RUN) $(POWER_TIMER) -no_init -no_splash -threads $(POWER_THREADS) -exit flow/power_estimate.tcl \
 		> $(POWER_RUN)/power.log 2>&1 || (tail -30 $(POWER_RUN)/power.log; exit 1)
 	cat $(POWER_RUN)/power.txt
