@@ -61,7 +61,7 @@ def environment(net, clock, reset, hold_low, free=(), reset_cycles=16):
         asserted = net.not_(net.net(reset))
         net.check("$assume", "env_reset_at_start", net.or_(net.not_(init), asserted))
         history = []
-        stage = asserted
+        stage = net.past(asserted)
         for _ in range(reset_cycles):
             held = net.fresh(1)
             net.add("$ff", {"WIDTH": 1}, {"D": net.mux(held, stage, rose)}, {"Q": held})
@@ -122,7 +122,7 @@ def finish(folder, name, status, failed, seconds, properties, note):
 TOKEN = re.compile(r"\s*(->|==|!=|[!&|()]|\d+|[A-Za-z_][\w.$]*(?:\[\d+\])*(?:\.[A-Za-z_][\w$]*(?:\[\d+\])*)*)")
 
 
-def invariant(net, regs, text):
+def invariant(net, regs, text, prefix="", gates=None):
     tokens = []
     position = 0
     text = text.strip()
@@ -157,13 +157,21 @@ def invariant(net, regs, text):
         return name(token)
 
     def name(token):
+        if gates and token.endswith(".open") and token[:-len(".open")] in gates:
+            return gates[token[:-len(".open")]]
         if token in regs:
             return regs[token][1]["connections"]["Q"]
-        if token in net.netnames:
-            return net.net(token)
+        if prefix + token in net.netnames:
+            return net.net(prefix + token)
         found = re.fullmatch(r"(.+)\[(\d+)\]", token)
         if found:
-            return [name(found.group(1))[int(found.group(2))]]
+            base = found.group(1)
+            offset = net.netnames[prefix + base].get("offset", 0) if prefix + base in net.netnames else 0
+            bits = name(base)
+            index = int(found.group(2)) - offset
+            if not 0 <= index < len(bits):
+                raise SystemExit("bit {} is outside {} in invariant {}".format(found.group(2), base, text))
+            return [bits[index]]
         raise SystemExit("no register or net {} in invariant {}".format(token, text))
 
     def compare():
@@ -203,6 +211,42 @@ def invariant(net, regs, text):
     return value
 
 
+# wide arithmetic as any function that gives the same result for the same
+# operands in consecutive steps: what the gate proofs need of it, since a
+# held register's operands are held too; a proof on this model holds for the
+# design, as every behaviour of the design is one of the model's
+
+ARITHMETIC = ("$mul", "$add", "$sub", "$ge", "$gt", "$le", "$lt", "$shl", "$shr", "$sshr", "$neg")
+
+
+def abstract_arithmetic(net, width):
+    count = 0
+    init = net.initstate()
+    for name, cell in list(net.cells.items()):
+        if cell["type"] not in ARITHMETIC:
+            continue
+        widths = [int(v, 2) for k, v in cell["parameters"].items() if k.endswith("_WIDTH")]
+        if max(widths) < width:
+            continue
+        conn = cell["connections"]
+        output = conn["Y"]
+        del net.cells[name]
+        net.anyseq(output)
+        operands = conn["A"] + conn.get("B", [])
+        same = net.eq(operands, net.past(operands))
+        net.check("$assume", "abstract_{}".format(count), net.or_(init, net.not_(same),
+                                                                net.eq(output, net.past(output))))
+        count += 1
+    return count
+
+
+def moved_invariant(text, prefix):
+    if not prefix:
+        return text
+    return TOKEN.sub(lambda m: m.group(0).replace(m.group(1), prefix + "." + m.group(1))
+                     if re.match(r"[A-Za-z_]", m.group(1)) else m.group(0), text)
+
+
 # gate proofs
 
 def property_label(kind, gate, register):
@@ -236,6 +280,21 @@ def gate_properties(net, found, new_gates, opened, root_bits, held):
     return written
 
 
+def gate_model(netlist, found, under, new_gates, held, scope, config, abstract):
+    net = copy.deepcopy(netlist)
+    opened = net.model_gates()
+    net.free_macro_outputs()
+    root_bits = environment(net, scope["clock"], scope.get("reset"), config.get("hold_low", []),
+                            scope.get("free", []), config.get("reset_cycles", 16))
+    written = gate_properties(net, under, new_gates, opened, root_bits, held)
+    for index, text in enumerate(scope.get("invariants", []) or []):
+        net.check("$assert", "invariant_{}".format(index), invariant(net, found, text, gates=opened))
+    if abstract:
+        abstract_arithmetic(net, abstract)
+    net.drop_outputs()
+    return net, written
+
+
 def gate_proof(args, name, scope, config):
     folder = Path(args.work) / name
     shutil.rmtree(folder, ignore_errors=True)
@@ -265,35 +324,40 @@ def gate_proof(args, name, scope, config):
         for register, (_, _, chain, root) in sorted(under.items()):
             out.write("{} {} under {} from {}\n".format("held" if register in held else "proven", register,
                                                         " < ".join(chain), root))
-    if not new_gates:
+    if not checked:
         return finish(folder, name, "PASS", [], 0, [], "no new gate in {}".format(top))
-    opened = new.model_gates()
-    new.free_macro_outputs()
-    root_bits = environment(new, scope["clock"], scope.get("reset"), config.get("hold_low", []),
-                            scope.get("free", []), config.get("reset_cycles", 16))
-    written = gate_properties(new, under, new_gates, opened, root_bits, held)
-    for index, text in enumerate(scope.get("invariants", []) or []):
-        new.check("$assert", "invariant_{}".format(index), invariant(new, found, text))
-    new.drop_outputs()
-    new.write(folder / "model.json")
+    abstract = scope.get("abstract", 0)
+    model, written = gate_model(new, found, under, new_gates, held, scope, config, abstract)
+    model.write(folder / "model.json")
     depth = scope.get("depth", config.get("depth", 20))
-    write_sby(folder, "prove", depth, config.get("timeout", 600), GATE_ENGINE, True)
+    timeout = scope.get("timeout", config.get("timeout", 600))
+    write_sby(folder, "prove", depth, timeout, GATE_ENGINE, True)
     status, failed, seconds = run_sby(folder)
-    if status == "UNKNOWN" and args.expect_fail:
-        # an induction step that fails is followed by a deeper search for
-        # a real trace, so that a probe shows a reachable failure
-        write_sby(folder, "bmc", config.get("probe_depth", 60), config.get("timeout", 600), GATE_ENGINE, True)
-        status, failed, more = run_sby(folder)
+    if args.expect_fail and status != "PASS":
+        # a probe also looks for a real trace from reset, on the design as it is
+        if abstract:
+            model, _ = gate_model(new, found, under, new_gates, held, scope, config, 0)
+            model.write(folder / "model.json")
+        write_sby(folder, "bmc", config.get("probe_depth", 60), timeout, GATE_ENGINE, True)
+        trace_status, failed, more = run_sby(folder)
         seconds += more
+        if trace_status != "FAIL":
+            failed = []
     at = scope.get("at", [""])
     prefixes = list(at)
     if scope.get("level") == "partition":
         prefixes += [".".join(x for x in (part, a) if x) for part in config["partitions"] for a in at]
     proven = [property_label(kind, (p + "." if p else "") + gate, (p + "." if p else "") + register)
               for p in prefixes for kind, gate, register in written]
-    note = "{} new gates, {} registers under them ({} held), {} properties, depth {}".format(
-        len(checked), len(under), len(held), len(written), depth)
+    note = "{} new gates, {} registers under them ({} held), {} properties, depth {}{}".format(
+        len(checked), len(under), len(held), len(written), depth,
+        ", arithmetic of {} bits or more abstracted".format(abstract) if abstract else "")
     line, result = finish(folder, name, status, failed, seconds, proven, note)
+    result["top"] = top
+    result["invariants"] = [[p, text] for p in ([""] + [part for part in config["partitions"]]
+                                                if scope.get("level") == "partition" else [""])
+                            for text in scope.get("invariants", []) or []]
+    (folder / "result.json").write_text(json.dumps(result, indent=1) + "\n")
     return line, result
 
 
@@ -402,8 +466,23 @@ def select(net, regs, name, bits_of):
     if name in regs:
         return net.unary("$reduce_or", bits_of(name))
     if found and found.group(1) in regs:
-        return [bits_of(found.group(1))[int(found.group(2))]]
+        base = net.netnames.get("gate." + found.group(1), {})
+        return [bits_of(found.group(1))[int(found.group(2)) - base.get("offset", 0)]]
     raise SystemExit("valid condition {} is no register".format(name))
+
+
+def proven_invariants(args, top):
+    found = []
+    for result in sorted(Path(args.gate_results).glob("*/result.json")):
+        data = json.loads(result.read_text())
+        if data["status"] != "PASS":
+            continue
+        for prefix, text in data.get("invariants", []):
+            if data.get("top") == top and not prefix:
+                found.append(("", text))
+            elif top == "sct_top" and data.get("top") == "sct_partition" and prefix:
+                found.append((prefix, text))
+    return found
 
 
 def equivalence_phase(args, name, scope, config, phase, gold, gate, folder):
@@ -431,6 +510,7 @@ def equivalence_phase(args, name, scope, config, phase, gold, gate, folder):
             net.check("$assume", "env_{}_low".format(port), net.is_value(net.module["ports"][port]["bits"], 0))
     checks = []
     assumed = []
+    assumed_invariants = []
     report = []
 
     # a gate is open at a rising edge as its enable is, and at a falling
@@ -455,6 +535,16 @@ def equivalence_phase(args, name, scope, config, phase, gold, gate, folder):
             label = "latch__" + safe(gate_cell[5:])
             net.check("$assert", label, net.eq(opened[gate_cell], opened["gold." + gate_cell[5:]]))
             checks.append(label)
+
+    # the clock before the edge, and the invariants that the gate proofs prove
+    clock = scope.get("clock")
+    if clock:
+        net.check("$assume", "env_clock_phase", net.is_value(net.net(clock), 0 if phase == "rise" else 1))
+    for prefix, text in proven_invariants(args, scope["top"]):
+        label = "invariant_{}".format(len(assumed_invariants))
+        net.check("$assume", label, invariant(net, gate_regs, moved_invariant(text, prefix), "gate.",
+                                              {g[5:]: b for g, b in opened.items() if g.startswith("gate.")}))
+        assumed_invariants.append((prefix, text))
 
     # gate proofs taken as proven, for the registers that load at this edge
     for register, (cell_name, cell, chain, root) in sorted(gate_regs.items()):
@@ -669,7 +759,7 @@ def main():
         name, scope = item
         try:
             line, result = run(args, name, scope, config)
-        except SystemExit as error:
+        except (SystemExit, Exception) as error:
             line, result = "{}: ERROR, {}".format(name, error), {"status": "ERROR", "failed": [str(error)]}
         print(line, flush=True)
         lines[name] = line
