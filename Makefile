@@ -1063,3 +1063,4 @@ include mk/power.mk
 include mk/rev3.mk
 include mk/rev3_proof.mk
 include mk/power_estimate.mk
+include mk/rev3_trace.mk
