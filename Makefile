@@ -1064,3 +1064,27 @@ include mk/rev3.mk
 include mk/rev3_proof.mk
 include mk/power_estimate.mk
 include mk/rev3_trace.mk
+
+# the macros' clock pins stay on the ungated core clock at both revision-3
+# levels, since the tree stage builds the SRAM clock lead around them; the
+# check is seen to fail on a copy of the partition with one macro's clock
+# taken from a clock gate's output
+MACRO_CLOCKS = python3 scripts/check_macro_clocks.py --liberty $(HANDOFF_CELLS_typ) \
+	--macro 'RM_IHPSG13_.*' --pin A_CLK --clock core_clk
+MACRO_CLOCK_PROBE := $(CHECK_DIR)/rev3/macro_clock_probe
+
+.PHONY: rev3-macro-clocks rev3-macro-clock-probe
+rev3-macro-clocks:
+	$(MACRO_CLOCKS) --module $(PART) $(REV3_PART_DIR)/results/6_final.v
+	$(MACRO_CLOCKS) --module $(TOP) $(REV3_TOP_DIR)/results/6_final.v
+
+rev3-macro-clock-probe:
+	@mkdir -p $(MACRO_CLOCK_PROBE)
+	gate=$$(grep -m1 -o '\.GCLK([^)]*)' $(REV3_PART_DIR)/results/6_final.v | sed 's/^\.GCLK(\(.*\))$$/\1/'); \
+	test -n "$$gate"; \
+	clock=$$(grep -m1 -o '\.A_CLK([^)]*)' $(REV3_PART_DIR)/results/6_final.v); \
+	sed "0,/$$clock/s//.A_CLK($$gate)/" $(REV3_PART_DIR)/results/6_final.v > $(MACRO_CLOCK_PROBE)/gated.v
+	test "$$(diff $(REV3_PART_DIR)/results/6_final.v $(MACRO_CLOCK_PROBE)/gated.v | grep -c '^>')" = 1
+	! $(MACRO_CLOCKS) --module $(PART) $(MACRO_CLOCK_PROBE)/gated.v > $(MACRO_CLOCK_PROBE)/gated.log
+	grep -h '^FAIL .*_macro: A_CLK does not come from core_clk.*sg13g2_slgcp_1' $(MACRO_CLOCK_PROBE)/gated.log
+	@echo "the macro clock check failed on a gated macro clock"
