@@ -83,7 +83,7 @@ proc over_block {x y} {
 # a register over a block counts at the nearest of the block's edges where a
 # cluster's reach stays clear of the blocks and channels
 proc off_block {x y} {
-  upvar covered covered zones zones reach_x reach_x reach_low reach_low reach_high reach_high
+  upvar covered covered zones zones reach_x reach_x reach_low reach_low reach_high reach_high core core
   set box [over_block $x $y]
   if {$box == ""} {
     return [list $x $y]
@@ -93,12 +93,20 @@ proc off_block {x y} {
     [list [expr {$y - $y0}] $x [expr {$y0 - $reach_high}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $reach_low}]]]
   foreach move [lsort -integer -index 0 $moves] {
     lassign $move distance edge_x edge_y
-    if {[clear_of_zones $edge_x $edge_y]} {
+    if {[clear_of_zones $edge_x $edge_y] && [in_core $edge_x $edge_y]} {
       return [list $edge_x $edge_y]
     }
   }
   return [list $x $y]
 }
+
+# a place moved to must also keep a cluster's reach inside the core
+proc in_core {x y} {
+  upvar core core reach_x reach_x reach_low reach_low reach_high reach_high
+  return [expr {$x - $reach_x >= [$core xMin] && $x + $reach_x <= [$core xMax]
+    && $y - $reach_low >= [$core yMin] && $y + $reach_high <= [$core yMax]}]
+}
+
 proc clear_of_zones {x y} {
   upvar zones zones covered covered reach_x reach_x reach_low reach_low reach_high reach_high
   if {[over_block $x $y] != ""} {
@@ -148,7 +156,7 @@ foreach inst [$block getInsts] {
     [list [expr {$y - $y0}] $x [expr {$y0 - $reach_high}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $reach_low}]]]
   foreach move [lsort -integer -index 0 $moves] {
     lassign $move distance new_x new_y
-    if {[clear_of_zones $new_x $new_y] && [in_channel $new_x $new_y] == ""} {
+    if {[clear_of_zones $new_x $new_y] && [in_channel $new_x $new_y] == "" && [in_core $new_x $new_y]} {
       lassign [$inst getLocation] left bottom
       $inst setLocation [expr {$left + $new_x - $x}] [expr {$bottom + $new_y - $y}]
       incr moved_out
