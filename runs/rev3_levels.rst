@@ -1,5 +1,5 @@
-Revision 3's levels in the flow (P23, T21, P24, T22)
-====================================================
+Revision 3's levels in the flow (P23, T21, P24, T22, T23)
+=========================================================
 
 Both levels of revision 3 are built by ``make rev3`` in
 ``build/sct_partition_rev3`` and ``build/sct_top_rev3``, the top over the
@@ -26,8 +26,10 @@ scripts (``flow/sct_partition_rev3/config.mk`` and
 
 Runs: P23 and T21 are the baseline, rev3/rtl of 8bd802c before any gate was
 added (revision 2's RTL with the new ``ID``). P24 and T22 are the gated RTL
-of 67a80f2 with the flow of 7fe7f3d. Every run was made from a copy of the
-RTL taken from its commit, since the RTL moved in the working tree meanwhile.
+of 67a80f2 with the flow of 7fe7f3d. T23 is the top of 4651538 (the top's
+SRAM wrappers gated) over P24, whose RTL that commit leaves as it was, with
+the flow of 64be0c9. Every run was made from a copy of the RTL taken from
+its commit, since the RTL moved in the working tree meanwhile.
 
 Baseline: the updated kit alone
 -------------------------------
@@ -70,10 +72,18 @@ the flat skew is 0.583 ns against T20R2's 0.622 ns.
      -
      - 0.310
      - 0.340
+   * - workload power (mW)
+     - 23.28
+     - 22.11
+     - 133.83
+     -
 
 The ECO's figures are from run record "Spare cells in the base layers" and
-rev2, the baseline's from ``reports/route_summary.txt`` and ``make
-rev3-flat-timing``.
+rev2 and from the release 1.2 sign-off, the baseline's from
+``reports/route_summary.txt``, ``make rev3-flat-timing`` and ``make
+power-estimate`` on the routed database (the partition's own, in the top's
+bench). Of the partition's 1.17 mW less, 1.12 mW is the clock tree's cells
+(6.25 against 7.37 mW).
 
 Two gate levels in the tree (G1)
 --------------------------------
@@ -168,6 +178,61 @@ partition and 11% at the top, since the builder delays the ungated branches
 to the gated ones, but what switches on every edge fell from 20.96 to
 2.10 pF at the partition and from 33.93 to 11.06 pF at the top.
 
+Workload power by ``make power-estimate`` on the routed databases, typical
+corner (mW; the released levels' from the release 1.2 sign-off, run record
+"Power on the workload"). The top's macro class holds its four partitions at
+the partition's own estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, run
+     - clock tree
+     - registers
+     - logic
+     - macros
+     - in all
+     - goal
+   * - partition, P22E (sign-off)
+     - 7.37
+     - 13.02
+     - 1.05
+     - 1.83
+     - 23.28
+     -
+   * - partition, P23
+     - 6.25
+     - 12.98
+     - 1.05
+     - 1.83
+     - 22.11
+     -
+   * - partition, P24
+     - 1.61
+     - 3.35
+     - 1.04
+     - 1.82
+     - 7.82
+     - 19.79
+   * - top, T20R2 (sign-off)
+     - 14.59
+     - 24.74
+     - 1.10
+     - 93.40
+     - 133.83
+     -
+   * - top, T23 over P24
+     - 3.26
+     - 2.80
+     - 1.55
+     - 31.56
+     - 39.17
+     - 113.76
+
+The estimate read P22E at 23.41 mW against sign-off's 23.28, and T20R2 at
+134.60 against 133.83 (run record "Workload power estimate before routing");
+sign-off's own figures for P24 and T23 come from the release run.
+
 Settings tried on P23's placement and not kept, with the router's power
 report at the typical corner by its default activity (``Clock`` is the
 tree's cells; figures for comparison only):
@@ -259,6 +324,12 @@ extraction at each corner. Hold is at the fast corner.
      - 0.111, 0.076
      - 4, 0
      - 72,763, 7,981,691
+   * - T23
+     - 0.423, -0.855
+     - -0.068, 0.094
+     - 0.097, 0.089
+     - 1, 0
+     - 73,018, 7,991,592
 
 The top's placement hold is before the tree, with ideal clocks. Cells and
 area are those after routing and after placement.
@@ -296,6 +367,14 @@ Worst paths:
      - route
      - ``u_dir_track.step[0]`` to ``u_dir_track.vec_wdata[32]``, 0.111
      - ``u_cov_update.g_tap[4].stored[82]`` to ``g_tap[6].stored[82]`` (scan data), 0.076
+   * - T23
+     - tree
+     - ``u_cov_update.op_row[0][18]`` to ``u_cov_update.im_high[0][24]``, -0.068
+     - ``u_dir_track.u_dirvec.rdata[2]`` to ``u_chan_out.tap_data[42]`` (scan data), 0.094
+   * - T23
+     - route
+     - ``u_cov_update.re_low[1][0]`` to ``u_cov_update.re_pair[0][33]``, 0.097
+     - ``u_code_gen.symbol_word[19][8]`` to ``symbol_word[18][8]``, 0.089
 
 Tree and flat clock figures (core_clk; the partition's own from its tree and
 route reports, the top's flat over both levels):
@@ -328,29 +407,50 @@ route reports, the top's flat over both levels):
      - 1.213 to 1.468, 0.255
      - 3.160 to 3.751, 0.591
      - 1.326 to 1.604, 0.278
+   * - T23 (flat)
+     - 3.090 to 3.699, 0.609
+     - 1.321 to 1.570, 0.249
+     - 3.245 to 3.883, 0.637
+     - 1.409 to 1.681, 0.271
 
 Insertion is within 5.1 ns and skew within 0.7 ns at both corners in every
-run; the aim of 0.55 ns is missed by T22 (0.591 ns), set as before by the
-top's SRAM clock pins, taken early on purpose, against the partitions' SRAM
-input registers behind their wrappers' gates.
+run. The aim of 0.55 ns is missed (T22 0.591 ns, T23 0.637 ns). The earliest
+pins are the top's SRAM clock pins, taken early on purpose; the latest are
+the partitions' SRAM input registers behind their wrappers' gates in T22 and
+the direction tracker's vector registers behind ``g_vector[3].u_w_gate`` in
+T23, whose registers the finishing step found 0.238 ns late with no earlier
+net of its domain within reach. Near-equal layouts spread by about 0.04 ns
+(T23 with its first spare placement read 0.599 ns).
+
+The tree stage's setup figures are on wires estimated from the placement; the
+timing ECO after routing closes them (T23: -0.068 ns at the tree stage, 0.097
+ns routed).
 
 Checks
 ------
 
-On P24 and T22 (RTL of 67a80f2): route checks, floorplan and scan targets,
-spares, banned instances (0 at each level), TopMetal2 spacing on the
-database and the GDS, feed points, flat timing in both modes at both corners
-(setup 0.051, hold 0.076 ns), the tree-stage flat check, equivalence of both
-routed netlists with the RTL (EQUIVALENT), the four-state reset of RTL,
-synthesis and routed netlists (``ID`` 0x53435403, ``CTRL`` 0), scan shift
-through all 16 chains against the figure table, and the figure table itself
-passed.
+``make rev3-checks`` on P24 and T23 (RTL of 4651538): route checks,
+floorplan and scan targets, spares, banned instances (0 at each level),
+TopMetal2 spacing on the database and the GDS, feed points, flat timing in
+both modes at both corners (setup 0.051, hold 0.089 ns), the tree-stage flat
+check, equivalence of both routed netlists with the RTL (EQUIVALENT), the
+four-state reset of RTL, synthesis and routed netlists (``ID`` 0x53435403,
+``CTRL`` 0), scan shift through all 16 chains against the figure table, and
+the figure table (``views/sct_top_rev3_figures.rst``) passed. Sign-off's
+timing group on P24 (``signoff run --only timing``) passed with setup 0.049
+and hold 0.094 ns. The strict antenna deck passed on the top of 6dc0807 in
+29 minutes.
+
+The pictures ``sct_partition_rev3_route.png`` and ``sct_top_rev3_route.png``
+are the route stage's (``flow/picture.tcl``) of P24 and T23.
 
 Open
 ----
 
-* The workload power of these layouts was not measured here: the flow's
-  power estimate had not landed, and sign-off's power is the lead's run.
-* The antenna check at the partitions' pins (the strict deck) had not ended
-  on the first gated top when this was written.
-* The skew aim of 0.55 ns is missed (0.591 ns, T22).
+* The workload power is the flow's estimate; sign-off measures it in the
+  release run.
+* The strict antenna deck on T23 had not ended when this was written.
+* The skew aim of 0.55 ns is missed (0.637 ns, T23), with 0.063 ns to the
+  limit.
+* A later RTL commit changes the top's clock figures, so the figure table
+  must be made again from its layout (``make rev3-figures-update``).

@@ -666,6 +666,17 @@ of the partition's routed run of their time.
      - 3.75, 0.59 (flat)
      - 72,763
      - rev3_levels
+   * - T23
+     - top
+     - revision 3, gated
+     - 0.097
+     - 0
+     - 0.089
+     - 1
+     - 0
+     - 3.88, 0.64 (flat)
+     - 73,018
+     - rev3_levels
 
 Cells count placed instances without fill cells. The negative WNS of P14, T8
 and T9 are the scan inputs' paths into the falling-edge SRAM input registers
@@ -703,6 +714,6 @@ new chain link into the core copy of ``FREEZE``.
 
 P23 to T22 are revision 3's levels, built from synthesis on the updated kit
 (rev3_levels): P23 and T21 on the RTL before any gate was added, P24 and T22
-on the gated RTL of 67a80f2. Their timing is from the flow's extraction at
+on the gated RTL of 67a80f2, T23 on that of 4651538 over P24. Their timing is from the flow's extraction at
 each corner with the updated kit's rules for that corner, in place of the
 ±12% on one extraction above.
