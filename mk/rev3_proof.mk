@@ -1,17 +1,27 @@
 # revision-3 clock-gate proofs and equivalence with revision 2
 
 # Each proof runs on its own core; PROOF_RTL points the proofs at another copy
-# of the RTL, as the probes do.
+# of the RTL. Revision 2's RTL is patched here from rtl/ and its patch, so
+# that the proofs need no other level's folder.
 PROOF_DIR := build/proof
 PROOF_CONFIG := formal/rev3.yaml
 PROOF_RTL ?= $(REV3_RTL_DIR)
 PROOF_JOBS ?= 4
+PROOF_GOLD := $(PROOF_DIR)/rev2/rtl
 PROOF_SCRIPTS := scripts/gate_proof.py scripts/gate_proof_netlist.py
 GATE_PROOF = python3 scripts/gate_proof.py --config $(PROOF_CONFIG) --rtl $(PROOF_RTL) \
-	--gold-rtl $(REV2_RTL_DIR) --jobs $(PROOF_JOBS)
-PROOF_INPUTS := $(wildcard $(PROOF_RTL)/*.sv) $(PROOF_CONFIG) $(PROOF_SCRIPTS) $(REV2_SRC)/applied
+	--gold-rtl $(PROOF_GOLD) --jobs $(PROOF_JOBS)
+PROOF_INPUTS := $(wildcard $(PROOF_RTL)/*.sv) $(PROOF_CONFIG) $(wildcard formal/*.yaml) $(PROOF_SCRIPTS) \
+	$(PROOF_GOLD)/applied
 
 .PHONY: rev3-proofs rev3-rtl-equiv rev3-proof-probes
+
+$(PROOF_GOLD)/applied: $(wildcard rtl/*.sv) $(REV2)/rtl.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)/..
+	cp -r rtl $(@D)
+	patch -d $(@D)/.. -p1 --no-backup-if-mismatch --quiet < $(REV2)/rtl.patch
+	touch $@
 
 # every register under a new gate: where revision 2 would load a new value,
 # the gate is open
@@ -42,3 +52,5 @@ rev3-proof-probes: $(PROOF_DIR)/gates.txt
 		--summary $(PROOF_DIR)/probes.txt.new
 	mv $(PROOF_DIR)/probes.txt.new $(PROOF_DIR)/probes.txt
 	cat $(PROOF_DIR)/probes.txt
+
+include tools/rev3_equiv.mk

@@ -6,6 +6,7 @@ import re
 import shutil
 import subprocess
 import sys
+import threading
 import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
@@ -16,6 +17,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from gate_proof_netlist import elaborate, merge  # noqa: E402
 
 GATE_ENGINE = "smtbmc yices"
+FLOP_TYPES = ("$dff", "$adff", "$aldff")
 EQUIV_ENGINE = "smtbmc yices"
 
 
@@ -94,7 +96,15 @@ def write_sby(folder, mode, depth, timeout, engine, multiclock):
     ]))
 
 
+SOLVERS = threading.BoundedSemaphore(4)
+
+
 def run_sby(folder):
+    with SOLVERS:
+        return run_sby_now(folder)
+
+
+def run_sby_now(folder):
     started = time.time()
     shutil.rmtree(folder / "proof", ignore_errors=True)
     with open(folder / "sby.out", "w") as out:
@@ -280,7 +290,36 @@ def gate_properties(net, found, new_gates, opened, root_bits, held):
     return written
 
 
-def gate_model(netlist, found, under, new_gates, held, scope, config, abstract):
+def settle_invariants(net, under, held, settle, thresholds):
+    # a unit that settles for a count of idle cycles before its gate closes:
+    # each register stops changing once the count is at or below its own
+    # threshold, which the search below finds
+    count = net.net(settle["count"])
+    busy = net.net(settle["busy"])
+    written = []
+    for register, (name, cell, chain, root) in sorted(under.items()):
+        limit = thresholds.get(register, 0)
+        if register in held or limit <= 0:
+            continue
+        d, q, clock_bit, polarity, active = net.flop_parts(cell)
+        settled = net.binary("$le", count, [str((limit >> i) & 1) for i in range(len(count))])
+        condition = net.and_(net.not_(busy), settled)
+        if active is not None:
+            condition = net.and_(condition, net.not_(active))
+        label = "settled__{}".format(safe(register))
+        net.check("$assert", label, net.or_(net.not_(condition), net.eq(d, q)))
+        written.append(label)
+    return written
+
+
+def settle_thresholds(config_path, name):
+    path = Path(config_path).with_name("rev3_settle.yaml")
+    if not path.exists():
+        return {}
+    return (yaml.safe_load(path.read_text()) or {}).get(name, {})
+
+
+def gate_model(netlist, found, under, new_gates, held, scope, config, abstract, thresholds=None):
     net = copy.deepcopy(netlist)
     opened = net.model_gates()
     net.free_macro_outputs()
@@ -289,10 +328,38 @@ def gate_model(netlist, found, under, new_gates, held, scope, config, abstract):
     written = gate_properties(net, under, new_gates, opened, root_bits, held)
     for index, text in enumerate(scope.get("invariants", []) or []):
         net.check("$assert", "invariant_{}".format(index), invariant(net, found, text, gates=opened))
+    if scope.get("settle"):
+        settle_invariants(net, under, held, scope["settle"], thresholds or {})
     if abstract:
         abstract_arithmetic(net, abstract)
     net.drop_outputs()
     return net, written
+
+
+def search_settle(args, folder, new, found, under, new_gates, held, scope, config, abstract):
+    # the largest threshold of each register that proves by induction,
+    # found by dropping a threshold by one wherever its invariant fails
+    length = scope["settle"]["length"]
+    thresholds = {r: length - 1 for r in under if r not in held}
+    names = {"settled__" + safe(r): r for r in thresholds}
+    search = folder / "settle"
+    for round_number in range(4 * length):
+        search.mkdir(parents=True, exist_ok=True)
+        model, _ = gate_model(new, found, under, new_gates, held, scope, config, abstract, thresholds)
+        model.write(search / "model.json")
+        write_sby(search, "prove", scope.get("depth", 4), scope.get("timeout", config.get("timeout", 600)),
+                  GATE_ENGINE, True)
+        status, failed, seconds = run_sby(search)
+        dropped = [names[f] for f in failed if f in names and thresholds.get(names[f], 0) > 0]
+        print("settle search {} round {}: {} in {:.0f} s, {} lowered".format(
+            folder.name, round_number, status, seconds, len(dropped)), flush=True)
+        if status == "PASS" or not dropped:
+            break
+        for register in dropped:
+            thresholds[register] -= 1
+    found_thresholds = {r: c for r, c in sorted(thresholds.items()) if c > 0}
+    (folder / "settle_found.yaml").write_text(yaml.safe_dump({folder.name: found_thresholds}, width=100))
+    return found_thresholds
 
 
 def gate_proof(args, name, scope, config):
@@ -327,7 +394,10 @@ def gate_proof(args, name, scope, config):
     if not checked:
         return finish(folder, name, "PASS", [], 0, [], "no new gate in {}".format(top))
     abstract = scope.get("abstract", 0)
-    model, written = gate_model(new, found, under, new_gates, held, scope, config, abstract)
+    thresholds = settle_thresholds(args.config, name)
+    if getattr(args, "search_settle", False) and scope.get("settle"):
+        thresholds = search_settle(args, folder, new, found, under, new_gates, held, scope, config, abstract)
+    model, written = gate_model(new, found, under, new_gates, held, scope, config, abstract, thresholds)
     model.write(folder / "model.json")
     depth = scope.get("depth", config.get("depth", 20))
     timeout = scope.get("timeout", config.get("timeout", 600))
@@ -336,9 +406,9 @@ def gate_proof(args, name, scope, config):
     if args.expect_fail and status != "PASS":
         # a probe also looks for a real trace from reset, on the design as it is
         if abstract:
-            model, _ = gate_model(new, found, under, new_gates, held, scope, config, 0)
+            model, _ = gate_model(new, found, under, new_gates, held, scope, config, 0, thresholds)
             model.write(folder / "model.json")
-        write_sby(folder, "bmc", config.get("probe_depth", 60), timeout, GATE_ENGINE, True)
+        write_sby(folder, "bmc", scope.get("probe_depth", config.get("probe_depth", 60)), timeout, GATE_ENGINE, True)
         trace_status, failed, more = run_sby(folder)
         seconds += more
         if trace_status != "FAIL":
@@ -471,7 +541,7 @@ def select(net, regs, name, bits_of):
     raise SystemExit("valid condition {} is no register".format(name))
 
 
-def proven_invariants(args, top):
+def proven_invariants(args, top, boxes=()):
     found = []
     for result in sorted(Path(args.gate_results).glob("*/result.json")):
         data = json.loads(result.read_text())
@@ -480,9 +550,25 @@ def proven_invariants(args, top):
         for prefix, text in data.get("invariants", []):
             if data.get("top") == top and not prefix:
                 found.append(("", text))
-            elif top == "sct_top" and data.get("top") == "sct_partition" and prefix:
+            elif top == "sct_top" and data.get("top") == "sct_partition" and prefix and \
+                    "sct_partition" not in boxes:
                 found.append((prefix, text))
     return found
+
+
+def held_of(scope, config):
+    # a level's own held registers, and those of each partition below it
+    held = dict(scope.get("held", {}) or {})
+    source = scope.get("partition_held")
+    if source:
+        for part in config["partitions"]:
+            for register, entry in config["equivalence"][source]["held"].items():
+                valid = entry["valid"]
+                valid = [valid] if isinstance(valid, str) else valid
+                held["{}.{}".format(part, register)] = {
+                    "valid": ["{}.{}".format(part, v) for v in valid],
+                    "readers": ["{}.{}".format(part, r) for r in entry.get("readers", [])]}
+    return held
 
 
 def equivalence_phase(args, name, scope, config, phase, gold, gate, folder):
@@ -490,7 +576,7 @@ def equivalence_phase(args, name, scope, config, phase, gold, gate, folder):
     # paired registers hold the same value, held registers agree while
     # their readers take them, and the gate proofs hold
     polarity = 1 if phase == "rise" else 0
-    held = scope.get("held", {}) or {}
+    held = held_of(scope, config)
     gold = copy.deepcopy(gold)
     gate = copy.deepcopy(gate)
     gold_regs = registers(gold)
@@ -512,6 +598,10 @@ def equivalence_phase(args, name, scope, config, phase, gold, gate, folder):
     assumed = []
     assumed_invariants = []
     report = []
+    group_of = {}
+
+    def unit(path):
+        return path.split(".")[0] if "." in path else "top"
 
     # a gate is open at a rising edge as its enable is, and at a falling
     # edge as its latch took the enable at the rising edge before: the
@@ -535,12 +625,13 @@ def equivalence_phase(args, name, scope, config, phase, gold, gate, folder):
             label = "latch__" + safe(gate_cell[5:])
             net.check("$assert", label, net.eq(opened[gate_cell], opened["gold." + gate_cell[5:]]))
             checks.append(label)
+            group_of[label] = unit(gate_cell[5:])
 
     # the clock before the edge, and the invariants that the gate proofs prove
     clock = scope.get("clock")
     if clock:
         net.check("$assume", "env_clock_phase", net.is_value(net.net(clock), 0 if phase == "rise" else 1))
-    for prefix, text in proven_invariants(args, scope["top"]):
+    for prefix, text in proven_invariants(args, scope["top"], scope.get("boxes", [])):
         label = "invariant_{}".format(len(assumed_invariants))
         net.check("$assume", label, invariant(net, gate_regs, moved_invariant(text, prefix), "gate.",
                                               {g[5:]: b for g, b in opened.items() if g.startswith("gate.")}))
@@ -561,6 +652,7 @@ def equivalence_phase(args, name, scope, config, phase, gold, gate, folder):
         for gate_cell in new:
             label = property_label("load", gate_cell[len("gate."):], register)
             net.check("$assume", "gate_" + label, net.or_(net.not_(load), opened[gate_cell]))
+            group_of["gate_" + label] = unit(register)
             assumed.append(label)
 
     # the state after the edge
@@ -604,17 +696,35 @@ def equivalence_phase(args, name, scope, config, phase, gold, gate, folder):
                       net.or_(net.not_(valid_of(register, "before")), net.eq(gold_q, gate_q)))
             net.check("$assert", "held__" + label, net.or_(net.not_(valid_of(register, "after")), same_after))
             checks.append("held__" + label)
+            group_of["held__" + label] = unit(register)
         else:
             net.add("$pos", {"A_SIGNED": 0, "A_WIDTH": len(gold_q), "Y_WIDTH": len(gold_q)}, {"A": gold_q},
                     {"Y": gate_q})
             net.check("$assert", "pair__" + label, same_after)
             checks.append("pair__" + label)
+            group_of["pair__" + label] = unit(register)
 
     for register in sorted(held):
         if register not in gate_regs or register not in gold_regs:
             raise SystemExit("held register {} is not in both designs".format(register))
 
-    # macros at their pins, sampled at a rising edge
+    # macros at their pins, sampled at a rising edge; a level below, proven
+    # on its own, compared at its pins in every state
+    boxes = scope.get("boxes", [])
+    for box in sorted(n for n, c in net.cells.items() if n.startswith("gate.") and c["type"] in boxes):
+        gold_cell = net.cells.pop("gold." + box[5:])
+        gate_cell = net.cells.pop(box)
+        for port, bits in sorted(gold_cell["connections"].items()):
+            other = gate_cell["connections"][port]
+            if gold_cell["port_directions"][port] == "output":
+                net.anyseq(bits)
+                net.add("$pos", {"A_SIGNED": 0, "A_WIDTH": len(bits), "Y_WIDTH": len(bits)}, {"A": bits},
+                        {"Y": other})
+                continue
+            check = "box__{}__{}".format(safe(box[5:]), port)
+            net.check("$assert", check, net.eq(bits, other))
+            checks.append(check)
+            group_of[check] = "boxes"
     gold_macros = {n[len("gold."):]: c for n, c in net.cells.items() if n.startswith("gold.")
                    and c["type"].startswith("RM_IHPSG13")}
     gate_macros = {n[len("gate."):]: c for n, c in net.cells.items() if n.startswith("gate.")
@@ -630,32 +740,57 @@ def equivalence_phase(args, name, scope, config, phase, gold, gate, folder):
                 net.cells[pin]["connections"]["EN"] = ["0"]
         else:
             checks += pins
+            group_of.update({pin: unit(macro) for pin in pins})
 
     # outputs, in the state before the edge
     for port, data in gold.module["ports"].items():
         if data["direction"] == "output":
             net.check("$assert", "port__" + port, net.eq(data["bits"], move(gate.module["ports"][port]["bits"])))
             checks.append("port__" + port)
+            group_of["port__" + port] = "ports"
 
     # what remains of the registers and gates
     for cell_name in [n for n, c in net.cells.items() if c["type"] in ("$dff", "$adff", "$aldff", "sct_clock_gate")]:
         del net.cells[cell_name]
     net.drop_outputs()
-    phase_folder = folder / phase
-    phase_folder.mkdir(parents=True, exist_ok=True)
-    net.write(phase_folder / "model.json")
-    write_sby(phase_folder, "bmc", 1, config.get("timeout", 600), EQUIV_ENGINE, False)
-    status, failed, seconds = run_sby(phase_folder)
-    return status, failed, seconds, checks, assumed, report
+    # one check a unit, each with the assumptions about its own registers
+    groups = sorted(set(group_of[c] for c in checks))
+    if not scope.get("split"):
+        groups = [None]
+
+    def check_group(group):
+        part = copy.deepcopy(net)
+        if group is not None:
+            for cell_name in list(part.cells):
+                cell = part.cells[cell_name]
+                if cell["type"] in ("$assert", "$assume") and cell_name in group_of and \
+                        group_of[cell_name] != group:
+                    del part.cells[cell_name]
+        group_folder = folder / phase / (group or "all")
+        group_folder.mkdir(parents=True, exist_ok=True)
+        part.write(group_folder / "model.json")
+        write_sby(group_folder, "bmc", 1, config.get("timeout", 600), EQUIV_ENGINE, False)
+        return run_sby(group_folder)
+
+    started = time.time()
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        outcomes = list(pool.map(check_group, groups))
+    statuses = [o[0] for o in outcomes]
+    failed = sorted(set(f for o in outcomes for f in o[1]))
+    status = "PASS" if all(x == "PASS" for x in statuses) else \
+        ("FAIL" if "FAIL" in statuses else [x for x in statuses if x != "PASS"][0])
+    report += ["{} {}: {} in {:.0f} s".format(phase, g or "all", o[0], o[2]) for g, o in zip(groups, outcomes)]
+    return status, failed, time.time() - started, checks, assumed, report
 
 
 def equivalence(args, name, scope, config):
     folder = Path(args.work) / name
     shutil.rmtree(folder, ignore_errors=True)
     top = scope["top"]
-    gold = elaborate(gold_with_id(args, folder), top, folder, "rev2")
-    gate = elaborate(args.rtl, top, folder, "rev3")
-    held = scope.get("held", {}) or {}
+    boxes = scope.get("boxes", [])
+    gold = elaborate(gold_with_id(args, folder), top, folder, "rev2", boxed=boxes)
+    gate = elaborate(args.rtl, top, folder, "rev3", boxed=boxes)
+    held = held_of(scope, config)
 
     # readers of each held register, as named in the configuration
     gate_regs = registers(gate)
@@ -726,7 +861,7 @@ def probe(args, name, entry, config):
     probe_args.work = str(folder)
     probe_args.expect_fail = entry["expect"]
     if kind == "gates":
-        line, result = gate_proof(probe_args, scope, config["gates"][scope], config)
+        line, result = gate_proof(probe_args, scope, entry.get("scope") or config["gates"][scope], config)
     else:
         line, result = equivalence(probe_args, scope, config["equivalence"][scope], config)
     pattern = re.compile(entry["expect"])
@@ -748,8 +883,12 @@ def main():
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--summary", help="where the result lines go")
+    parser.add_argument("--search-settle", action="store_true",
+                        help="search the settle thresholds and print them for rev3_settle.yaml")
     parser.add_argument("--expect-fail", help="a probe: pass only if the run fails on a property matching this")
     args = parser.parse_args()
+    global SOLVERS
+    SOLVERS = threading.BoundedSemaphore(args.jobs)
     config = yaml.safe_load(Path(args.config).read_text())
     section, run = {"gates": ("gates", gate_proof), "equiv": ("equivalence", equivalence),
                     "probes": ("probes", probe)}[args.command]

@@ -36,12 +36,28 @@ def elaborate(rtl_dir, top, work, name, extra=(), boxed=()):
     sources = [s for s in sources if s.name == "sct_pkg.sv"] + \
         [s for s in sources if s.name not in ("sct_pkg.sv", GATE_MODULE + ".sv")]
     sources += [Path(e) for e in extra]
+    stubs = []
+    for box in boxed:
+        # a level below, as a black box with its ports
+        stub = work / "{}_{}.v".format(name, box)
+        run_yosys(work, "{}_{}".format(name, box), [
+            "read_verilog {}".format(boxes),
+            "read_slang --no-implicit-memories {} --top {}".format(" ".join(str(s.resolve()) for s in sources), box),
+            "hierarchy -top {}".format(box),
+            "write_json {}.json".format(stub),
+        ], rtl_dir, box)
+        ports = json.loads(Path("{}.json".format(stub)).read_text())["modules"][box]["ports"]
+        stub.write_text("(* blackbox *)\nmodule {} (\n{}\n);\nendmodule\n".format(box, ",\n".join(
+            "  {} [{}:0] {}".format(d["direction"], len(d["bits"]) - 1, port) for port, d in ports.items())))
+        stubs.append(stub)
+        sources = [s for s in sources if s.name != box + ".sv"]
     netlist = work / (name + ".json")
     script = work / (name + ".ys")
     script.write_text("\n".join([
         "read_verilog {}".format(boxes),
+        "".join("read_verilog {}\n".format(stub) for stub in stubs) +
         "read_slang --no-implicit-memories {} --top {}".format(" ".join(str(s.resolve()) for s in sources), top),
-        "".join("blackbox {}\n".format(b) for b in boxed) + "hierarchy -top {}".format(top),
+        "hierarchy -top {}".format(top),
         "proc",
         "flatten",
         "memory -nomap",
@@ -57,6 +73,17 @@ def elaborate(rtl_dir, top, work, name, extra=(), boxed=()):
     if status.returncode != 0:
         raise SystemExit("elaboration of {} from {} failed, see {}".format(top, rtl_dir, log))
     return Netlist(json.loads(netlist.read_text()), top)
+
+
+def run_yosys(work, name, commands, rtl_dir, top):
+    script = work / (name + ".ys")
+    script.write_text("\n".join(commands) + "\n")
+    log = work / (name + ".log")
+    with open(log, "w") as out:
+        status = subprocess.run(["yosys", "-q", "-s", str(script)], stdout=out, stderr=subprocess.STDOUT,
+                                env={"TMPDIR": "/tmp", "PATH": "/usr/local/bin:/usr/bin:/bin"})
+    if status.returncode != 0:
+        raise SystemExit("elaboration of {} from {} failed, see {}".format(top, rtl_dir, log))
 
 
 class Netlist:
