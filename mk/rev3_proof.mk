@@ -17,10 +17,10 @@ PROOF_INPUTS := $(wildcard $(PROOF_RTL)/*.sv) $(PROOF_CONFIG) $(wildcard formal/
 .PHONY: rev3-proofs rev3-rtl-equiv rev3-proof-probes
 
 $(PROOF_GOLD)/applied: $(wildcard rtl/*.sv) $(REV2)/rtl.patch
-	rm -rf $(@D)
-	mkdir -p $(@D)/..
-	cp -r rtl $(@D)
-	patch -d $(@D)/.. -p1 --no-backup-if-mismatch --quiet < $(REV2)/rtl.patch
+	rm -rf $(PROOF_DIR)/rev2
+	mkdir -p $(PROOF_DIR)/rev2
+	cp -r rtl $(PROOF_DIR)/rev2/
+	patch -d $(PROOF_DIR)/rev2 -p1 --no-backup-if-mismatch --quiet < $(REV2)/rtl.patch
 	touch $@
 
 # every register under a new gate: where revision 2 would load a new value,
