@@ -401,7 +401,7 @@ def gate_proof(args, name, scope, config):
     model.write(folder / "model.json")
     depth = scope.get("depth", config.get("depth", 20))
     timeout = scope.get("timeout", config.get("timeout", 600))
-    write_sby(folder, "prove", depth, timeout, GATE_ENGINE, True)
+    write_sby(folder, "prove", depth, timeout, scope.get("engine", GATE_ENGINE), True)
     status, failed, seconds = run_sby(folder)
     if args.expect_fail and status != "PASS":
         # a probe also looks for a real trace from reset, on the design as it is
@@ -413,6 +413,7 @@ def gate_proof(args, name, scope, config):
         seconds += more
         if trace_status != "FAIL":
             failed = []
+        status = "{}, trace {}".format(status, trace_status)
     at = scope.get("at", [""])
     prefixes = list(at)
     if scope.get("level") == "partition":
