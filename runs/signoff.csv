@@ -41,6 +41,20 @@ sct_partition_metal,setup_slack_ns,0.056571
 sct_partition_metal,synth_cells,18500
 sct_partition_metal,timed_endpoints,19634
 sct_partition_metal,wire_length_um,1.45941e+06
+sct_partition_rev3,bench_refine_cycles,11575
+sct_partition_rev3,bench_refine_passes,16
+sct_partition_rev3,cell_area_um2,493695
+sct_partition_rev3,core_area_um2,1.57849e+06
+sct_partition_rev3,die_area_um2,1.60015e+06
+sct_partition_rev3,excepted_endpoints,3
+sct_partition_rev3,exceptions,4
+sct_partition_rev3,hold_slack_ns,0.093899
+sct_partition_rev3,period_ns,7.8125
+sct_partition_rev3,power_mw,7.75947
+sct_partition_rev3,setup_slack_ns,0.048986
+sct_partition_rev3,synth_cells,18636
+sct_partition_rev3,timed_endpoints,19694
+sct_partition_rev3,wire_length_um,1.41099e+06
 sct_top,bench_refine_cycles,11575
 sct_top,bench_refine_passes,16
 sct_top,cell_area_um2,1.36376e+06
