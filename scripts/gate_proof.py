@@ -708,6 +708,15 @@ def equivalence_phase(args, name, scope, config, phase, gold, gate, folder):
     for register in sorted(held):
         if register not in gate_regs or register not in gold_regs:
             raise SystemExit("held register {} is not in both designs".format(register))
+        # each edge is checked for all clocks at once, which covers an edge of
+        # one clock alone only where a held register and its valid share it
+        edge = (gate_regs[register][3], gate_regs[register][1]["parameters"]["CLK_POLARITY"])
+        names = held[register].get("valid")
+        for valid in [names] if isinstance(names, str) else names:
+            base = re.sub(r"\[\d+\]$", "", valid) if valid not in gate_regs else valid
+            other = (gate_regs[base][3], gate_regs[base][1]["parameters"]["CLK_POLARITY"])
+            if other != edge:
+                raise SystemExit("held register {} and its valid {} are on different edges".format(register, valid))
 
     # macros at their pins, sampled at a rising edge; a level below, proven
     # on its own, compared at its pins in every state
