@@ -230,8 +230,9 @@ the partition's own estimate.
      - 113.76
 
 The estimate read P22E at 23.41 mW against sign-off's 23.28, and T20R2 at
-134.60 against 133.83 (run record "Workload power estimate before routing");
-sign-off's own figures for P24 and T23 come from the release run.
+134.60 against 133.83 (run record "Workload power estimate before routing").
+A whole sign-off run of P24's database (the same DEF by its SHA-256, 09:52
+UTC) read 7.76 mW.
 
 Settings tried on P23's placement and not kept, with the router's power
 report at the typical corner by its default activity (``Clock`` is the
@@ -429,17 +430,28 @@ ns routed).
 Checks
 ------
 
-``make rev3-checks`` on P24 and T23 (RTL of 4651538): route checks,
+The checks of ``make rev3-checks``, each run on its own on P24 and T23 (RTL
+of 4651538): route checks,
 floorplan and scan targets, spares, banned instances (0 at each level),
 TopMetal2 spacing on the database and the GDS, feed points, flat timing in
 both modes at both corners (setup 0.051, hold 0.089 ns), the tree-stage flat
 check, equivalence of both routed netlists with the RTL (EQUIVALENT), the
 four-state reset of RTL, synthesis and routed netlists (``ID`` 0x53435403,
 ``CTRL`` 0), scan shift through all 16 chains against the figure table, and
-the figure table (``views/sct_top_rev3_figures.rst``) passed. Sign-off's
-timing group on P24 (``signoff run --only timing``) passed with setup 0.049
-and hold 0.094 ns. The strict antenna deck passed on the top of 6dc0807 in
-29 minutes.
+the figure table (``views/sct_top_rev3_figures.rst``) passed. ``make
+handoff-rev3-levels`` rebuilt every view of both levels; the hand-off
+constraints read alone agree with the levels' own within 0.1 ps, and the
+joint-detector pin order and black box equal ``views/``. Sign-off's timing
+group (``signoff run --only timing``) passed on P24 (setup 0.049, hold 0.094
+ns) and on T23 (setup 0.148, hold 0.088 ns). The whole sign-off run of P24
+above failed only the mutant score (25 of 30, RTL) and the record row, which
+a run with ``--record`` writes. The strict antenna deck at the partitions'
+pins (``make antenna-sct_top_rev3``) passed on T23 in 30 minutes (``PASS: no
+antenna item``).
+
+``make rev3`` from rev3/rtl at 4651538 synthesizes both levels again, finds
+the same netlists and leaves P24 and T23 as they are. The layouts are the
+same at 8 threads (``THREADS``, the default); other counts were not tried.
 
 The pictures ``sct_partition_rev3_route.png`` and ``sct_top_rev3_route.png``
 are the route stage's (``flow/picture.tcl``) of P24 and T23.
@@ -447,9 +459,10 @@ are the route stage's (``flow/picture.tcl``) of P24 and T23.
 Open
 ----
 
-* The workload power is the flow's estimate; sign-off measures it in the
-  release run.
-* The strict antenna deck on T23 had not ended when this was written.
+* The top's workload power is the flow's estimate (39.17 mW); sign-off
+  measures it in the release run.
+* The partition's mutant score (25 of 30 with the whole bench, 73.3% by its
+  own) is the RTL's, and fails sign-off as it stands.
 * The skew aim of 0.55 ns is missed (0.637 ns, T23), with 0.063 ns to the
   limit.
 * A later RTL commit changes the top's clock figures, so the figure table
