@@ -24,33 +24,39 @@ $(PROOF_GOLD)/applied: $(wildcard rtl/*.sv) $(REV2)/rtl.patch
 	touch $@
 
 # every register under a new gate: where revision 2 would load a new value,
-# the gate is open
+# the gate is open. The summary is written whatever the outcome, so that the
+# equivalence can run beside a failed proof; each target fails unless every
+# line of its summary passed.
+proof_passed = grep -qE '^([0-9]+) of \1 passed' $(1)
+
 rev3-proofs: $(PROOF_DIR)/gates.txt
 	cat $<
+	$(call proof_passed,$<)
 
 $(PROOF_DIR)/gates.txt: $(PROOF_INPUTS)
 	@mkdir -p $(@D)
 	rm -f $@
-	$(GATE_PROOF) gates --work $(PROOF_DIR)/gates --summary $@.new
-	mv $@.new $@
+	-$(GATE_PROOF) gates --work $(PROOF_DIR)/gates --summary $@
 
 # revision 3 against revision 2, registers paired by name, gates taken as
-# enables, held registers as cut points; it takes the gate proofs as proven
+# enables, held registers as cut points; it takes as proven only the gate
+# properties whose proof passed
 rev3-rtl-equiv: $(PROOF_DIR)/equivalence.txt
 	cat $<
+	$(call proof_passed,$<)
 
 $(PROOF_DIR)/equivalence.txt: $(PROOF_DIR)/gates.txt
 	rm -f $@
-	$(GATE_PROOF) equiv --work $(PROOF_DIR)/equivalence --gate-results $(PROOF_DIR)/gates --summary $@.new
-	mv $@.new $@
+	-$(GATE_PROOF) equiv --work $(PROOF_DIR)/equivalence --gate-results $(PROOF_DIR)/gates --summary $@
 
 # each proof seen to fail on a copy of the RTL with one term of a gate
 # enable dropped
-rev3-proof-probes: $(PROOF_DIR)/gates.txt
-	rm -f $(PROOF_DIR)/probes.txt
-	$(GATE_PROOF) probes --work $(PROOF_DIR)/probes --gate-results $(PROOF_DIR)/gates \
-		--summary $(PROOF_DIR)/probes.txt.new
-	mv $(PROOF_DIR)/probes.txt.new $(PROOF_DIR)/probes.txt
-	cat $(PROOF_DIR)/probes.txt
+rev3-proof-probes: $(PROOF_DIR)/probes.txt
+	cat $<
+	$(call proof_passed,$<)
+
+$(PROOF_DIR)/probes.txt: $(PROOF_DIR)/gates.txt
+	rm -f $@
+	-$(GATE_PROOF) probes --work $(PROOF_DIR)/probes --gate-results $(PROOF_DIR)/gates --summary $@
 
 include tools/rev3_equiv.mk

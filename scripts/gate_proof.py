@@ -307,7 +307,9 @@ def settle_invariants(net, under, held, settle, thresholds):
         if active is not None:
             condition = net.and_(condition, net.not_(active))
         label = "settled__{}".format(safe(register))
-        net.check("$assert", label, net.or_(net.not_(condition), net.eq(d, q)))
+        holds = net.or_(net.not_(condition), net.eq(d, q))
+        net.check("$assert", label, holds)
+        net.netnames[label + "_holds"] = {"hide_name": 0, "bits": holds, "attributes": {}}
         written.append(label)
     return written
 
@@ -336,6 +338,23 @@ def gate_model(netlist, found, under, new_gates, held, scope, config, abstract, 
     return net, written
 
 
+def failing_in_trace(folder):
+    # every candidate that is false in the last step of a trace, not only
+    # those that the solver names
+    found = set()
+    for trace in (folder / "proof" / "engine_0").glob("trace*.vcd"):
+        ids = {}
+        values = {}
+        for line in trace.read_text().splitlines():
+            parts = line.split()
+            if line.startswith("$var") and len(parts) > 4 and parts[4].endswith("_holds"):
+                ids[parts[3]] = parts[4][:-len("_holds")]
+            elif line and line[0] in "01" and line[1:] in ids:
+                values[ids[line[1:]]] = line[0]
+        found |= {name for name, value in values.items() if value == "0"}
+    return found
+
+
 def search_settle(args, folder, new, found, under, new_gates, held, scope, config, abstract):
     # the largest threshold of each register that proves by induction,
     # found by dropping a threshold by one wherever its invariant fails
@@ -350,6 +369,7 @@ def search_settle(args, folder, new, found, under, new_gates, held, scope, confi
         write_sby(search, "prove", scope.get("depth", 4), scope.get("timeout", config.get("timeout", 600)),
                   GATE_ENGINE, True)
         status, failed, seconds = run_sby(search)
+        failed = set(failed) | failing_in_trace(search)
         dropped = [names[f] for f in failed if f in names and thresholds.get(names[f], 0) > 0]
         print("settle search {} round {}: {} in {:.0f} s, {} lowered".format(
             folder.name, round_number, status, seconds, len(dropped)), flush=True)
