@@ -17,7 +17,6 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from gate_proof_netlist import elaborate, merge  # noqa: E402
 
 GATE_ENGINE = "smtbmc yices"
-FLOP_TYPES = ("$dff", "$adff", "$aldff")
 EQUIV_ENGINE = "smtbmc yices"
 
 
