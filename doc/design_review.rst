@@ -4,8 +4,10 @@ Design review
 The architecture plan was reviewed before design work from the requirements
 and the plan alone, by working concrete cases through it. A second set of cases
 was later raised against the plan, a third (S1 to S4) against the plan for
-spare cells and metal-only changes, and a fourth (M1 to M5) against the plan
-for revision 2, the first functional change made by metal only. Each row below is a case that failed on the
+spare cells and metal-only changes, a fourth (M1 to M5) against the plan
+for revision 2, the first functional change made by metal only, and a fifth
+(G1 to G5) against the plan for revision 3, the power-reduced base-layer
+revision. Each row below is a case that failed on the
 plan as written, the change that answers it and the test or run that covers
 it. The review's figures were recomputed from the plan and from the kit's
 Liberty and LEF files.
@@ -260,4 +262,79 @@ Liberty and LEF files.
      - The recorded sign-offs run one at a time in ``make signoff``, and only
        the project's checks overlap them.
      - The ``signoff-runs`` recipe, which runs the five levels in turn.
-
+   * - G1
+     - A second gate level defeats the skew fix. The tree builder balances a
+       clock gate at its input, and the tree's finishing step walks buffers
+       and inverters only and counts any clock pin as a register, so a fine
+       gate under a coarse gate is never moved and a coarse gate is measured
+       at its fine gates' pins. The only gate size takes 0.29 to 0.40 ns at
+       the slow corner, against 78 ps left to the 0.7 ns skew limit in
+       revision 2.
+     - high
+     - Revision 3's finishing step (``flow/clock_finish_gated.tcl``) walks
+       through gates to the registers, takes the tree one gate level at a
+       time from the root, so that a coarse gate moves first and early by its
+       own delay, and moves a cell only within its own gate's domain. Flat
+       insertion and skew at both corners are read at the tree stage of every
+       revision-3 run (``reports/cts_flat.txt``).
+     - ``make rev3-top-tree-flat`` in every top run, and ``make
+       rev3-tree-probe``: the partition's tree built with each gate balanced
+       at its input and finished by the released step fails under the routed
+       top with a flat skew of 1.494 ns, where the flow's own tree passes at
+       0.593 ns (run record "Revision 3's levels in the flow").
+   * - G2
+     - Register-pairing equivalence cannot prove fixes that change register
+       contents. ``sct_ring`` reloads ``bank_addr`` every cycle and each
+       wrapper copies it on every falling edge, so a wrapper input register
+       held between accesses differs from revision 2's in a reachable state.
+       The tap store has no fine gate and drains ``est_`` long after its last
+       dump when ``tap_ready`` stalls, so a gate open only during dumps would
+       hang the stream.
+     - high
+     - For every register under a new gate, an induction proof that the gate
+       is open wherever revision 2 would load a new value. The RTL
+       equivalence with revision 2 pairs registers by name, takes gates as
+       enables and the held registers as cut points constrained by their
+       valid, and takes the gate proofs as proven. The tap store's gate is
+       open while a slot is valid, a read runs or a request is pending.
+     - ``make rev3-proofs``, ``make rev3-rtl-equiv`` and ``make
+       rev3-proof-probes``, in which every proof fails with a trace from
+       reset on a copy of the RTL with one term of a gate enable dropped; the
+       locked ``stalls`` runs; and ``make rev3-trace``, which compares every
+       register of the top's units with revision 2's over all locked runs.
+   * - G3
+     - Bound assertions cannot catch a mutant, and the partition's release
+       bar has no margin. Sign-off mutates a flattened copy of the RTL with
+       its assertions removed, and at the release bars only the locked bench
+       counts, which scored the partition 26 of 30, exactly the bar.
+     - high
+     - Mutants of revision 3 run on the first gated RTL of each level and in
+       CI from then on, and each survivor is read in the verification plan.
+       The design and the draw are never changed to remove one.
+     - The mutant runs on the gated RTL (doc/verification.rst, Revision 3):
+       the top 27 of 30, the partition 25 of 30 overall and 22 by its own
+       bench, with four survivors in the gate enables that change no port.
+       The partition's miss is listed in ``signoff/pending``.
+   * - G4
+     - Gating the SRAM clocks stops the tree stage and saves little. The tree
+       stage detaches every macro's clock pin, stops unless its net comes from
+       a port, and rejoins it 0.35 ns early; a gate would stop the stage or eat
+       the lead. The saving is under 0.2 mW a partition.
+     - medium
+     - The macros' clock pins stay on the ungated core clock.
+     - ``make rev3-macro-clocks`` at both levels, and ``make
+       rev3-macro-clock-probe``, in which a copy of the partition with one
+       macro clocked from a gate's output fails.
+   * - G5
+     - The release run would fail on the integration figures. The figure check
+       holds the notes' IR and power figures of every released level to its
+       sign-off report, which a run that does not sign it off again never
+       makes.
+     - medium
+     - The released levels' rows are held to the release 1.2 run's figures,
+       committed with their routed DEFs' digests in ``runs/release12.json``,
+       and revision 3's rows to its own reports. ``make released-layouts``
+       holds each rebuilt DEF to its digest.
+     - ``make signoff-figure-probes``: the check fails on a missing
+       revision-3 report and on a released figure changed from release 1.2's,
+       and the layout check on a changed DEF.

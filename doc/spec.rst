@@ -947,6 +947,106 @@ The RTL, reference model and testbench of revision 2 are patches in
 ``tb/`` and ``tests/`` (``make rev2-src``), so that revision 1 rebuilds as
 released.
 
+Revision 3
+----------
+
+Revision 3 is the next base-layer revision. Its function is revision 2's at
+every port, with the same ports, pins, pin order, register map and port
+timing, and ``ID`` reads 0x53435403. It is built from synthesis on the updated
+kit, so the banned cells and the scaled capacitance apply from the first
+step and no ECO is taken. Its RTL is ``rev3/rtl``, a copy of revision 2's
+patched RTL, and its bench is revision 2's with the new ``ID``
+(``rev3/bench.patch``).
+
+The change is power. In revision 2 the clock takes 81% of the partition's
+workload power (the tree 7.37 mW and the register clock pins 11.40 mW of
+23.28 mW), while the partition changes state in 20.3% of the core cycles
+and its tap power in 0.87% of them (section Power). Revision 3 therefore puts
+one clock gate ahead of each unit's own fine gates, so that the tree below
+it stops while the unit's registers hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - gate
+     - enable, by its terms
+     - registers below
+     - open in the workload
+   * - partition
+     - ``u_tap_power.u_unit_gate``
+     - the shift and hold of a dump, the input valid, any busy stage, a run's start, the noise settle, reset
+     - 727
+     - 0.95%
+   * - partition
+     - ``u_ctrl.u_unit_gate``
+     - a chip, any valid pipeline stage, the last dump, ``est_`` done, reset
+     - 307
+     - 16.3%
+   * - partition
+     - ``u_tap_store.u_unit_gate``
+     - a run's start, a store, a read, a memory request, a valid slot, reset
+     - 286
+     - 1.85%
+   * - partition
+     - ``u_lane_gate``
+     - ``lane_open`` (a ring word, an accumulate or a first chip), a dump's hold, reset
+     - 1,984
+     - 16.3%
+   * - partition
+     - ``u_ring.u_unit_gate``
+     - a sample, a full write buffer, a read, a bank request, a valid stage, reset
+     - 359
+     - 19.2%
+   * - partition
+     - ``u_ring0`` to ``u_ring2`` and ``u_tapstore``: ``u_input_gate``, ``u_rdata_gate``
+     - the macro's request in this or the next cycle, reset; a pending read
+     - 59 and 48 each
+     - 11.6% and 5.4% (ring), 1.6% and 0.7% (tap store)
+   * - top
+     - ``u_cov_update.u_unit_gate``
+     - the clear sweep, a run's start, a vector, the engine, the direction tracker busy, 15 cycles after
+     - 2,610
+     - 3.85%
+   * - top
+     - ``u_dir_track.u_unit_gate``
+     - busy, start, 15 cycles after
+     - 2,003
+     - 1.81%
+   * - top
+     - ``u_chan_out.u_unit_gate``
+     - a run, a direction, a record in flight, 15 cycles after
+     - 1,232
+     - 2.19%
+   * - top
+     - ``u_code_gen.u_unit_gate``
+     - a chip, a decision, a run, a record's end, 7 cycles after
+     - 2,075
+     - 23.6%
+   * - top
+     - ``u_sample_dist.u_unit_gate``
+     - a sample or chip, a join, a threshold change, 3 cycles after
+     - 700
+     - 20.2%
+
+Every gate is an ``sct_clock_gate``, open in ``shift`` through ``scan_en``, and
+open during every reset and in the cycles after it, so that registers cleared
+synchronously, the covariance and vector clear sweep and the configuration
+copy through the bridge see every edge. A unit is idle only while none of its
+registers would change in revision 2: the tap store streams ``est_`` until it
+has drained, however long ``est_ready`` stalls. The open shares are from the
+bench's workload run on the RTL.
+
+A few registers load only where their value is read, and so hold a value that
+revision 2 would have replaced: the SRAM wrappers' input registers between
+accesses, the partition's pin registers of ``smp_data`` and the chip bus
+while their valid is low, the sample link's input stages, the code
+generator's decision register and the channel output's tap skid buffer. No
+reader takes them in those states (the macro not enabled, the valid low), so
+nothing differs at a port. The SRAM clock pins stay on the ungated core
+clock, since the tree stage builds the SRAM clock lead around them, and an
+idle macro edge costs 0.25 to 0.35 pJ by the typical Liberty.
+
 RTL freeze
 ----------
 
