@@ -849,7 +849,7 @@ def equivalence(args, name, scope, config):
         seconds += phase_seconds
         checks += phase_checks
         assumed += phase_assumed
-    lines += report
+        lines += report
 
     # every gate property assumed here must have been proven
     proven = set()
