@@ -53,8 +53,8 @@ module sct_link_fifo (
   // The link cannot be stalled, so the chip waits here while the link reset is released.
   logic         in_valid [3];
   logic [191:0] in_data [3];
-  logic [2:0]   in_load;
-  logic [2:0]   in_clk;
+  logic         in_load;
+  logic         in_clk;
 
   always_ff @(posedge link_clk) begin
     in_valid[0] <= smp_valid;
@@ -64,27 +64,26 @@ module sct_link_fifo (
 
   // Each stage loads its data only behind a valid, so the link's data between chips
   // does not toggle the stages. A stage's data is read only while its valid is set.
-  assign in_load = {in_valid[1], in_valid[0], smp_valid};
+  // The three stages share one gate and one process, so that the array stays registers.
+  assign in_load = smp_valid | in_valid[0] | in_valid[1];
 
-  for (genvar k = 0; k < 3; k++) begin : g_in
-    sct_clock_gate u_gate (
-      .clk        (link_clk),
-      .enable     (in_load[k]),
-      .test_enable(scan_en),
-      .gated_clk  (in_clk[k])
-    );
-  end
+  sct_clock_gate u_in_gate (
+    .clk        (link_clk),
+    .enable     (in_load),
+    .test_enable(scan_en),
+    .gated_clk  (in_clk)
+  );
 
-  always_ff @(posedge in_clk[0]) begin
-    in_data[0] <= smp_data;
-  end
-
-  always_ff @(posedge in_clk[1]) begin
-    in_data[1] <= in_data[0];
-  end
-
-  always_ff @(posedge in_clk[2]) begin
-    in_data[2] <= in_data[1];
+  always_ff @(posedge in_clk) begin
+    if (smp_valid) begin
+      in_data[0] <= smp_data;
+    end
+    if (in_valid[0]) begin
+      in_data[1] <= in_data[0];
+    end
+    if (in_valid[1]) begin
+      in_data[2] <= in_data[1];
+    end
   end
 
   // chip numbering
