@@ -759,3 +759,127 @@ Missing and weak checks
   generated.
 - Only three runs were taken through the four-state simulator, and none of
   them from a random start.
+
+Revision 3
+----------
+
+Revision 3 has revision 2's function with clock gates ahead of the units'
+own and a few registers that load only where they are read (specification,
+Revision 3). It is judged by the locked benches unchanged: revision 2's
+patched bench with the new ``ID`` (``rev3/bench.patch``, the only bench
+difference, made by ``make rev3-src``), which reads revision 2's cases, and
+the partition's own bench. Nothing else in the benches, the model or the cases
+changed, and sign-off's lock check holds them equal to the locked copies.
+
+Checks of the gating
+~~~~~~~~~~~~~~~~~~~~
+
+The benches see only the ports, and a gate that stays open costs power
+without changing a port. The gating is therefore checked on the RTL by the
+following, besides the benches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it shows
+   * - ``make rev3-proofs``
+     - for every register below a new gate, an induction proof that the gate
+       is open wherever revision 2 would load a new value, the enables' other
+       terms and the reset included (``formal/README.rst``)
+   * - ``make rev3-rtl-equiv``
+     - revision 3's RTL against revision 2's at the partition and at the top,
+       registers paired by name, gates taken as enables, the registers that
+       load only where read taken as cut points constrained by their valid,
+       with every reader named
+   * - ``make rev3-proof-probes``
+     - each proof fails with a trace from reset on a copy of the RTL with one
+       term of a gate enable dropped
+   * - ``make rev3-trace``
+     - every locked run on both revisions, with every register of the top's
+       units compared by name in every cycle, the held registers wherever
+       their valid is set
+   * - ``make rev3-reset-check``
+     - the four-state reset of the RTL, its synthesis and the routed
+       netlists, ``ID`` 0x53435403 and ``CTRL`` 0 after the resets
+   * - ``make rev3-macro-clocks``
+     - every SRAM clock pin reaches ``core_clk`` through buffers and
+       inverters only
+
+The trace comparison passed all 12 runs. With the term ``dir_busy`` dropped
+from the covariance update's enable, 73 signals differed and the workload
+run itself failed; with the threshold term dropped from the sample
+distribution's enable, the ``ahb`` run still passed, and only the trace
+comparison failed. That fault is one the locked bench misses, so the
+comparison runs in CI.
+
+Sign-off of revision 3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's figures come from its sign-off with ``--record`` on P24
+(2026-12-26, 10:18 to 10:33 UTC), which ends SIGNOFF OPEN on its mutant
+score alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - level
+     - result
+   * - bench
+     - both
+     - every run passes, 12 of the top's bench and 2 of the partition's own
+   * - coverage
+     - sct_partition_rev3
+     - lines 100% (372 of 372), branches 98.3% (115 of 117); 98.4% and
+       97.4% by the top's bench alone
+   * - mutants, all
+     - sct_partition_rev3
+     - 25 of 30 caught (83%), under the bar of 85%; 22 (73%) by the top's
+       bench alone, against 26 at the release bars
+   * - mutants, control
+     - sct_partition_rev3
+     - 17 of 20 caught (85%), over the bar of 70%
+
+The draw is new, since the gated units' text changed. The partition's eight
+survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - cause
+   * - 4 and 18, the tap power's enable stuck at 1
+     - the gate stays open, which changes no register that a port reads
+   * - 106, ``lane_open`` stuck at 1
+     - the lanes' gate stays open, as above
+   * - 110, the reset term of the pass control's enable inverted
+     - the gate is open at every edge outside reset; whether a reset with
+       the gate closed leaves a register uncleared that a port later shows
+       was not traced
+   * - 3 and 12, ``pipe_last`` and ``word_valid`` never reset
+     - each follows a flag of the stage before, which the reset clears, so a
+       reset of the specified length flushes it
+   * - 15, the ring bank wrapper's ``read_pending`` stuck at 1
+     - the read data register loads in every cycle, and its reader takes it
+       only after a read
+   * - 98, the ring's ``buffer_full`` stuck at 1 in the drain
+     - a survivor of revision 1's draw as well, for the reason given under
+       Sign-off results
+
+No test at the ports can reach the four survivors in the gate enables,
+since a gate that stays open costs power and nothing else, and sign-off
+mutates a copy without assertions. The partition's release run was
+therefore not made, and the score stands as ``sct_partition_rev3:mutants:all``
+in ``signoff/pending``.
+
+Missing and weak checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- A gate held open by a fault is seen only by the gate proofs' probes and by
+  power, never by a bench run.
+- The gate proofs assume the environment: a reset of at least 16 cycles,
+  inputs that change only at a rising edge, test enables low, and for the
+  top's units the partitions' outputs free. Three proofs replace the wide
+  arithmetic by uninterpreted functions.
+- Revision 2's bench weaknesses stand, since the bench is locked.
