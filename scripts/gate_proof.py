@@ -126,9 +126,10 @@ def finish(folder, name, status, failed, seconds, properties, note):
 
 
 # invariants, written as expressions over registers and nets:
-# names, name[bit], integers, ( ), !, ==, !=, &, |, ->
+# names, name[bit], integers, ( ), !, ==, !=, <, <=, >, >=, &, |, ->; a
+# register's name.next is its next-state input
 
-TOKEN = re.compile(r"\s*(->|==|!=|[!&|()]|\d+|[A-Za-z_][\w.$]*(?:\[\d+\])*(?:\.[A-Za-z_][\w$]*(?:\[\d+\])*)*)")
+TOKEN = re.compile(r"\s*(->|==|!=|<=|>=|[<>!&|()]|\d+|[A-Za-z_][\w.$]*(?:\[\d+\])*(?:\.[A-Za-z_][\w$]*(?:\[\d+\])*)*)")
 
 
 def invariant(net, regs, text, prefix="", gates=None):
@@ -170,6 +171,8 @@ def invariant(net, regs, text, prefix="", gates=None):
             return gates[token[:-len(".open")]]
         if token in regs:
             return regs[token][1]["connections"]["Q"]
+        if token.endswith(".next") and token[:-len(".next")] in regs:
+            return regs[token[:-len(".next")]][1]["connections"]["D"]
         if prefix + token in net.netnames:
             return net.net(prefix + token)
         found = re.fullmatch(r"(.+)\[(\d+)\]", token)
@@ -185,12 +188,13 @@ def invariant(net, regs, text, prefix="", gates=None):
 
     def compare():
         left = operand()
-        while peek() in ("==", "!="):
+        while peek() in ("==", "!=", "<", "<=", ">", ">="):
             kind = take()
             right = operand()
             if isinstance(right, tuple):
                 right = [str((right[1] >> i) & 1) for i in range(len(left))]
-            left = net.eq(left, right) if kind == "==" else net.ne(left, right)
+            left = net.binary({"==": "$eq", "!=": "$ne", "<": "$lt", "<=": "$le", ">": "$gt", ">=": "$ge"}[kind],
+                              left, right)
         return left
 
     def conjunction():
@@ -228,7 +232,7 @@ def invariant(net, regs, text, prefix="", gates=None):
 ARITHMETIC = ("$mul", "$add", "$sub", "$ge", "$gt", "$le", "$lt", "$shl", "$shr", "$sshr", "$neg")
 
 
-def abstract_arithmetic(net, width):
+def abstract_arithmetic(net, width, keep_constant=False):
     count = 0
     init = net.initstate()
     for name, cell in list(net.cells.items()):
@@ -238,6 +242,11 @@ def abstract_arithmetic(net, width):
         if max(widths) < width:
             continue
         conn = cell["connections"]
+        # a product or shift by a constant is kept as it is: an index such as
+        # 32 * ant_i is then a wiring, not a free word, which the induction
+        # would otherwise have to carry through a wide selection
+        if keep_constant and any(all(isinstance(b, str) for b in conn[p]) for p in ("A", "B") if p in conn):
+            continue
         output = conn["Y"]
         del net.cells[name]
         net.anyseq(output)
@@ -332,7 +341,7 @@ def gate_model(netlist, found, under, new_gates, held, scope, config, abstract, 
     if scope.get("settle"):
         settle_invariants(net, under, held, scope["settle"], thresholds or {})
     if abstract:
-        abstract_arithmetic(net, abstract)
+        abstract_arithmetic(net, abstract, scope.get("abstract_keeps_constants", False))
     net.drop_outputs()
     return net, written
 
