@@ -328,7 +328,7 @@ signoff-runs:
 signoff-checks:
 	$(MAKE) --no-print-directory -k released-layouts frozen-checks eco-checks antenna-strict rev2-checks rev2-probes power-sources \
 		rev3-checks rev3-macro-clocks rev3-macro-clock-probe rev3-tree-probe rev3-proofs rev3-rtl-equiv rev3-proof-probes \
-		rev3-trace signoff-figure-probes
+		proof-open-probe rev3-trace signoff-figure-probes
 
 # the released levels rebuild byte for byte: each routed DEF against its
 # SHA-256 from the release run, recorded with that run's sign-off figures

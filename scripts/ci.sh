@@ -82,7 +82,7 @@ function_runs() {
 proofs() {
   step proofs rev3-proofs make rev3-proofs
   step proofs rev3-rtl-equiv make rev3-rtl-equiv
-  step proofs rev3-proof-probes make rev3-proof-probes
+  step proofs rev3-proof-probes make rev3-proof-probes proof-open-probe
   step proofs rev3-trace make rev3-trace -o build/rev2/src/applied -o build/rev3/src/applied
 }
 
