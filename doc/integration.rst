@@ -273,10 +273,13 @@ supply pins, meet the top's TopMetal2 straps by vias only.
 The static IR-drop limit of 3% per rail is shared between the levels, since
 their drops add. The table gives the drop and the power on the workload of
 each sign-off configuration from its run in the release 1.2 sign-off
-(run record "Release 1.2 sign-off from a clean checkout"), rounded. ``make
-signoff-figures``, the last step of ``make signoff``, holds each figure to the
-report of that run within half a unit of its last digit, and fails on a
-missing report, figure or row.
+(run record "Release 1.2 sign-off from a clean checkout"), and of revision
+3's two levels from their sign-offs P24 and T24 (run record "Sign-off of
+revision 3"), rounded. ``make signoff-figures``, the last step of ``make
+signoff``, holds revision 3's figures to the reports of the levels that it
+signs off and the released levels' figures to the release 1.2 record
+(``runs/release12.json``), each within half a unit of its last digit, and
+fails on a missing report, figure or row.
 
 .. list-table::
    :name: signoff-figures
@@ -312,6 +315,16 @@ missing report, figure or row.
      - 1.5% (to the partitions' pins)
      - 0.197%
      - 133.8 mW
+   * - ``sct_partition_rev3``
+     - P24
+     - 1.5%
+     - 0.0265%
+     - 7.8 mW
+   * - ``sct_top_rev3``
+     - T24
+     - 1.5% (to the partitions' pins)
+     - 0.068%
+     - 38.8 mW
 
 A partition's power is that of one copy, and a top's includes its four
 partitions. The top's share runs from the ends of its TopMetal2 lines to the
@@ -473,6 +486,19 @@ views are rebuilt by ``make rev2`` followed by ``make handoff-rev2``.
      - 2
      - 0x53435402
      - ``FREEZE``
+   * - ``sct_partition_rev3``, ``sct_top_rev3``
+     - 3
+     - 0x53435403
+     - ``FREEZE``
+
+Revision 3 is the next base-layer revision: revision 2's function with its
+units behind clock gates of their own, built from synthesis on the updated
+kit (specification, Revision 3). Both levels are new layouts, with the
+outline, pins, pin order, macro places and spare plan of revision 1, so the
+partition's LEF pins, the top's pin order and its black box equal the
+committed files, while the netlists, GDS, Liberty, SPEF and constraints
+differ. Its views are rebuilt by ``make rev3`` followed by ``make
+handoff-rev3-levels``, and the top takes the revision-3 partition's own views.
 
 Software tells the revisions apart by ``ID``. With ``FREEZE`` set, every
 direction update that starts keeps each user's vector and reports the user
@@ -562,3 +588,8 @@ Revision 2 (from T20E, over P22E)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. include:: ../views/sct_top_rev2_figures.rst
+
+Revision 3 (T24 over P24)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: ../views/sct_top_rev3_figures.rst

@@ -1047,6 +1047,44 @@ nothing differs at a port. The SRAM clock pins stay on the ungated core
 clock, since the tree stage builds the SRAM clock lead around them, and an
 idle macro edge costs 0.25 to 0.35 pJ by the typical Liberty.
 
+Power
+-----
+
+Power is given on the workload of the bench's ``workload`` run at the
+typical corner: four slots of 86,400 core cycles at 7.8125 ns, three of them
+refined in 11,575 cycles each. The block carries three trackers a chip, so
+each milliwatt counts three times in the base station's budget. Revision 3
+must draw at least 15% less than revision 2 at both levels, every limit held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - revision 2
+     - goal
+     - revision 3
+   * - partition, one copy
+     - 23.28 mW
+     - 19.79 mW
+     - 7.76 mW
+   * - top with its four partitions
+     - 133.83 mW
+     - 113.76 mW
+     - 38.80 mW
+
+In revision 2 the clock tree and the register clock pins take 18.77 mW of
+the partition's 23.28 mW, while the partition changes state in 20.3% of the
+core cycles. A unit gated while none of its registers would change saves
+its register clock pins and the tree below its gate for its idle share of
+the cycles, less the tree that now leads to the gate. The tap power and the
+tap store are idle in 98% to 99% of the cycles, the lanes, the pass control
+and the ring in 81% to 84%, and the covariance update, direction tracker and
+channel output in 97% to 99%. Revision 3's figures are sign-off's (run record "Sign-off
+of revision 3"), and run record "Power on the workload" gives the breakdown
+by unit and class of both revisions. What remains is mostly the lanes and
+ring banks, which run through every pass, the SRAMs' own power (1.82 mW a
+partition) and register data.
+
 RTL freeze
 ----------
 

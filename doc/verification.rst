@@ -876,6 +876,21 @@ in ``signoff/pending``.
 Missing and weak checks
 ~~~~~~~~~~~~~~~~~~~~~~~
 
+- The top's RTL equivalence with revision 2 ends undecided: its rising-edge
+  check of ``u_dir_track`` reaches its 600 s limit, since the covariance
+  update's gate proof gained invariants that tie the direction tracker's
+  read request and entry to its idle state, which the equivalence assumes.
+  Every other check of the top passes, and the partition's passes. The part
+  stands in ``formal/open.txt``, which ``make rev3-rtl-equiv`` reads, and
+  the register traces of all locked runs (``make rev3-trace``) stand in for
+  it meanwhile.
+- To decide the covariance update's gate proof, its three wrappers'
+  ``wdata_fall`` registers are taken as held: after a reset asserted while
+  the unit's gate is closed, revision 3 copies the cleared write word one
+  cycle later than revision 2, while the macro is not enabled. This was
+  found by the induction and read from the RTL, not traced from reset.
+- The direction tracker's gate proof takes about 25 minutes, the longest
+  step of CI.
 - A gate held open by a fault is seen only by the gate proofs' probes and by
   power, never by a bench run.
 - The gate proofs assume the environment: a reset of at least 16 cycles,

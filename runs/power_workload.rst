@@ -258,3 +258,58 @@ activity that sign-off computes, and the partition's units were measured in
 the top bench only. The ring's ``bypass`` registers never changed in the
 workload. The cycles in which the tap store changes outside its status and
 the reset were not traced.
+
+Revision 3 against revision 2
+-----------------------------
+
+Revision 3 answers causes 1 to 4 with a clock gate per unit and registers
+that load only with their valid (specification, Revision 3). The same
+breakdown of its sign-off runs, P24 (partition, 2026-12-26 from 10:18 UTC)
+and T24 (top over P24, from 12:16 UTC), against P22E and T20R2, in mW. The
+partition's own 1.12 mW less in the clock tree before any gate came from
+synthesis on the updated kit alone (run record "Revision 3's levels in the
+flow", P23).
+
+==============  ======  =====
+partition unit  P22E    P24
+==============  ======  =====
+g_lane           5.132  2.864
+u_ring0 to 2     5.214  2.355
+u_delay_line     0.741  0.742
+u_ctrl           1.985  0.548
+(shared tree)    2.362  0.322
+(level)          0.595  0.324
+u_ring           0.747  0.289
+u_tapstore       1.252  0.195
+u_tap_power      3.401  0.059
+u_tap_store      1.848  0.059
+total           23.278  7.759
+==============  ======  =====
+
+By class, the partition's tree above the gates fell from 6.953 to 0.668 mW
+and the register clock pins from 11.396 to 1.781 mW, while register data
+(1.628 to 1.564 mW), logic (1.053 to 1.031 mW) and the macros (1.826 to
+1.817 mW) stayed. The lanes and ring banks now take most of what is left,
+since they run through every pass.
+
+=================  =======  ======
+top unit           T20R2    T24
+=================  =======  ======
+u_part0 to 3        93.243  31.225
+u_code_gen           3.030   1.664
+u_cov_update        11.823   1.198
+(shared tree)        5.123   1.154
+u_ahb_slave          0.866   1.014
+u_sample_dist        1.154   1.007
+u_link_fifo          3.126   0.811
+u_dir_track          7.844   0.403
+u_chan_out           7.586   0.308
+other                0.039   0.019
+total              133.833  38.804
+=================  =======  ======
+
+The top's own part fell from 40.72 to 7.58 mW. Its tree above the gates
+fell from 12.06 to 2.34 mW and its register clock pins from 21.56 to 1.87
+mW. The fabric slave, which has no new gate, rose by 0.15 mW, which was not
+traced. Both levels are far under their goals of
+19.79 and 113.76 mW.

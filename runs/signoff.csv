@@ -119,3 +119,19 @@ sct_top_rev2,setup_slack_ns,0.170866
 sct_top_rev2,synth_cells,56951
 sct_top_rev2,timed_endpoints,53618
 sct_top_rev2,wire_length_um,4.71653e+06
+sct_top_rev3,bench_refine_cycles,11575
+sct_top_rev3,bench_refine_passes,16
+sct_top_rev3,cell_area_um2,1.42854e+06
+sct_top_rev3,core_area_um2,9.05286e+06
+sct_top_rev3,die_area_um2,9.42952e+06
+sct_top_rev3,excepted_endpoints,1912
+sct_top_rev3,exceptions,16
+sct_top_rev3,hold_slack_ns,0.085118
+sct_top_rev3,max_delays_ns,7.8
+sct_top_rev3,period_ns,7.8125
+sct_top_rev3,power_mw,38.8042
+sct_top_rev3,refine_cycles_per_pass,723.438
+sct_top_rev3,setup_slack_ns,0.13124
+sct_top_rev3,synth_cells,58490
+sct_top_rev3,timed_endpoints,53723
+sct_top_rev3,wire_length_um,4.90105e+06

@@ -1,0 +1,108 @@
+Sign-off of revision 3 (P24, T23, T24)
+======================================
+
+Both revision-3 levels were signed off with ``--record`` in the working
+tree, one at a time, on 2026-12-26: P24, the partition of 67a80f2 with the
+flow of 64be0c9, from 10:18 to 10:33 UTC, and the top over it twice, T23 (RTL
+of 4651538) from 10:33 to 11:50 UTC and T24 (RTL of eedb1da) from 12:16 to
+13:42 UTC. These are not the release runs: release 1.3 needs one clean ``make
+signoff``, which has not run.
+
+Sign-off
+--------
+
+::
+
+  SIGNOFF OPEN sct_partition_rev3 (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF FAIL sct_top_rev3 (not signed off): 29 passed; failed: rtl; open: levels; not applicable: frozen, faults, record
+  SIGNOFF FAIL sct_top_rev3 (not signed off): 30 passed; failed: levels; not applicable: frozen, faults, record
+
+The partition ends open on ``mutants:all`` alone, 25 of 30 against 85%
+(doc/verification.rst, Revision 3), listed in ``signoff/pending``. The top's
+levels check reads the partition's report and takes it as open.
+
+T23's rtl check could not read the RTL::
+
+  error run read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+
+The link FIFO's three input stages, written from three gated clocks, left
+their array a memory with three write clocks, which sign-off's reader keeps
+as a memory cell. In eedb1da the stages share one gate and one process and
+each still loads only with its valid, and T24's rtl check passed. T24's
+levels check then failed::
+
+  fail sct_partition: build/signoff/sct_partition_rev3/report.json says OPEN, but changed since: rev3/rtl/sct_link_fifo.sv
+
+since the partition's design description lists the whole RTL, for its bench.
+The partition's layout did not change, and its sign-off was run again after
+T24. The top was not signed off again after that.
+
+T24's report, as printed::
+
+  PASS  slack        42 of 42 items passed
+  PASS  power        5 of 5 items passed, 733 s
+  PASS  mutants      2 of 2 items passed, 892 s
+  PASS  rtl          7 of 7 items passed, 997 s
+  PASS  ir           2 of 2 items passed, 1148 s
+  PASS  lvs          12 of 12 items passed, 1333 s
+  PASS  drc          3 of 3 items passed, 5122 s
+  FAIL  levels       0 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P22E
+     - P24
+     - T20R2
+     - T24
+   * - placed cells
+     - 24,082
+     - 24,358
+     - 71,343
+     - 74,184
+   * - setup, hold slack (ns)
+     - 0.057, 0.073
+     - 0.049, 0.094
+     - 0.171, 0.068
+     - 0.131, 0.085
+   * - power on the workload (mW)
+     - 23.28
+     - 7.76
+     - 133.83
+     - 38.80
+   * - clock, sequential, combinational, macro (mW)
+     - 7.37, 13.02, 1.05, 1.83
+     - 1.57, 3.34, 1.03, 1.82
+     - 14.59, 24.74, 1.10, 93.40
+     - 3.40, 2.76, 1.31, 31.33
+   * - workload energy (nJ)
+     - 48,484
+     - 16,162
+     - 278,756
+     - 80,823
+   * - static IR drop
+     - 0.101%
+     - 0.0265%
+     - 0.197%
+     - 0.068%
+   * - mutants, all and control
+     - 29 of 30, 18 of 20
+     - 25 of 30, 17 of 20
+     - 25 of 30, 17 of 20
+     - 27 of 30, 16 of 20
+   * - flat core clock skew, slow and fast (ns)
+     -
+     -
+     - 0.622, 0.311
+     - 0.617, 0.245
+
+The P22E and T20R2 figures are from the release 1.2 run. T24's flat figures
+come from ``make rev3-checks`` on the same layouts (flat func setup 0.051 ns,
+hold 0.089 ns, shift setup 3.498 ns), and the strict antenna deck found no
+item on T23's GDS. Each DRC report notes "density was not checked", as for
+the released levels.
