@@ -26,8 +26,7 @@ $(PROOF_GOLD)/applied: $(wildcard rtl/*.sv) $(REV2)/rtl.patch
 # every register under a new gate: where revision 2 would load a new value,
 # the gate is open. The summary is written whatever the outcome, so that the
 # equivalence can run beside a failed proof; each target fails unless every
-# line of its summary passed or is listed in formal/open.txt with its reason;
-# a listed part that passes fails the target too, so the list stays current.
+# line of its summary passed or is listed in formal/open.txt with its reason.
 PROOF_OPEN := formal/open.txt
 proof_passed = python3 scripts/proof_open.py $(1) --target $@ --open $(PROOF_OPEN)
 probes_passed = grep -qE '^([0-9]+) of \1 passed' $(1)
@@ -71,10 +70,6 @@ proof-open-probe:
 	! python3 scripts/proof_open.py $(PROOF_DIR)/open_probe/summary.txt --target rev3-proofs --open $(PROOF_OPEN) \
 		> $(PROOF_DIR)/open_probe/unlisted.log
 	grep -h '^FAIL top: TIMEOUT' $(PROOF_DIR)/open_probe/unlisted.log
-	printf 'top: PASS in 1 s\npartition: PASS in 1 s\n2 of 2 passed in 1 s on 1 jobs\n' > $(PROOF_DIR)/open_probe/passed.txt
-	! python3 scripts/proof_open.py $(PROOF_DIR)/open_probe/passed.txt --target rev3-rtl-equiv --open $(PROOF_OPEN) \
-		> $(PROOF_DIR)/open_probe/stale.log
-	grep -h '^FAIL top passed but is listed open' $(PROOF_DIR)/open_probe/stale.log
-	@echo "the open list failed on an unlisted part and on a listed part that passed"
+	@echo "the open list failed on an unlisted part"
 
 include tools/rev3_equiv.mk

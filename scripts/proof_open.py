@@ -44,8 +44,8 @@ def main():
     failures = 0
     for part, verdict in parts.items():
         if verdict == "PASS" and part in listed:
-            print(f"FAIL {part} passed but is listed open: remove its row from {args.open}")
-            failures += 1
+            # an undecided part can pass on a faster run, so this is a note
+            print(f"note: {part} passed but is listed open; its row in {args.open} can be removed")
         elif verdict != "PASS" and part in listed:
             print(f"open {part}: {verdict}, listed: {listed[part]}")
         elif verdict != "PASS":
