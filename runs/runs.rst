@@ -677,6 +677,17 @@ of the partition's routed run of their time.
      - 3.88, 0.64 (flat)
      - 73,018
      - rev3_levels
+   * - T24
+     - top
+     - revision 3, link FIFO stages on one gate
+     - 0.084
+     - 0
+     - 0.089
+     - 3
+     - 0
+     - 3.79, 0.62 (flat)
+     - 74,184
+     - signoff_rev3
 
 Cells count placed instances without fill cells. The negative WNS of P14, T8
 and T9 are the scan inputs' paths into the falling-edge SRAM input registers
