@@ -877,10 +877,11 @@ Missing and weak checks
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 - The top's RTL equivalence with revision 2 ends undecided: its rising-edge
-  check of ``u_dir_track`` reaches its 600 s limit, since the covariance
-  update's gate proof gained invariants that tie the direction tracker's
-  read request and entry to its idle state, which the equivalence assumes.
-  Every other check of the top passes, and the partition's passes. The part
+  check of ``u_dir_track`` reaches its 600 s limit. It passed in under 105 s
+  before the covariance update's gate proof was decided (706a4ca), and it
+  stays undecided with the direction tracker's new invariants left out of
+  the configuration, so the cause is not found. Every other check of the top
+  passes, and the partition's passes. The part
   stands in ``formal/open.txt``, which ``make rev3-rtl-equiv`` reads, and
   the register traces of all locked runs (``make rev3-trace``) stand in for
   it meanwhile.
