@@ -35,7 +35,13 @@ levels check then failed::
 
 since the partition's design description lists the whole RTL, for its bench.
 The partition's layout did not change, and its sign-off was run again after
-T24. The top was not signed off again after that.
+T24, from 13:43 to 13:58 UTC, with the same verdict and figures (SIGNOFF
+OPEN, 28 passed, only mutants open). The levels check of T24 alone
+(``--only levels``, 14:00 UTC) then read it as open::
+
+  OPEN  levels       0 of 1 items passed, 10 s
+
+The whole top was not signed off again after that.
 
 T24's report, as printed::
 
