@@ -56,7 +56,6 @@ module sct_ahb_slave (
   logic fabric_rst_n;
   logic core_ok;
   logic core_up;
-  logic bridge_clear_n;
 
   sct_reset_sync u_fabric_rst (
     .clk      (hclk),
@@ -70,14 +69,6 @@ module sct_ahb_slave (
     .rst_n_in (core_rst_n_raw),
     .test_mode(test_mode),
     .rst_n_out(core_ok)
-  );
-
-  // either pin clears the handshake, through one synchroniser so that the two releases cannot meet in a gate
-  sct_reset_sync u_bridge_rst (
-    .clk      (hclk),
-    .rst_n_in (hresetn_raw & core_rst_n_raw),
-    .test_mode(test_mode),
-    .rst_n_out(bridge_clear_n)
   );
 
   // The bus state machine samples the core reset as a level, so the reset copy passes one more synchroniser to lose its asynchronous assertion.
@@ -286,26 +277,29 @@ module sct_ahb_slave (
   logic [3:0]  pick;
   logic        sync_pending;
   logic        access_sent;
+  logic        bridge_open;
+  logic [3:0]  last_sent;
   logic        launch;
   logic [37:0] launch_word;
 
   sct_sync u_ack_sync (
     .clk  (hclk),
-    .rst_n(bridge_clear_n),
+    .rst_n(fabric_rst_n),
     .d    (bridge_ack),
     .q    (ack_sync)
   );
 
   assign bridge_idle = ~bridge_req & ~ack_sync;
   assign core_done = bridge_req & ack_sync & access_sent;
-  assign launch = bridge_idle & (|dirty | sync_pending | (waiting & ~access_sent));
+  assign launch = bridge_open & core_up & bridge_idle & (|dirty | sync_pending | (waiting & ~access_sent));
 
-  // copies go first, lowest word first
+  // copies go first, in turn from the word after the last one sent, so that a word written
+  // again and again cannot hold back the others
   always_comb begin
-    pick = '0;
-    for (int i = 15; i >= 0; i--) begin
-      if (dirty[i]) begin
-        pick = 4'(i);
+    pick = last_sent;
+    for (int step = 15; step >= 1; step--) begin
+      if (dirty[4'(last_sent + 4'(step))]) begin
+        pick = 4'(last_sent + 4'(step));
       end
     end
   end
@@ -320,13 +314,26 @@ module sct_ahb_slave (
     end
   end
 
-  always_ff @(posedge hclk or negedge bridge_clear_n) begin
-    if (!bridge_clear_n) begin
+  // The core reset clears this half through core_up, at an hclk edge, so that core_done and the
+  // launch never move between edges while ready and the response gate sample them.
+  always_ff @(posedge hclk or negedge fabric_rst_n) begin
+    if (!fabric_rst_n) begin
+      bridge_open <= 1'b0;
       bridge_req <= 1'b0;
       dirty <= CONFIG_WORDS;
       sync_pending <= 1'b1;
       access_sent <= 1'b0;
+      last_sent <= 4'd15;
+    end else if (!bridge_open) begin
+      bridge_open <= core_up;
+      bridge_req <= 1'b0;
+      dirty <= CONFIG_WORDS;
+      sync_pending <= 1'b1;
+      access_sent <= 1'b0;
+      last_sent <= 4'd15;
     end else begin
+      bridge_open <= core_up;
+
       if (launch) begin
         bridge_req <= 1'b1;
       end else if (ack_sync) begin
@@ -335,6 +342,7 @@ module sct_ahb_slave (
 
       if (launch && |dirty) begin
         dirty <= (dirty & ~(16'd1 << pick)) | written;
+        last_sent <= pick;
       end else begin
         dirty <= dirty | written;
       end

@@ -43,6 +43,7 @@ module sct_reg_bridge (
 
   // fabric reset seen from the core
   logic fabric_ok;
+  logic fabric_up;
   logic clear_n;
 
   sct_reset_sync u_fabric_rst (
@@ -52,7 +53,16 @@ module sct_reg_bridge (
     .rst_n_out(fabric_ok)
   );
 
-  assign clear_n = core_rst_n & fabric_ok;
+  // The fabric reset reaches the handshake one more synchroniser later, at a core edge, so that
+  // take never falls between edges under the copies and the STATUS clear that it enables.
+  sct_sync u_fabric_up (
+    .clk  (core_clk),
+    .rst_n(core_rst_n),
+    .d    (fabric_ok),
+    .q    (fabric_up)
+  );
+
+  assign clear_n = core_rst_n & fabric_up;
 
   // handshake
   logic       req_sync;
