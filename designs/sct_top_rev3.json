@@ -77,7 +77,7 @@
       "+test=case +case=threshold,levels",
       "+test=case +case=dir_restart",
       "+test=framing",
-      "+test=ahb",
+      "+test=ahb,copy_order,reset_edges",
       "+test=reset_link",
       "+test=reset_core +case=freeze +slots=5",
       "+test=reset_fabric",

@@ -139,6 +139,7 @@ module sct_tb;
   real link_drive;
   real hclk_drive;
   real watchdog_us = 1000.0;
+  string test_list [$];
   int errors = 0;
   longint unsigned cycle = 0;
   int unsigned rng_state = 32'h2545_f491;
@@ -1163,6 +1164,19 @@ module sct_tb;
     reg_expect(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF, "ID after the restart");
   endtask
 
+  // a run may chain tests, as in +test=ahb,copy_order, with all resets between them
+  function automatic void split_tests(string text);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == ",") begin
+        if (i > start) test_list.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    if (test_list.size() == 0) test_list.push_back(text);
+  endfunction
+
   function automatic void split_cases(string text);
     int start;
     start = 0;
@@ -1856,9 +1870,233 @@ module sct_tb;
     expect_clean_status("after the sweep");
   endtask
 
+  // register bridge
+
+  // Each configuration write is acknowledged to the fabric side within 104 hclk cycles: at most
+  // ten copies of up to ten cycles go first (the one under way and the nine other words), then
+  // its own, acknowledged four cycles after its launch. A core-register access waits at most
+  // ACCESS_LIMIT cycles behind eleven copies, and ACCESS_ALONE_LIMIT cycles on an idle bridge.
+  localparam int ACCESS_ALONE_LIMIT = 6;
+  localparam int ACCESS_LIMIT = 116;
+
+  bind sct_ahb_slave sct_tb_edge_check u_done_check (.clk(hclk), .rst_n(fabric_rst_n), .signal(core_done));
+  bind sct_reg_bridge sct_tb_edge_check u_take_check (.clk(core_clk), .rst_n(core_rst_n), .signal(take));
+  bind sct_ahb_slave sct_tb_copy_check #(.LIMIT(104)) u_copy_check (
+    .clk(hclk), .rst_n(fabric_rst_n), .up(core_up), .written(written), .launch(launch), .dirty(dirty),
+    .pick(pick), .ack(ack_sync));
+  bind sct_ahb_slave sct_tb_irq_check #(.LIMIT(2)) u_irq_check (
+    .clk(hclk), .rst_n(fabric_rst_n), .level(irq_level), .irq(ahb_irq));
+
+  // writes one configuration register again and again from chip 100 to chip 519 of a link slot,
+  // with the given idle cycles between writes, and MIDAMBLE2 once at chip 160
+  task automatic rewrite_config(int slot, logic [11:0] address, logic [31:0] value, int idle, logic [31:0] midamble);
+    int gap;
+    int writes;
+    bit midamble_due;
+    bit data_due;
+    logic [31:0] data;
+    ahb_acquire();
+    while (!link_past(slot, 99)) @(posedge hclk);
+    #(hclk_drive);
+    gap = 0;
+    writes = 0;
+    midamble_due = 1'b1;
+    data_due = 1'b0;
+    data = '0;
+    while (!link_past(slot, 519) || data_due) begin
+      ahb_hwdata = data_due ? data : random32();
+      data_due = 1'b0;
+      if (link_past(slot, 519) || gap > 0) begin
+        if (gap > 0) gap--;
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end else begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_hwrite = 1'b1;
+        ahb_hsize = 3'd2;
+        if (midamble_due && link_past(slot, 159)) begin
+          ahb_haddr = MIDAMBLE_ADDR + 12'h8;
+          data = midamble;
+          midamble_due = 1'b0;
+        end else begin
+          ahb_haddr = address;
+          data = value;
+        end
+        data_due = 1'b1;
+        gap = idle;
+        writes++;
+      end
+      @(posedge hclk);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) fail("configuration write not taken at once");
+      #(hclk_drive);
+    end
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_lock = 1'b0;
+    if (midamble_due) fail($sformatf("MIDAMBLE2 not written in link slot %0d", slot));
+    note($sformatf("link slot %0d: 0x%03h written %0d times, %0d idle cycles apart, MIDAMBLE2 once at chip 160",
+                   slot, address, writes, idle));
+  endtask
+
+  // a STATUS read behind the given configuration writes, all back to back; returns its wait states
+  task automatic timed_status_read(int count, logic [11:0] addresses [0:9], logic [31:0] values [0:9],
+                                   output int waits, output logic [31:0] value);
+    bit data_due;
+    logic [31:0] data;
+    ahb_acquire();
+    hclk_tick();
+    data_due = 1'b0;
+    data = '0;
+    for (int i = 0; i <= count; i++) begin
+      ahb_hwdata = data_due ? data : random32();
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_hsize = 3'd2;
+      ahb_hwrite = i < count;
+      ahb_haddr = i < count ? addresses[i] : STATUS_ADDR;
+      data = i < count ? values[i] : '0;
+      data_due = i < count;
+      @(posedge hclk);
+      if (ahb_hreadyout !== 1'b1) fail("configuration write not taken at once");
+      #(hclk_drive);
+    end
+    ahb_hwdata = random32();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_read_phase = 1'b1;
+    waits = 0;
+    @(posedge hclk);
+    while (ahb_hreadyout !== 1'b1 && waits < 500) begin
+      waits++;
+      @(posedge hclk);
+    end
+    value = ahb_hrdata;
+    if (ahb_hresp !== 1'b0) fail("STATUS read behind copies ends with ERROR");
+    #(hclk_drive);
+    ahb_read_phase = 1'b0;
+    ahb_lock = 1'b0;
+  endtask
+
+  // IRQ_EN and THRESH rewritten in turn through link slots 0 to 3, each slot from the old
+  // MIDAMBLE2, which the write at chip 160 must replace before the midamble run at chip 496
+  task automatic test_copy_order();
+    int mids [0:3];
+    logic [11:0] rewritten [0:3];
+    int idle [0:3];
+    logic [31:0] old_midamble;
+    logic [11:0] addresses [0:9];
+    logic [31:0] values [0:9];
+    logic [31:0] value;
+    int waits;
+    int worst;
+    load_case(case_name);
+    link_repeat = 1'b1;
+    link_spacing = link_fast_spacing;
+    configure(1'b1);
+    old_midamble = ~cfg_mem[6];
+    reg_write(MIDAMBLE_ADDR + 12'h8, old_midamble);
+    rewritten = '{IRQ_EN_ADDR, THRESH_ADDR, IRQ_EN_ADDR, THRESH_ADDR};
+    idle = '{0, 0, 4, 8};
+    for (int k = 0; k < 4; k++) mids[k] = arm_repeat_mid(k, k, 1'b0);
+    #(4000.0);
+    link_run = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      rewrite_config(k, rewritten[k], rewritten[k] == THRESH_ADDR ? 32'h0 : irq_enable, idle[k], cfg_mem[6]);
+      wait_arm(mids[k], 100.0, $sformatf("midamble record of slot %0d", k));
+      reg_write(MIDAMBLE_ADDR + 12'h8, k < 3 ? old_midamble : cfg_mem[6]);
+    end
+    link_run = 1'b0;
+    core_wait(3000);
+    expect_clean_status("after the rewrites");
+
+    // wait states of a core-register access, alone and behind every configuration word
+    addresses = '{CTRL_ADDR, THRESH_ADDR, COV_SHIFT_ADDR, DIR_FLOOR_ADDR, SCRAMBLE_ADDR, IRQ_EN_ADDR,
+                  MIDAMBLE_ADDR, MIDAMBLE_ADDR + 12'h4, MIDAMBLE_ADDR + 12'h8, MIDAMBLE_ADDR + 12'hC};
+    values = '{32'h1, 32'h0, cfg_mem[1], cfg_mem[2], cfg_mem[3], irq_enable, cfg_mem[4], cfg_mem[5], cfg_mem[6],
+               cfg_mem[7]};
+    worst = 0;
+    for (int k = 0; k < 16; k++) begin
+      repeat (8) @(posedge hclk);
+      repeat (k) @(posedge core_clk);
+      timed_status_read(0, addresses, values, waits, value);
+      if (waits > worst) worst = waits;
+      if (value[17] !== 1'b1 || value[6:0] !== '0) fail($sformatf("STATUS read alone returns %h", value));
+    end
+    note($sformatf("STATUS read on an idle bridge: at most %0d wait states in 16 reads", worst));
+    if (worst > ACCESS_ALONE_LIMIT) fail($sformatf("STATUS read alone waits %0d cycles", worst));
+    worst = 0;
+    for (int k = 0; k < 16; k++) begin
+      repeat (k) @(posedge core_clk);
+      timed_status_read(10, addresses, values, waits, value);
+      if (waits > worst) worst = waits;
+      if (value[17] !== 1'b1 || value[6:0] !== '0) fail($sformatf("STATUS read behind copies returns %h", value));
+    end
+    note($sformatf("STATUS read behind ten configuration writes: at most %0d wait states in 16 reads", worst));
+    if (worst > ACCESS_LIMIT) fail($sformatf("STATUS read behind copies waits %0d cycles", worst));
+  endtask
+
+  // each reset asserted between edges at points half a clock period apart across a STATUS read,
+  // while the bound checks watch core_done and take
+  task automatic test_reset_edges();
+    logic [31:0] value;
+    int response;
+    int errors_seen;
+    load_case(case_name);
+    configure(1'b0);
+
+    // core reset across the fabric side's wait for the answer
+    errors_seen = 0;
+    for (int step = 0; step < 20; step++) begin
+      fork
+        begin
+          ahb_access(1'b0, STATUS_ADDR, 3'd2, '0, value, response);
+          if (response == ERROR) begin
+            errors_seen++;
+          end else if (response != OKAY || value[17] !== 1'b1 || value[6:0] !== '0) begin
+            fail($sformatf("STATUS read across a core reset %0.1f ns after its start: response %0d, word %h",
+                           1.3 + step * hclk_period / 2.0, response, value));
+          end
+        end
+        begin
+          @(posedge hclk);
+          #(1.3 + step * hclk_period / 2.0);
+          core_rst_n = 1'b0;
+        end
+      join
+      #(16 * link_period);
+      @(posedge core_clk);
+      #(0.4);
+      core_rst_n = 1'b1;
+      status_read(value);
+    end
+    note($sformatf("%0d of 20 STATUS reads across a core reset ended with ERROR, the others with the word read",
+                   errors_seen));
+
+    // fabric reset across the core side's take
+    for (int step = 0; step < 24; step++) begin
+      fork
+        ahb_access(1'b0, STATUS_ADDR, 3'd2, '0, value, response);
+        begin
+          @(posedge hclk);
+          #(1.3 + step * core_period / 2.0);
+          hresetn = 1'b0;
+        end
+      join
+      #(16 * hclk_period);
+      release_fabric();
+      repeat (2) hclk_tick();
+      reg_expect(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF, "ID after a fabric reset across a transfer");
+      status_read(value);
+      if (value[6:0] !== '0) fail($sformatf("STATUS %h after a fabric reset across a transfer", value));
+    end
+    configure(1'b0);
+  endtask
+
   // top level
 
   initial begin
+    real watchdog_total;
     real watchdog;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1880,15 +2118,24 @@ module sct_tb;
       dec_first_cycle[i] = 0;
       dec_end_cycle[i] = 0;
     end
-    case (test_name)
-      "workload": watchdog = 4500.0;
-      "stalls": watchdog = 1500.0;
-      "framing": watchdog = 1500.0;
-      "ring_sweep": watchdog = 1500.0;
-      "reset_min": watchdog = 5000.0;
-      "case": watchdog = 1200.0 * case_list.size();
-      default: watchdog = 1200.0;
-    endcase
+    split_tests(test_name);
+    watchdog_total = 0.0;
+    foreach (test_list[t]) begin
+      test_name = test_list[t];
+      case (test_name)
+        "workload": watchdog = 4500.0;
+        "stalls": watchdog = 1500.0;
+        "framing": watchdog = 1500.0;
+        "ring_sweep": watchdog = 1500.0;
+        "reset_min": watchdog = 5000.0;
+        "case": watchdog = 1200.0 * case_list.size();
+        "copy_order": watchdog = 600.0;
+        "reset_edges": watchdog = 600.0;
+        default: watchdog = 1200.0;
+      endcase
+      watchdog_total += watchdog;
+    end
+    test_name = test_list[0];
     $display("test %s, case %s, seed %0d, core period %0.4f ns, %0d lanes", test_name, case_name, seed, core_period,
              sct_pkg::LANES);
     fork
@@ -1898,8 +2145,8 @@ module sct_tb;
       ahb_driver();
       drive_link();
       begin
-        #(watchdog * 1000.0);
-        fail($sformatf("watchdog: %s still running after %0.0f us", test_name, watchdog));
+        #(watchdog_total * 1000.0);
+        fail($sformatf("watchdog: %s still running after %0.0f us", test_name, watchdog_total));
         finish_bench();
       end
     join_none
@@ -1908,28 +2155,147 @@ module sct_tb;
     end else begin
       startup();
     end
-    case (test_name)
-      "workload": test_workload();
-      "stalls": test_stalls();
-      "case": begin
-        foreach (case_list[k]) begin
-          case_name = case_list[k];
-          if (k > 0) restart_all();
-          test_natural(0);
+    foreach (test_list[t]) begin
+      test_name = test_list[t];
+      if (t > 0) restart_all();
+      case (test_name)
+        "workload": test_workload();
+        "stalls": test_stalls();
+        "case": begin
+          foreach (case_list[k]) begin
+            case_name = case_list[k];
+            if (k > 0) restart_all();
+            test_natural(0);
+          end
         end
-      end
-      "framing": test_framing();
-      "ahb": test_ahb();
-      "reset_link": test_reset_link();
-      "reset_core": test_reset_core();
-      "reset_fabric": test_reset_fabric();
-      "reset_min": test_reset_min();
-      "ring_sweep": test_ring_sweep();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+        "framing": test_framing();
+        "ahb": test_ahb();
+        "reset_link": test_reset_link();
+        "reset_core": test_reset_core();
+        "reset_fabric": test_reset_fabric();
+        "reset_min": test_reset_min();
+        "ring_sweep": test_ring_sweep();
+        "copy_order": test_copy_order();
+        "reset_edges": test_reset_edges();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
     note($sformatf("%0d records checked, %0d decision words taken, %0d chips sent", records_seen, jd_accepted,
                    link_chips_sent));
     finish_bench();
   end
+
+endmodule
+
+// bound into the register bridge: a handshake term moves only at an edge of its own clock, or
+// while its own domain's reset clears it together with the registers that it feeds
+module sct_tb_edge_check (
+  input logic clk,
+  input logic rst_n,
+  input logic signal
+);
+
+  realtime edge_time = -1.0;
+
+  always @(posedge clk) edge_time = $realtime;
+
+  always @(signal) begin
+    if ($realtime > 0.0 && rst_n === 1'b1 && $realtime != edge_time) begin
+      sct_tb.fail($sformatf("%m: changed to %b between edges of its clock", signal));
+    end
+  end
+
+endmodule
+
+// bound into the fabric half: hclk cycles from each configuration write to the acknowledge of
+// the copy that carries it
+module sct_tb_copy_check #(
+  parameter int LIMIT = 0
+) (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        up,
+  input logic [15:0] written,
+  input logic        launch,
+  input logic [15:0] dirty,
+  input logic [3:0]  pick,
+  input logic        ack
+);
+
+  longint unsigned cycle = 0;
+  longint unsigned since [16];
+  longint unsigned carried_since = 0;
+  longint unsigned worst = 0;
+  int carried = -1;
+
+  initial foreach (since[i]) since[i] = 0;
+
+  // each write is carried by the first launch of its word at a later edge
+  always @(posedge clk) begin
+    cycle++;
+    if (rst_n !== 1'b1 || up !== 1'b1) begin
+      foreach (since[i]) since[i] = 0;
+      carried = -1;
+    end else begin
+      if (ack && carried >= 0) begin
+        if (cycle - 1 - carried_since > worst) worst = cycle - 1 - carried_since;
+        if (cycle - 1 - carried_since > LIMIT) begin
+          sct_tb.fail($sformatf("%m: configuration word %0d acknowledged %0d hclk cycles after its write", carried,
+                                cycle - 1 - carried_since));
+        end
+        carried = -1;
+      end
+      if (launch && |dirty && since[pick] != 0) begin
+        carried = int'(pick);
+        carried_since = since[pick];
+        since[pick] = 0;
+      end
+      foreach (since[i]) begin
+        if (written[i] && since[i] == 0) since[i] = cycle;
+      end
+    end
+  end
+
+  final $display("note: configuration copies acknowledged at most %0d hclk cycles after their write", worst);
+
+endmodule
+
+// bound into the fabric half: hclk edges from a rise of the interrupt level to ahb_irq
+module sct_tb_irq_check #(
+  parameter int LIMIT = 0
+) (
+  input logic clk,
+  input logic rst_n,
+  input logic level,
+  input logic irq
+);
+
+  int edges = -1;
+  int worst = 0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      edges = -1;
+    end else if (edges >= 0) begin
+      edges++;
+      if (edges > LIMIT) begin
+        sct_tb.fail($sformatf("%m: ahb_irq still low %0d hclk edges after the interrupt level rose", edges));
+        edges = -1;
+      end
+    end
+  end
+
+  always @(posedge level) begin
+    if (irq !== 1'b1) edges = 0;
+  end
+
+  always @(negedge level) edges = -1;
+
+  always @(posedge irq) begin
+    if (edges > worst) worst = edges;
+    edges = -1;
+  end
+
+  final $display("note: ahb_irq rose at most %0d hclk edges after the interrupt level", worst);
 
 endmodule
