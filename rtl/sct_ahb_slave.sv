@@ -435,4 +435,50 @@ module sct_ahb_slave (
     .slot_ref     (slot_ref)
   );
 
+`ifndef SYNTHESIS
+  // a register starts unknown: checks begin only after a reset has been seen
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge hclk or negedge fabric_rst_n) begin
+    if (!fabric_rst_n) begin
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // core_done moves only at a rising hclk edge, but for the fabric reset, which clears ready with it
+  realtime hclk_edge = 0.0;
+
+  always @(posedge hclk) hclk_edge = $realtime;
+
+  always @(core_done) begin
+    if (checks_on && fabric_rst_n) begin
+      a_done_at_edge: assert ($realtime == hclk_edge);
+    end
+  end
+
+  // A written word is sent within ten transfers of up to ten cycles: the one under way and the
+  // nine other words go first. copy_wait counts the edges since its oldest write not yet sent.
+  int copy_wait [16];
+
+  always @(posedge hclk) begin
+    for (int i = 0; i < 16; i++) begin
+      if (!checks_on || !fabric_rst_n || !bridge_open) begin
+        copy_wait[i] = 0;
+      end else begin
+        if (copy_wait[i] > 0 && launch && |dirty && pick == 4'(i)) begin
+          copy_wait[i] = 0;
+        end else if (copy_wait[i] > 0 && copy_wait[i] <= 100) begin
+          copy_wait[i]++;
+          a_copy_sent: assert (copy_wait[i] <= 100);
+        end
+        if (written[i] && copy_wait[i] == 0) begin
+          copy_wait[i] = 1;
+        end
+      end
+    end
+  end
+`endif
+
 endmodule

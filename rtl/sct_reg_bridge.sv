@@ -220,4 +220,28 @@ module sct_reg_bridge (
     end
   end
 
+`ifndef SYNTHESIS
+  // a register starts unknown: checks begin only after a reset has been seen
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // take moves only at a rising core edge, but for the core reset, which clears what it enables
+  realtime core_edge = 0.0;
+
+  always @(posedge core_clk) core_edge = $realtime;
+
+  always @(take) begin
+    if (checks_on && core_rst_n) begin
+      a_take_at_edge: assert ($realtime == core_edge);
+    end
+  end
+`endif
+
 endmodule

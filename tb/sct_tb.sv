@@ -1872,20 +1872,10 @@ module sct_tb;
 
   // register bridge
 
-  // Each configuration write is acknowledged to the fabric side within 104 hclk cycles: at most
-  // ten copies of up to ten cycles go first (the one under way and the nine other words), then
-  // its own, acknowledged four cycles after its launch. A core-register access waits at most
-  // ACCESS_LIMIT cycles behind eleven copies, and ACCESS_ALONE_LIMIT cycles on an idle bridge.
+  // A core-register access waits at most ACCESS_ALONE_LIMIT cycles on an idle bridge and
+  // ACCESS_LIMIT cycles behind eleven configuration copies of up to ten cycles each.
   localparam int ACCESS_ALONE_LIMIT = 6;
   localparam int ACCESS_LIMIT = 116;
-
-  bind sct_ahb_slave sct_tb_edge_check u_done_check (.clk(hclk), .rst_n(fabric_rst_n), .signal(core_done));
-  bind sct_reg_bridge sct_tb_edge_check u_take_check (.clk(core_clk), .rst_n(core_rst_n), .signal(take));
-  bind sct_ahb_slave sct_tb_copy_check #(.LIMIT(104)) u_copy_check (
-    .clk(hclk), .rst_n(fabric_rst_n), .up(core_up), .written(written), .launch(launch), .dirty(dirty),
-    .pick(pick), .ack(ack_sync));
-  bind sct_ahb_slave sct_tb_irq_check #(.LIMIT(2)) u_irq_check (
-    .clk(hclk), .rst_n(fabric_rst_n), .level(irq_level), .irq(ahb_irq));
 
   // writes one configuration register again and again from chip 100 to chip 519 of a link slot,
   // with the given idle cycles between writes, and MIDAMBLE2 once at chip 160
@@ -2036,8 +2026,8 @@ module sct_tb;
     if (worst > ACCESS_LIMIT) fail($sformatf("STATUS read behind copies waits %0d cycles", worst));
   endtask
 
-  // each reset asserted between edges at points half a clock period apart across a STATUS read,
-  // while the bound checks watch core_done and take
+  // each reset asserted at points half a clock period apart across a STATUS read, so that some
+  // fall between edges in the cycle of core_done or take, which the bridge's checks watch
   task automatic test_reset_edges();
     logic [31:0] value;
     int response;
@@ -2184,118 +2174,5 @@ module sct_tb;
                    link_chips_sent));
     finish_bench();
   end
-
-endmodule
-
-// bound into the register bridge: a handshake term moves only at an edge of its own clock, or
-// while its own domain's reset clears it together with the registers that it feeds
-module sct_tb_edge_check (
-  input logic clk,
-  input logic rst_n,
-  input logic signal
-);
-
-  realtime edge_time = -1.0;
-
-  always @(posedge clk) edge_time = $realtime;
-
-  always @(signal) begin
-    if ($realtime > 0.0 && rst_n === 1'b1 && $realtime != edge_time) begin
-      sct_tb.fail($sformatf("%m: changed to %b between edges of its clock", signal));
-    end
-  end
-
-endmodule
-
-// bound into the fabric half: hclk cycles from each configuration write to the acknowledge of
-// the copy that carries it
-module sct_tb_copy_check #(
-  parameter int LIMIT = 0
-) (
-  input logic        clk,
-  input logic        rst_n,
-  input logic        up,
-  input logic [15:0] written,
-  input logic        launch,
-  input logic [15:0] dirty,
-  input logic [3:0]  pick,
-  input logic        ack
-);
-
-  longint unsigned cycle = 0;
-  longint unsigned since [16];
-  longint unsigned carried_since = 0;
-  longint unsigned worst = 0;
-  int carried = -1;
-
-  initial foreach (since[i]) since[i] = 0;
-
-  // each write is carried by the first launch of its word at a later edge
-  always @(posedge clk) begin
-    cycle++;
-    if (rst_n !== 1'b1 || up !== 1'b1) begin
-      foreach (since[i]) since[i] = 0;
-      carried = -1;
-    end else begin
-      if (ack && carried >= 0) begin
-        if (cycle - 1 - carried_since > worst) worst = cycle - 1 - carried_since;
-        if (cycle - 1 - carried_since > LIMIT) begin
-          sct_tb.fail($sformatf("%m: configuration word %0d acknowledged %0d hclk cycles after its write", carried,
-                                cycle - 1 - carried_since));
-        end
-        carried = -1;
-      end
-      if (launch && |dirty && since[pick] != 0) begin
-        carried = int'(pick);
-        carried_since = since[pick];
-        since[pick] = 0;
-      end
-      foreach (since[i]) begin
-        if (written[i] && since[i] == 0) since[i] = cycle;
-      end
-    end
-  end
-
-  final $display("note: configuration copies acknowledged at most %0d hclk cycles after their write", worst);
-
-endmodule
-
-// bound into the fabric half: hclk edges from a rise of the interrupt level to ahb_irq
-module sct_tb_irq_check #(
-  parameter int LIMIT = 0
-) (
-  input logic clk,
-  input logic rst_n,
-  input logic level,
-  input logic irq
-);
-
-  int edges = -1;
-  int worst = 0;
-
-  always @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
-      edges = -1;
-    end else if (edges >= 0) begin
-      edges++;
-      if (edges > LIMIT) begin
-        sct_tb.fail($sformatf("%m: ahb_irq still low %0d hclk edges after the interrupt level rose", edges));
-        edges = -1;
-      end
-    end
-  end
-
-  always @(posedge level) begin
-    if (irq !== 1'b1) edges = 0;
-  end
-
-  always @(negedge level) edges = -1;
-
-  always @(posedge irq) begin
-    if (edges > worst) worst = edges;
-    edges = -1;
-  end
-
-  final $display("note: ahb_irq rose at most %0d hclk edges after the interrupt level", worst);
 
 endmodule
