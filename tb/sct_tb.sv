@@ -1872,10 +1872,11 @@ module sct_tb;
 
   // register bridge
 
-  // A core-register access waits at most ACCESS_ALONE_LIMIT cycles on an idle bridge and
-  // ACCESS_LIMIT cycles behind eleven configuration copies of up to ten cycles each.
+  // A core-register access waits at most ACCESS_ALONE_LIMIT cycles on an idle bridge, and
+  // ACCESS_LIMIT cycles behind the copy under way and all ten configuration words, each of up
+  // to ten cycles.
   localparam int ACCESS_ALONE_LIMIT = 6;
-  localparam int ACCESS_LIMIT = 116;
+  localparam int ACCESS_LIMIT = 115;
 
   // writes one configuration register again and again from chip 100 to chip 519 of a link slot,
   // with the given idle cycles between writes, and MIDAMBLE2 once at chip 160
