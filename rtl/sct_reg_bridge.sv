@@ -42,6 +42,7 @@ module sct_reg_bridge (
 
   // fabric reset seen from the core
   logic fabric_ok;
+  logic fabric_up;
   logic clear_n;
 
   sct_reset_sync u_fabric_rst (
@@ -51,7 +52,16 @@ module sct_reg_bridge (
     .rst_n_out(fabric_ok)
   );
 
-  assign clear_n = core_rst_n & fabric_ok;
+  // The fabric reset reaches the handshake one more synchroniser later, at a core edge, so that
+  // take never falls between edges under the copies and the STATUS clear that it enables.
+  sct_sync u_fabric_up (
+    .clk  (core_clk),
+    .rst_n(core_rst_n),
+    .d    (fabric_ok),
+    .q    (fabric_up)
+  );
+
+  assign clear_n = core_rst_n & fabric_up;
 
   // handshake
   logic       req_sync;
@@ -209,5 +219,29 @@ module sct_reg_bridge (
       bridge_rdata <= {slot_ref, slot_mid};
     end
   end
+
+`ifndef SYNTHESIS
+  // a register starts unknown: checks begin only after a reset has been seen
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // take moves only at a rising core edge, but for the core reset, which clears what it enables
+  realtime core_edge = 0.0;
+
+  always @(posedge core_clk) core_edge = $realtime;
+
+  always @(take) begin
+    if (checks_on && core_rst_n) begin
+      a_take_at_edge: assert ($realtime == core_edge);
+    end
+  end
+`endif
 
 endmodule
