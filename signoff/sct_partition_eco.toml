@@ -41,6 +41,17 @@ sdc = ["constraints/sct_partition.func.sdc"]
 name = "shift"
 sdc = ["constraints/sct_partition.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/sct_partition.capture.sdc"]
+
+# mode capture runs the tester's clock, as shift does
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
 # Every port is registered next to its pin on both sides of the boundary. The top's side (clock to output, a short
 # wire, a pin buffer and up to 0.7 ns of skew between the levels) takes about 1.5 ns, so each side is given 40% of
 # the period, about twice that. In shift the top's own pins take a quarter of the period and its wires reach every
@@ -54,6 +65,12 @@ output_pct = [0.0, 40.0]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 

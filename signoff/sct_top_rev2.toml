@@ -64,6 +64,24 @@ sdc = ["constraints/sct_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/sct_top.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/sct_top.capture.sdc"]
+
+# mode capture runs all three clocks at the tester's period, as shift does,
+# and gives every pin, scan_en among them, a quarter of it
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
 # kit memories
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -106,7 +124,7 @@ reason = "each reset is asserted asynchronously and released through a two-flop 
 [[crossing]]
 scheme = "static"
 from = ["scan_en"]
-reason = "scan_en is low throughout functional operation and changes only while the tester holds the clocks; it is timed on the core clock and bounded into the link and fabric domains like a crossing"
+reason = "scan_en is low throughout functional operation and moves only in test, between shift and capture; mode capture times it at the tester's 40 ns period from its pin to every scan flop and clock gate, against the clock of each one's own domain"
 
 # sample-link FIFO
 [[crossing]]
