@@ -327,7 +327,7 @@ signoff-runs:
 
 signoff-checks:
 	$(MAKE) --no-print-directory -k released-layouts frozen-checks eco-checks antenna-strict rev2-checks rev2-probes power-sources \
-		rev3-checks rev3-macro-clocks rev3-macro-clock-probe rev3-tree-probe rev3-proofs rev3-rtl-equiv rev3-proof-probes \
+		rev3-checks rev3-macro-clocks rev3-macro-clock-probe rev3-tree-probe rev3-scan-enable-probe rev3-proofs rev3-rtl-equiv rev3-proof-probes \
 		proof-open-probe rev3-trace signoff-figure-probes
 
 # the released levels rebuild byte for byte: each routed DEF against its
@@ -430,9 +430,11 @@ top-reset-check:
 
 # flat timing of both routed levels, with the partitions as modules of the top,
 # one session of one thread for each corner and mode, four side by side. A
-# session that fails leaves no report, which the check then names.
+# session that fails leaves no report, which the check then names. Mode
+# capture, which leaves scan_en free, must time it to every check it reaches.
 FLAT_DIR := $(CHECK_DIR)/flat
-FLAT_REPORTS := $(foreach run,slow_func slow_shift fast_func fast_shift,$(FLAT_DIR)/$(run).rpt)
+FLAT_RUNS := slow_func slow_shift slow_capture fast_func fast_shift fast_capture
+FLAT_REPORTS := $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).rpt)
 FLAT_LIBS_slow := $(SLOW_LIB) $(call macro_libs,$(SRAMS),_slow_1p08V_125C.lib)
 FLAT_LIBS_fast := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(call macro_libs,$(SRAMS),_fast_1p32V_m55C.lib)
 flat_word = $(word $(1),$(subst _, ,$*))
@@ -440,7 +442,7 @@ flat_word = $(word $(1),$(subst _, ,$*))
 .PHONY: flat-timing flat-reports
 flat-timing:
 	-$(MAKE) --no-print-directory -k -j 4 flat-reports
-	python3 scripts/check_flat.py $(FLAT_REPORTS)
+	python3 scripts/check_flat.py --level $(notdir $(TOP_DIR)) $(FLAT_REPORTS)
 
 flat-reports: $(FLAT_REPORTS)
 

@@ -58,6 +58,34 @@ puts $report [format "setup_tns %.3f" [sta::total_negative_slack -max]]
 puts $report [format "hold_wns %.3f" [sta::worst_slack -min]]
 puts $report [format "hold_tns %.3f" [sta::total_negative_slack -min]]
 
+# scan_en: every check that it reaches by any arc, against those that a path
+# from the pin times; where the mode holds it by case analysis none is timed.
+# Path ends last only until the next search, so the worst are kept as pins.
+set scan_enable [get_ports scan_en]
+set reached [get_fanout -from $scan_enable -flat -endpoints_only -trace_arcs all]
+set kinds [dict create]
+foreach pin $reached {
+  dict incr kinds [get_property [$pin instance] ref_name]/[get_property $pin lib_pin_name]
+}
+foreach {kind delay} {setup max hold min} {
+  set ends [find_timing_paths -from $scan_enable -path_delay $delay -group_path_count [expr {[llength $reached] + 1}] \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+  set timed [dict create]
+  foreach end $ends {
+    dict set timed [get_full_name [get_property $end endpoint]] 1
+  }
+  set worst [expr {[llength $ends] ? [format %.3f [get_property [lindex $ends 0] slack]] : "none"}]
+  puts $report [format "scan_en_%s reached %d timed %d worst %s" $kind [llength $reached] [dict size $timed] $worst]
+  foreach end [lrange $ends 0 2] {
+    puts $report [format "scan_en_path_%s %.3f %s" $kind [get_property $end slack] \
+      [get_full_name [get_property $end endpoint]]]
+  }
+  set scan_enable_worst($kind) [lmap end [lrange $ends 0 0] { get_property $end endpoint }]
+}
+dict for {kind count} $kinds {
+  puts $report "scan_en_kind $kind $count"
+}
+
 with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
 set count 0
 regexp {There are (\d+) unconstrained endpoints} $unconstrained -> count
@@ -215,6 +243,17 @@ foreach {kind delay} {setup max hold min} {
   foreach end [lrange $ends 0 4] {
     with_output_to_variable text {
       report_checks -path_delay $delay -from [get_property $end startpoint] -to [get_property $end endpoint] \
+        -format full_clock_expanded -fields {slew capacitance fanout} -digits 3
+    }
+    puts $report $text
+  }
+}
+
+foreach {kind delay} {setup max hold min} {
+  foreach endpoint $scan_enable_worst($kind) {
+    puts $report "\n# worst $kind path from scan_en"
+    with_output_to_variable text {
+      report_checks -path_delay $delay -from $scan_enable -to $endpoint \
         -format full_clock_expanded -fields {slew capacitance fanout} -digits 3
     }
     puts $report $text

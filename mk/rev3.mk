@@ -291,7 +291,7 @@ rev3-reset-check:
 	$(REV3_RESET) --top $(TOP) --expect-id $(REV3_ID) --netlist $(REV3_TOP_DIR)/results/6_final.v \
 		$(REV3_PART_DIR)/results/6_final.v --work $(REV3_CHECK_DIR)/$(TOP)/reset_final
 
-REV3_FLAT_REPORTS := $(foreach run,slow_func slow_shift fast_func fast_shift,$(REV3_CHECK_DIR)/flat/$(run).rpt)
+REV3_FLAT_REPORTS := $(foreach run,$(FLAT_RUNS),$(REV3_CHECK_DIR)/flat/$(run).rpt)
 
 $(REV3_CHECK_DIR)/flat/%.rpt: THREADS = 1
 $(REV3_CHECK_DIR)/flat/%.rpt: $(SRAM_VIEWS) FORCE
@@ -299,7 +299,46 @@ $(REV3_CHECK_DIR)/flat/%.rpt: $(SRAM_VIEWS) FORCE
 
 rev3-flat-timing:
 	-$(MAKE) --no-print-directory -k -j 4 $(REV3_FLAT_REPORTS)
-	python3 scripts/check_flat.py $(REV3_FLAT_REPORTS)
+	python3 scripts/check_flat.py --level $(notdir $(REV3_TOP_DIR)) $(REV3_FLAT_REPORTS)
+
+# The flat check of scan_en seen to fail on two faults in copies of the
+# capture constraints: scan_en given 39 ns of the tester's 40, which no path
+# meets, and scan_en held at 1 as in shift, which leaves it timed nowhere.
+REV3_SCAN_PROBE_DIR := $(REV3_CHECK_DIR)/scan_enable_probe
+REV3_SCAN_FAULTS := late held
+
+$(REV3_SCAN_PROBE_DIR)/late/sct_top.capture.sdc: constraints/$(TOP).capture.sdc
+	@mkdir -p $(@D)
+	sed -e '/\$$scan_enable$$/s/-max \$$budget/-max 39.0/' $< > $@.new
+	test "$$(grep -c -- '-max 39.0' $@.new)" = 3
+	mv $@.new $@
+
+$(REV3_SCAN_PROBE_DIR)/held/sct_top.capture.sdc: constraints/$(TOP).capture.sdc
+	@mkdir -p $(@D)
+	sed -e '/^set_case_analysis 1 \[get_ports test_mode\]$$/a set_case_analysis 1 [get_ports scan_en]' $< > $@.new
+	test "$$(grep -c '^set_case_analysis 1 \[get_ports scan_en\]$$' $@.new)" = 1
+	mv $@.new $@
+
+$(REV3_SCAN_PROBE_DIR)/%/flat/slow_capture.rpt: THREADS = 1
+$(REV3_SCAN_PROBE_DIR)/%/flat/slow_capture.rpt: $(REV3_SCAN_PROBE_DIR)/%/sct_top.capture.sdc constraints/$(TOP).crossings.sdc \
+		$(SRAM_VIEWS)
+	@mkdir -p $(@D)
+	cp constraints/$(TOP).crossings.sdc $(REV3_SCAN_PROBE_DIR)/$*/
+	rm -f $@
+	FLAT_CORNER=slow FLAT_MODE=capture FLAT_TOP=$(TOP) FLAT_PART=$(PART) FLAT_LIBERTY='$(abspath $(FLAT_LIBS_slow))' \
+	FLAT_SDC=$(REV3_SCAN_PROBE_DIR)/$*/sct_top.capture.sdc FLAT_TOP_RESULTS=$(REV3_TOP_DIR)/results \
+	FLAT_PART_RESULTS=$(REV3_PART_DIR)/results FLAT_REPORT=$@ \
+	$(call run_pnr,flow/flat_timing.tcl,$(@D)/slow_capture.log)
+
+.PHONY: rev3-scan-enable-probe
+rev3-scan-enable-probe: $(SRAM_VIEWS)
+	rm -rf $(REV3_SCAN_PROBE_DIR)
+	-$(MAKE) --no-print-directory -k -j 2 $(foreach fault,$(REV3_SCAN_FAULTS),$(REV3_SCAN_PROBE_DIR)/$(fault)/flat/slow_capture.rpt)
+	! python3 scripts/check_flat.py $(REV3_SCAN_PROBE_DIR)/late/flat/slow_capture.rpt > $(REV3_SCAN_PROBE_DIR)/late.log
+	grep -h "^FAIL slow capture: scan_en setup slack" $(REV3_SCAN_PROBE_DIR)/late.log
+	! python3 scripts/check_flat.py $(REV3_SCAN_PROBE_DIR)/held/flat/slow_capture.rpt > $(REV3_SCAN_PROBE_DIR)/held.log
+	grep -h "^FAIL slow capture: scan_en setup timed at 0 of" $(REV3_SCAN_PROBE_DIR)/held.log
+	@echo "the flat check failed on scan_en given a budget it cannot meet and on scan_en held by case analysis"
 
 # the outline, places, pins and scan targets are the released levels', so
 # the layouts are held to the released settings

@@ -15,7 +15,7 @@ def read_report(path):
         text = Path(path).read_text()
     except OSError as error:
         raise Unreadable(f"{path}: no report ({error.strerror})")
-    figures = {"clock": {}, "nominal": {}, "late": {}, "early": {}, "slew": {}, "paths": {}}
+    figures = {"clock": {}, "nominal": {}, "late": {}, "early": {}, "slew": {}, "paths": {}, "scan_en": {}}
     for line in text.splitlines():
         words = line.split()
         if not words or line[0].isspace():
@@ -44,6 +44,11 @@ def read_report(path):
                 figures["slew"][words[1]] = (float(words[2]), words[3])
             elif key in ("path_setup", "path_hold") and len(words) == 4:
                 figures["paths"].setdefault(key[5:], []).append((float(words[1]), words[2], words[3]))
+            elif key in ("scan_en_setup", "scan_en_hold") and len(words) == 7 and words[1::2] == ["reached", "timed", "worst"]:
+                worst = None if words[6] == "none" else float(words[6])
+                figures["scan_en"][key[8:]] = {"reached": int(words[2]), "timed": int(words[4]), "worst": worst}
+            elif key in ("scan_en_path_setup", "scan_en_path_hold") and len(words) == 3:
+                figures["scan_en"].setdefault(key[13:] + "_paths", []).append((float(words[1]), words[2]))
         except ValueError:
             raise Unreadable(f"{path}: unreadable line: {line.strip()}")
     for key in ("corner", "mode", "sdc", "setup_wns", "hold_wns", "unconstrained_endpoints"):
@@ -97,9 +102,13 @@ def main():
     parser.add_argument("--max-skew", type=float, default=0.7, help="ns, between any two sinks")
     parser.add_argument("--min-slack", type=float, default=0.0, help="ns, setup and hold")
     parser.add_argument("--pending", default="signoff/pending", help="open items, one key a row")
+    parser.add_argument("--level", help="the top's build folder name, for open items of one level")
+    parser.add_argument("--scan-mode", default="capture",
+                        help="mode that leaves scan_en free, in which it must be timed to every check it reaches")
     args = parser.parse_args()
 
-    # a miss that stands in the open items, as flat:MODE:CORNER_KIND, is named but not counted
+    # a miss that stands in the open items, as flat:MODE:CORNER_KIND or, for
+    # one level, flat-LEVEL:MODE:CORNER_KIND, is named but not counted
     listed = set()
     pending = pathlib.Path(args.pending)
     if pending.exists():
@@ -121,6 +130,12 @@ def main():
                     raise Unreadable(f"{path}: no {name} on the clock line of {args.clock}")
             if tree["sinks"] == 0:
                 raise Unreadable(f"{path}: {args.clock} reaches no register")
+            if figures["mode"] == args.scan_mode:
+                for kind in ("setup", "hold"):
+                    if kind not in figures["scan_en"]:
+                        raise Unreadable(f"{path}: no scan_en_{kind} line")
+                    if figures["scan_en"][kind]["reached"] == 0:
+                        raise Unreadable(f"{path}: scan_en reaches no check")
             limit, files = clock_slew_limit(figures["sdc"])
         except Unreadable as error:
             print(f"FAIL {error}")
@@ -155,6 +170,20 @@ def main():
                 worst = figures["paths"].get(kind, [])
                 where = f", {worst[0][1]} to {worst[0][2]}" if worst else ""
                 found.append((kind, f"{kind} slack {slack:.3f} below {args.min_slack:.3f}{where}"))
+        if figures["mode"] == args.scan_mode:
+            for kind in ("setup", "hold"):
+                scan = figures["scan_en"][kind]
+                worst_path = figures["scan_en"].get(f"{kind}_paths", [])
+                where = f" at {worst_path[0][1]}" if worst_path else ""
+                worst_text = "none" if scan["worst"] is None else f"{scan['worst']:.3f}"
+                print(f"{label}: scan_en {kind} {worst_text}{where}, "
+                      f"{scan['timed']} of {scan['reached']} checks timed")
+                if scan["timed"] < scan["reached"]:
+                    found.append((f"scan_en_{kind}", f"scan_en {kind} timed at {scan['timed']} of "
+                                  f"the {scan['reached']} checks it reaches"))
+                elif scan["worst"] < args.min_slack:
+                    found.append((f"scan_en_{kind}", f"scan_en {kind} slack {scan['worst']:.3f} below "
+                                  f"{args.min_slack:.3f}{where}"))
         latest = figures["late"].get(args.clock, [])
         earliest = figures["early"].get(args.clock, [])
         if tree["insertion_max"] > args.max_insertion:
@@ -173,8 +202,11 @@ def main():
                 if slew > limit:
                     found.append(("slew", f"{clock} slew {slew:.3f} over {limit:.3f} at {pin}"))
         for kind, item in found:
-            key = f"flat:{figures['mode']}:{figures['corner']}_{kind}"
-            if key in listed:
+            keys = [f"flat:{figures['mode']}:{figures['corner']}_{kind}"]
+            if args.level:
+                keys.append(f"flat-{args.level}:{figures['mode']}:{figures['corner']}_{kind}")
+            key = next((key for key in keys if key in listed), None)
+            if key:
                 print(f"LISTED {label}: {item} ({key} in {args.pending})")
                 open_items += 1
                 continue

@@ -59,6 +59,7 @@ layouts() {
     rev3-top-tree-flat rev3-floorplan-check rev3-spare-check rev3-grid-check rev3-banned-check rev3-power-sources
   step layouts rev3-macro-clocks make rev3-macro-clocks rev3-macro-clock-probe
   step layouts rev3-tree-probe make rev3-tree-probe
+  step layouts rev3-scan-enable-probe make rev3-scan-enable-probe
 
   # constraints and taps on the placed layouts
   step layouts partition-early signoff run signoff/sct_partition.toml --early build/sct_partition/results/3_place.def --out "$out/signoff/sct_partition.early"
