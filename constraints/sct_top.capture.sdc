@@ -63,12 +63,13 @@ set_input_delay {*}$link -min 0.0 -add_delay $scan_enable
 set_input_delay {*}$fabric -max $budget -add_delay $scan_enable
 set_input_delay {*}$fabric -min 0.0 -add_delay $scan_enable
 
-# The tester moves scan_en within the budget after the edge that all three of its clocks share, so each domain takes
-# it against its own clock. The same change seen against another domain's clock is no second event, and the
-# crossings below would otherwise bound it to one core period.
-set_false_path -from [get_clocks core_clk] -through $scan_enable -to [get_clocks {link_clk hclk}]
-set_false_path -from [get_clocks link_clk] -through $scan_enable -to [get_clocks {core_clk hclk}]
-set_false_path -from [get_clocks hclk] -through $scan_enable -to [get_clocks {core_clk link_clk}]
+# The tester runs all three clocks on one cycle, so each crossing is timed as a path within that cycle, which bounds
+# its setup. Hold is not checked from one clock to another: every crossing passes a two-flop synchroniser, a Gray-coded
+# pointer or a word held under a synchronised handshake, which take the launching edge at any time. scan_en keeps its
+# hold check against the clock of each domain that it reaches.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {link_clk hclk}]
+set_false_path -hold -from [get_clocks link_clk] -to [get_clocks {core_clk hclk}]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks {core_clk link_clk}]
 
 # scan chains, 0 to 13 on the core clock, 14 on the link clock, 15 on the fabric clock
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
@@ -87,6 +88,3 @@ set_input_delay {*}$fabric -max $budget [get_ports {scan_in[15]}]
 set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[15]}]
 set_output_delay {*}$fabric -max $budget [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[15]}]
-
-# resets and clock-domain crossings, alike in every mode
-source [file join [file dirname [info script]] sct_top.crossings.sdc]
