@@ -11,6 +11,10 @@ export DONT_USE_CELLS += $(REV3_BANNED)
 export RCX_RULES = $(KIT_UPDATE_DIR)/rcx_patterns.nom.rules
 export KIT_UPDATE_DIR
 
+# scan_en is repaired under the capture constraints behind the tree, with
+# room kept for its routed wires across the level
+export CAPTURE_SETUP_MARGIN = 1.0
+
 # the tree's finishing step walks through the clock gates, and the slack that
 # repair leaves goes to smaller cells
 export POST_CTS_TCL = $(FLOW_DIR)/clock_finish_gated.tcl

@@ -30,7 +30,13 @@ REV3_ESTIMATE := $(filter-out $(ESTIMATE_RULES),$(ESTIMATE_FILES))
 REV3_FLOOR_SCRIPTS := $(filter-out $(ESTIMATE_RULES),$(FLOOR_SCRIPTS))
 REV3_PLACE_SCRIPTS := $(filter-out $(ESTIMATE_RULES),$(PLACE_SCRIPTS)) flow/global_place_rev3.tcl flow/spares_rev3.tcl
 REV3_CTS_SCRIPTS := $(REV3_ESTIMATE) flow/clock_prepare.tcl flow/clock_finish.tcl flow/clock_finish_gated.tcl flow/shift_hold_rev3.tcl \
-	flow/report_clock.tcl flow/report_macros.tcl flow/report_tree_rev3.tcl
+	flow/capture_setup_rev3.tcl flow/report_clock.tcl flow/report_macros.tcl flow/report_tree_rev3.tcl
+
+# scan_en is free only in mode capture, whose constraints the tree stage
+# repairs under, and the partition's views carry its checks for the top
+PART_CAPTURE_SDC := constraints/$(PART).capture.sdc
+TOP_CAPTURE_SDC := constraints/$(TOP).capture.sdc
+REV3_VIEW_SDC := constraints/$(PART).views.sdc
 REV3_ROUTE_SCRIPTS := $(REV3_ESTIMATE) flow/route_prepare.tcl flow/report_route_rev3.tcl flow/report_macros.tcl \
 	flow/report_shift.tcl flow/report_latency.tcl flow/eco_rev3.tcl flow/picture.tcl
 
@@ -42,13 +48,15 @@ $(REV3_PART_DIR)/% $(REV3_TOP_DIR)/%: ESTIMATE_RULES = $(KIT_UPDATE_DIR)/rcx_pat
 $(REV3_PART_DIR)/% $(REV3_TOP_DIR)/%: SYNTH_DONT_USE = $(REV3_SYNTH_DONT_USE) $(shell cat $(REV3_DONT_USE))
 rev3_flow = $(call flow_call,$(1),$(2)) KIT_UPDATE_DIR=$(abspath $(KIT_UPDATE_DIR))
 
-# clock tree with the gated finish, hold in shift, and the tree's figures
-# at both corners; $(1) folder, $(2) configuration, $(3) functional and $(4)
-# shift constraints
+# clock tree with the gated finish, hold in shift, scan_en's setup in
+# capture, and the tree's figures at both corners; $(1) folder, $(2)
+# configuration, $(3) functional, $(4) shift and $(5) capture constraints
 define rev3_cts_stage
 	$(call rev3_flow,$(1),$(2)) FLOW_SDC=$(abspath $(3)) do-4_1_cts
 	$(call rev3_flow,$(1),$(2)) SHIFT_SDC=$(abspath $(4)) run \
 		RUN_SCRIPT=$(abspath flow/shift_hold_rev3.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold
+	$(call rev3_flow,$(1),$(2)) CAPTURE_SDC=$(abspath $(5)) run \
+		RUN_SCRIPT=$(abspath flow/capture_setup_rev3.tcl) RUN_LOG_NAME_STEM=4_3_capture_setup
 	$(call rev3_flow,$(1),$(2)) run RUN_SCRIPT=$(abspath flow/report_clock.tcl) RUN_LOG_NAME_STEM=4_report
 	for pair in slow:max fast:min; do \
 		$(call rev3_flow,$(1),$(2)) FLOW_SDC=$(abspath $(3)) CORNERS=$${pair%:*} \
@@ -115,12 +123,12 @@ $(REV3_PART_DIR)/stamps/place: $(REV3_PART_DIR)/results/2_floorplan.odb $(REV3_P
 $(REV3_PART_DIR)/results/3_place.odb: $(REV3_PART_DIR)/stamps/place
 	$(call place_stage,$(REV3_PART_DIR),$(REV3_PART_CONFIG),$(PART_SDC),$(REV3_PART_LEFS))
 
-$(REV3_PART_DIR)/stamps/cts: $(REV3_PART_DIR)/results/3_place.odb $(PART_SDC) $(PART_SHIFT_SDC) $(REV3_PART_SETTINGS) \
-		flow/platform.mk $(REV3_CTS_SCRIPTS) FORCE
+$(REV3_PART_DIR)/stamps/cts: $(REV3_PART_DIR)/results/3_place.odb $(PART_SDC) $(PART_SHIFT_SDC) $(PART_CAPTURE_SDC) \
+		$(REV3_PART_SETTINGS) flow/platform.mk $(REV3_CTS_SCRIPTS) FORCE
 	$(call stamp,$(CLOCK_SKEW_LIMIT))
 
 $(REV3_PART_DIR)/results/4_cts.odb: $(REV3_PART_DIR)/stamps/cts
-	$(call rev3_cts_stage,$(REV3_PART_DIR),$(REV3_PART_CONFIG),$(PART_SDC),$(PART_SHIFT_SDC))
+	$(call rev3_cts_stage,$(REV3_PART_DIR),$(REV3_PART_CONFIG),$(PART_SDC),$(PART_SHIFT_SDC),$(PART_CAPTURE_SDC))
 
 $(REV3_PART_DIR)/stamps/route: $(REV3_PART_DIR)/results/4_cts.odb $(REV3_PART_SETTINGS) flow/platform.mk \
 		$(REV3_ROUTE_SCRIPTS) FORCE
@@ -134,19 +142,20 @@ $(REV3_PART_DIR)/reports/route_clock_slow.txt: $(REV3_PART_DIR)/results/6_final.
 $(REV3_PART_DIR)/results/6_final.gds: $(REV3_PART_DIR)/results/6_final.odb
 	$(call rev3_flow,$(REV3_PART_DIR),$(REV3_PART_CONFIG)) do-gds
 
-# timing views and abstract of the routed partition, one session a corner
+# timing views and abstract of the routed partition, one session a corner,
+# from the functional constraints with scan_en free
 REV3_PART_VIEWS := $(REV3_PART_DIR)/results/$(PART).lef $(foreach c,slow fast typ,$(REV3_PART_DIR)/results/$(PART)_$(c).lib)
 
 rev3-part-abstract: $(REV3_PART_VIEWS)
 
-$(REV3_PART_DIR)/stamps/abstract: $(REV3_PART_DIR)/results/6_final.odb flow/abstract.tcl $(PART_SDC) \
+$(REV3_PART_DIR)/stamps/abstract: $(REV3_PART_DIR)/results/6_final.odb flow/abstract.tcl $(PART_SDC) $(REV3_VIEW_SDC) \
 		$(wildcard $(REV3_PART_DIR)/results/6_final_*.spef) FORCE
 	$(call stamp)
 
 $(REV3_PART_VIEWS) &: $(REV3_PART_DIR)/stamps/abstract
 	for corner in slow fast typ; do \
 		$(call rev3_flow,$(REV3_PART_DIR),$(REV3_PART_CONFIG)) SDC_FILE=$(abspath $(PART_SDC)) \
-			VIEW_SDC=$(abspath $(PART_SDC)) ABSTRACT_SOURCE=6_final CORNERS=$$corner \
+			VIEW_SDC=$(abspath $(REV3_VIEW_SDC)) ABSTRACT_SOURCE=6_final CORNERS=$$corner \
 			run RUN_SCRIPT=$(abspath flow/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
@@ -183,12 +192,12 @@ $(REV3_TOP_DIR)/stamps/place: $(REV3_TOP_DIR)/results/2_floorplan.odb $(REV3_TOP
 $(REV3_TOP_DIR)/results/3_place.odb: $(REV3_TOP_DIR)/stamps/place
 	$(call place_stage,$(REV3_TOP_DIR),$(REV3_TOP_CONFIG),$(TOP_SDC),$(REV3_TOP_LEFS))
 
-$(REV3_TOP_DIR)/stamps/cts: $(REV3_TOP_DIR)/results/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(REV3_TOP_SETTINGS) \
+$(REV3_TOP_DIR)/stamps/cts: $(REV3_TOP_DIR)/results/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CAPTURE_SDC) $(REV3_TOP_SETTINGS) \
 		flow/platform.mk $(REV3_CTS_SCRIPTS) $(REV3_PART_DIR)/reports/route_clock_slow.txt FORCE
 	$(call stamp,$(CLOCK_SKEW_LIMIT))
 
 $(REV3_TOP_DIR)/results/4_cts.odb: $(REV3_TOP_DIR)/stamps/cts
-	$(call rev3_cts_stage,$(REV3_TOP_DIR),$(REV3_TOP_CONFIG),$(TOP_SDC),$(TOP_SHIFT_SDC))
+	$(call rev3_cts_stage,$(REV3_TOP_DIR),$(REV3_TOP_CONFIG),$(TOP_SDC),$(TOP_SHIFT_SDC),$(TOP_CAPTURE_SDC))
 
 $(REV3_TOP_DIR)/stamps/route: $(REV3_TOP_DIR)/results/4_cts.odb $(REV3_TOP_SETTINGS) flow/platform.mk \
 		$(REV3_ROUTE_SCRIPTS) $(REV3_PART_DIR)/reports/route_clock_slow.txt FORCE
