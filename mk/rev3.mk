@@ -37,6 +37,7 @@ REV3_CTS_SCRIPTS := $(REV3_ESTIMATE) flow/clock_prepare.tcl flow/clock_finish.tc
 PART_CAPTURE_SDC := constraints/$(PART).capture.sdc
 TOP_CAPTURE_SDC := constraints/$(TOP).capture.sdc
 REV3_VIEW_SDC := constraints/$(PART).views.sdc
+
 REV3_ROUTE_SCRIPTS := $(REV3_ESTIMATE) flow/route_prepare.tcl flow/report_route_rev3.tcl flow/report_macros.tcl \
 	flow/report_shift.tcl flow/report_latency.tcl flow/eco_rev3.tcl flow/picture.tcl
 
@@ -329,10 +330,8 @@ $(REV3_SCAN_PROBE_DIR)/held/sct_top.capture.sdc: constraints/$(TOP).capture.sdc
 	mv $@.new $@
 
 $(REV3_SCAN_PROBE_DIR)/%/flat/slow_capture.rpt: THREADS = 1
-$(REV3_SCAN_PROBE_DIR)/%/flat/slow_capture.rpt: $(REV3_SCAN_PROBE_DIR)/%/sct_top.capture.sdc constraints/$(TOP).crossings.sdc \
-		$(SRAM_VIEWS)
+$(REV3_SCAN_PROBE_DIR)/%/flat/slow_capture.rpt: $(REV3_SCAN_PROBE_DIR)/%/sct_top.capture.sdc $(SRAM_VIEWS)
 	@mkdir -p $(@D)
-	cp constraints/$(TOP).crossings.sdc $(REV3_SCAN_PROBE_DIR)/$*/
 	rm -f $@
 	FLAT_CORNER=slow FLAT_MODE=capture FLAT_TOP=$(TOP) FLAT_PART=$(PART) FLAT_LIBERTY='$(abspath $(FLAT_LIBS_slow))' \
 	FLAT_SDC=$(REV3_SCAN_PROBE_DIR)/$*/sct_top.capture.sdc FLAT_TOP_RESULTS=$(REV3_TOP_DIR)/results \
