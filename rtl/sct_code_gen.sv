@@ -142,6 +142,9 @@ module sct_code_gen
   logic          sent_clk;
   logic [1:0]    sent_match;
   logic [1:0]    sent_close;
+  logic          leave;
+  logic          pending_keep;
+  logic [1:0]    sent_keep;
   logic          pick;
   logic [AGE_BITS-1:0] pick_age;
 
@@ -322,6 +325,14 @@ module sct_code_gen
     sent_age_next[1] = age_step(go_midamble ? sent_age[0] : sent_age[1], chip_seen);
   end
 
+  // A slot whose chip 854 has not arrived when the core leaves the stream is abandoned:
+  // its sent entry and pending window close, since the chips that follow are the next
+  // slot's, and its decisions are then dropped as stale.
+  assign leave = current_live & ~joined;
+  assign pending_keep = ~leave | (pending_age_next >= FIELD2_END_AGE);
+  assign sent_keep[0] = ~leave | (sent_age_next[0] >= FIELD2_END_AGE);
+  assign sent_keep[1] = ~leave | (sent_age_next[1] >= FIELD2_END_AGE);
+
   // pending midamble window
   sct_clock_gate u_pending_gate (
     .clk(clk),
@@ -343,7 +354,7 @@ module sct_code_gen
       pending_age <= '0;
       sent_age <= '0;
     end else begin
-      pending_valid <= window_done | (pending_valid & ~go_midamble);
+      pending_valid <= window_done | (pending_valid & ~go_midamble & pending_keep);
       pending_age <= pending_age_next;
       sent_age <= sent_age_next;
     end
@@ -380,9 +391,9 @@ module sct_code_gen
     if (!rst_n) begin
       sent_open <= '0;
     end else if (go_midamble) begin
-      sent_open <= {sent_open[0] & ~sent_close[0], 1'b1};
+      sent_open <= {sent_open[0] & ~sent_close[0], 1'b1} & sent_keep;
     end else begin
-      sent_open <= sent_open & ~sent_close;
+      sent_open <= sent_open & ~sent_close & sent_keep;
     end
   end
 
