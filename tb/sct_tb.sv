@@ -42,6 +42,7 @@ module sct_tb;
 
   localparam int FULL = 0;
   localparam int TAPS = 1;
+  localparam int HEADER = 2;
 
   localparam int PENDING = 0;
   localparam int SEEN = 1;
@@ -518,6 +519,7 @@ module sct_tb;
         if (w >= 257 && w <= 288) mask = '0;
         if (w == 289) mask[15:0] = '0;
       end
+      if (arm_mode[i] == HEADER && w > 0) mask = '0;
       if ((((expected ^ cur_words[w]) & mask) != '0) || $isunknown(cur_words[w])) begin
         bad++;
         if (bad <= 3) begin
@@ -1856,6 +1858,200 @@ module sct_tb;
     expect_clean_status("after the sweep");
   endtask
 
+  // a list of tests, run in turn
+  string test_list [$];
+
+  function automatic void split_tests(string text);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == ",") begin
+        if (i > start) test_list.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    if (test_list.size() == 0) test_list.push_back("workload");
+  endfunction
+
+  // leave in mid-slot: case slot 0 is refined, and the decisions of case slot 1 are taken as
+  // soon as its midamble record has left, long before its chip 854. The link stops at chip
+  // leave_chip of slot 1, the core leaves, and slot 1 must be dropped, never refined.
+
+  int leave_chip;
+  int rejoin_cycles;
+  int abandon_arm_mid;
+  int abandon_arm_ref;
+
+  task automatic abandon_setup();
+    case_limit = 2;
+    link_repeat = 1'b0;
+    link_spacing = link_fast_spacing;
+    link_spacing_hi = 0;
+    link_hold = 1'b0;
+    tap_ready_percent = 100;
+    jd_gap_max = 0;
+    load_case(case_name);
+    if (case_dec[0] < 0 || case_dec[1] < 0) begin
+      fail("the case has no decisions for slots 0 and 1");
+      finish_bench();
+    end
+    leave_chip = 600 + random_below(201);
+    rejoin_cycles = 500 + random_below(19501);
+    void'($value$plusargs("leave_chip=%d", leave_chip));
+    void'($value$plusargs("rejoin_cycles=%d", rejoin_cycles));
+    for (int c = 0; c < 2; c++) begin
+      mid_arm[c] = arm_record(case_mid_rec[c], c, 1'b0, c, c, FULL, 1'b0);
+      ref_arm[c] = arm_record(case_ref_rec[c], c, 1'b0, c, c, FULL, 1'b0);
+    end
+    arm_state[ref_arm[1]] = CANCELLED;
+  endtask
+
+  // slot 0 refined with the link held at its chip 860, then slot 1 up to the leave
+  task automatic abandon_lead_in(bit offer_slot1);
+    link_gate = 540;
+    start_case_traffic(1'b0);
+    wait_arm(mid_arm[0], 300.0, "midamble record of slot 0");
+    #(core_drive);
+    jd_push_slot(case_dec[0], 0, DEC_WORDS, DEC_WORDS - 1);
+    wait_decisions_taken(50.0);
+    link_gate = 860;
+    wait_arm(ref_arm[0], 250.0, "refined record of slot 0");
+    link_gate = SLOT_CHIPS + 540;
+    wait_arm(mid_arm[1], 300.0, "midamble record of slot 1");
+    if (offer_slot1) begin
+      #(core_drive);
+      jd_push_slot(case_dec[1], 1, DEC_WORDS, DEC_WORDS - 1);
+      wait_decisions_taken(50.0);
+      core_wait(20);
+      if (dec_ready !== 1'b0) fail("dec_ready high while slot 1 waits for its chip 854");
+    end
+    link_gate = SLOT_CHIPS + leave_chip;
+    wait_link(1, leave_chip - 1);
+    core_wait(200);
+    link_gate = SLOT_CHIPS + 540;
+    note($sformatf("the core leaves after chip %0d of slot 1", leave_chip - 1));
+  endtask
+
+  // dec_ready must rise soon after the leave, as after any drop, not after a run of slot 1
+  task automatic expect_ready_after_leave(string what);
+    int waited;
+    waited = 0;
+    while (dec_ready !== 1'b1 && waited < 1500) begin
+      core_wait(1);
+      waited++;
+    end
+    if (dec_ready !== 1'b1) begin
+      fail($sformatf("%s: dec_ready still low %0d core cycles after the leave", what, waited));
+    end else begin
+      note($sformatf("%s: dec_ready high %0d core cycles after the leave", what, waited));
+    end
+  endtask
+
+  // The link sends case slot 1 again from chip 0, as slot 2, and its refined record must equal
+  // the case's: covariances, directions and the refined noise estimate carry slot 0's run
+  // alone. Its midamble record is checked by header only, since its threshold takes the noise
+  // of slot 1's midamble run. A link reset restarts the slot framing; otherwise the link
+  // first ends its slot 1.
+  task automatic abandon_rejoin(bit restart_link);
+    abandon_arm_mid = arm_record(case_mid_rec[1], 1, 1'b0, 2, 2, HEADER, 1'b0);
+    abandon_arm_ref = arm_record(case_ref_rec[1], 1, 1'b0, 2, 2, FULL, 1'b0);
+    if (restart_link) link_slot_base++;
+    wait_arm(abandon_arm_mid, 300.0, "midamble record of the slot after the leave");
+    #(core_drive);
+    jd_push_slot(case_dec[1], 2, DEC_WORDS, DEC_WORDS - 1);
+    wait_decisions_taken(50.0);
+    link_gate = SLOT_CHIPS + 860;
+    wait_arm(abandon_arm_ref, 250.0, "refined record of the slot after the leave");
+    link_run = 1'b0;
+    link_gate = 1 << 30;
+    core_wait(3000);
+    expect_clean_status("after the slot that follows the leave");
+    check_slot_register(2, 2);
+  endtask
+
+  task automatic link_leave(int link_cycles);
+    link_rst_n = 1'b0;
+    smp_valid = 1'b0;
+    repeat (link_cycles) @(posedge link_clk);
+    #(0.4);
+    link_rst_n = 1'b1;
+  endtask
+
+  task automatic test_abandon_link();
+    abandon_setup();
+    abandon_lead_in(1'b1);
+    fork
+      link_leave(16);
+      expect_ready_after_leave("link reset");
+    join
+    expect_status(STALE, 50.0, "slot 1 abandoned by a link reset");
+    abandon_rejoin(1'b0);
+  endtask
+
+  task automatic test_abandon_run();
+    abandon_setup();
+    abandon_lead_in(1'b1);
+    reg_write(CTRL_ADDR, 32'h0);
+    fork
+      core_wait(rejoin_cycles);
+      expect_ready_after_leave("CTRL.RUN cleared");
+    join
+    reg_write(CTRL_ADDR, 32'h1);
+    note($sformatf("CTRL.RUN set again %0d core cycles after it was cleared", rejoin_cycles));
+    expect_status(STALE, 50.0, "slot 1 abandoned by CTRL.RUN cleared");
+    abandon_rejoin(1'b1);
+  endtask
+
+  task automatic test_abandon_fabric();
+    abandon_setup();
+    abandon_lead_in(1'b1);
+    fork
+      begin
+        hresetn = 1'b0;
+        repeat (16) @(posedge hclk);
+        release_fabric();
+        configure(1'b0);
+      end
+      expect_ready_after_leave("fabric reset");
+    join
+    expect_status(STALE, 50.0, "slot 1 abandoned by a fabric reset");
+    abandon_rejoin(1'b1);
+  endtask
+
+  // the core stays out for two slots at the link's rate: held decisions are dropped at once
+  // with a link reset held, and decisions offered after CTRL.RUN is cleared are dropped too
+  task automatic test_abandon_link_out();
+    abandon_setup();
+    abandon_lead_in(1'b1);
+    fork
+      link_leave(2 * SLOT_CHIPS * link_spacing);
+      begin
+        expect_ready_after_leave("link reset held");
+        expect_status(STALE, 50.0, "slot 1 abandoned while the link reset is held");
+        if (link_rst_n !== 1'b0) fail("the link reset ended before the drop was seen");
+      end
+    join
+    abandon_rejoin(1'b0);
+  endtask
+
+  task automatic test_abandon_run_out();
+    logic [31:0] value;
+    abandon_setup();
+    abandon_lead_in(1'b0);
+    reg_write(CTRL_ADDR, 32'h0);
+    status_read(value);
+    if (value[16] !== 1'b0) fail($sformatf("STATUS %h: still joined after CTRL.RUN was cleared", value));
+    jd_push_slot(case_dec[1], 1, DEC_WORDS, DEC_WORDS - 1);
+    wait_decisions_taken(50.0);
+    expect_ready_after_leave("decisions offered with CTRL.RUN at 0");
+    expect_status(STALE, 50.0, "decisions of slot 1 offered after it was abandoned");
+    #(2 * SLOT_CHIPS * link_spacing * link_period);
+    if (dec_ready !== 1'b1) fail("dec_ready low while the core stays out");
+    expect_clean_status("while the core stays out");
+    reg_write(CTRL_ADDR, 32'h1);
+    abandon_rejoin(1'b1);
+  endtask
+
   // top level
 
   initial begin
@@ -1868,6 +2064,7 @@ module sct_tb;
     split_cases(case_name);
     if (case_list.size() == 0) case_list.push_back("workload");
     case_name = case_list[0];
+    split_tests(test_name);
     void'($value$plusargs("spacing=%d", link_fast_spacing));
     verbose = $test$plusargs("verbose");
     fast_refine = $test$plusargs("fast_refine");
@@ -1880,15 +2077,19 @@ module sct_tb;
       dec_first_cycle[i] = 0;
       dec_end_cycle[i] = 0;
     end
-    case (test_name)
-      "workload": watchdog = 4500.0;
-      "stalls": watchdog = 1500.0;
-      "framing": watchdog = 1500.0;
-      "ring_sweep": watchdog = 1500.0;
-      "reset_min": watchdog = 5000.0;
-      "case": watchdog = 1200.0 * case_list.size();
-      default: watchdog = 1200.0;
-    endcase
+    // a list of tests runs them in turn, each from a restart
+    watchdog = 0.0;
+    foreach (test_list[t]) begin
+      case (test_list[t])
+        "workload": watchdog += 4500.0;
+        "stalls": watchdog += 1500.0;
+        "framing": watchdog += 1500.0;
+        "ring_sweep": watchdog += 1500.0;
+        "reset_min": watchdog += 5000.0;
+        "case": watchdog += 1200.0 * case_list.size();
+        default: watchdog += 1200.0;
+      endcase
+    end
     $display("test %s, case %s, seed %0d, core period %0.4f ns, %0d lanes", test_name, case_name, seed, core_period,
              sct_pkg::LANES);
     fork
@@ -1903,30 +2104,38 @@ module sct_tb;
         finish_bench();
       end
     join_none
-    if (test_name == "reset_min") begin
+    if (test_list[0] == "reset_min") begin
       startup_min();
     end else begin
       startup();
     end
-    case (test_name)
-      "workload": test_workload();
-      "stalls": test_stalls();
-      "case": begin
-        foreach (case_list[k]) begin
-          case_name = case_list[k];
-          if (k > 0) restart_all();
-          test_natural(0);
+    foreach (test_list[t]) begin
+      if (t > 0) restart_all();
+      case (test_list[t])
+        "workload": test_workload();
+        "stalls": test_stalls();
+        "case": begin
+          foreach (case_list[k]) begin
+            case_name = case_list[k];
+            if (k > 0) restart_all();
+            test_natural(0);
+          end
         end
-      end
-      "framing": test_framing();
-      "ahb": test_ahb();
-      "reset_link": test_reset_link();
-      "reset_core": test_reset_core();
-      "reset_fabric": test_reset_fabric();
-      "reset_min": test_reset_min();
-      "ring_sweep": test_ring_sweep();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+        "framing": test_framing();
+        "ahb": test_ahb();
+        "reset_link": test_reset_link();
+        "reset_core": test_reset_core();
+        "reset_fabric": test_reset_fabric();
+        "reset_min": test_reset_min();
+        "ring_sweep": test_ring_sweep();
+        "abandon_link": test_abandon_link();
+        "abandon_run": test_abandon_run();
+        "abandon_fabric": test_abandon_fabric();
+        "abandon_link_out": test_abandon_link_out();
+        "abandon_run_out": test_abandon_run_out();
+        default: fail($sformatf("unknown test %s", test_list[t]));
+      endcase
+    end
     note($sformatf("%0d records checked, %0d decision words taken, %0d chips sent", records_seen, jd_accepted,
                    link_chips_sent));
     finish_bench();

@@ -9,7 +9,7 @@
  
    localparam logic [6:0] SHORT = 7'h01;
    localparam logic [6:0] LONG = 7'h02;
-@@ -129,9 +129,12 @@
+@@ -130,9 +130,12 @@
  
    // run settings
    string test_name = "workload";
@@ -22,7 +22,7 @@
    real core_period = 7.8125;
    real link_period = 32.552;
    real hclk_period = 10.0;
-@@ -156,6 +159,7 @@
+@@ -157,6 +160,7 @@
    logic [191:0] smp_mem [0:MAX_CHIPS-1];
    logic [63:0] dec_mem [0:MAX_SLOTS*DEC_WORDS-1];
    logic [7:0] decided_mem [0:MAX_SLOTS-1];
@@ -30,7 +30,7 @@
    logic [128:0] rec_mem [0:MAX_RECORD_WORDS-1];
    logic [31:0] count_mem [0:1];
    int case_slots = 0;
-@@ -169,6 +173,8 @@
+@@ -170,6 +174,8 @@
    int case_mid_rec [MAX_SLOTS];
    int case_ref_rec [MAX_SLOTS];
    int case_dec [MAX_SLOTS];
@@ -39,7 +39,7 @@
  
    // expected records
    int arm_count = 0;
-@@ -342,10 +348,12 @@
+@@ -343,10 +349,12 @@
      int position;
      int words;
      int decided_count;
@@ -53,7 +53,7 @@
      for (int i = 0; i < MAX_RECORD_WORDS; i++) rec_mem[i] = '0;
      count_mem[0] = '0;
      count_mem[1] = '0;
-@@ -368,6 +376,21 @@
+@@ -369,6 +377,21 @@
      end
      $readmemh({dir, "records.hex"}, rec_mem, 0, case_words - 1);
  
@@ -75,7 +75,7 @@
      // split the records and index them by slot
      for (int c = 0; c < MAX_SLOTS; c++) begin
        case_mid_rec[c] = -1;
-@@ -416,6 +439,12 @@
+@@ -417,6 +440,12 @@
          finish_bench();
        end
      end
@@ -88,7 +88,7 @@
      note($sformatf("case %s: %0d slots, %0d decided, %0d records", name, case_slots, decided_count, rec_count));
      if (case_limit < case_slots) begin
        case_slots = case_limit;
-@@ -1060,10 +1089,10 @@
+@@ -1062,10 +1091,10 @@
      reg_write(SCRAMBLE_ADDR, cfg_mem[3]);
      for (int i = 0; i < 4; i++) reg_write(MIDAMBLE_ADDR + 12'(4 * i), cfg_mem[4 + i]);
      reg_write(IRQ_EN_ADDR, irq_enable);
@@ -101,7 +101,7 @@
  
      // the bridge copies before it serves this read, so the core has the configuration after it
      status_read(value);
-@@ -1222,6 +1251,39 @@
+@@ -1224,6 +1253,39 @@
      if (epoch == jd_epoch) link_gate = 1 << 30;
    endtask
  
@@ -141,7 +141,7 @@
    function automatic longint unsigned worst_refine_cycles();
      longint unsigned worst;
      longint unsigned span;
-@@ -1295,6 +1357,7 @@
+@@ -1297,6 +1359,7 @@
      fork
        jd_natural(offer_chip, 1'b1, -1);
        gate_link();
@@ -149,7 +149,7 @@
      join_none
      start_case_traffic(1'b0);
      finish_case(real'(case_slots) * 250.0);
-@@ -1422,7 +1485,7 @@
+@@ -1424,7 +1487,7 @@
      // reset values
      addresses = '{CTRL_ADDR, THRESH_ADDR, COV_SHIFT_ADDR, DIR_FLOOR_ADDR, SCRAMBLE_ADDR, IRQ_EN_ADDR,
                    MIDAMBLE_ADDR, MIDAMBLE_ADDR + 12'h4, MIDAMBLE_ADDR + 12'h8, MIDAMBLE_ADDR + 12'hC, SLOT_ADDR};
@@ -158,7 +158,7 @@
                32'hFFFF_FFFF, 32'hFFFF_FFFF};
      resets = '{32'h0, 32'h20, 32'h3, 32'h100, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
      unmapped = '{12'h01C, 12'h030, 12'h03C, 12'h048, 12'h04C, 12'h100, 12'hFFC};
-@@ -1606,15 +1669,17 @@
+@@ -1608,15 +1671,17 @@
      check_slot_register(design_slot(case_slots - 1), design_slot(last_decided()));
    endtask
  
@@ -178,7 +178,7 @@
      join_none
      start_case_traffic(1'b0);
      wait_refined_words(100, 300.0);
-@@ -1648,6 +1713,7 @@
+@@ -1650,6 +1715,7 @@
      fork
        jd_natural(0, 1'b1, -1);
        gate_link();
@@ -186,7 +186,7 @@
      join_none
      begin
        logic [31:0] value;
-@@ -1657,6 +1723,10 @@
+@@ -1659,6 +1725,10 @@
        note($sformatf("STATUS read in the first cycle after the core reset: response %0d", response));
        if (response == OKAY && (value[6:0] & ~STALE) != '0) fail($sformatf("STATUS after core reset is %h", value));
      end
@@ -197,7 +197,7 @@
      wait_decisions_taken(100.0);
      expect_status(STALE, 200.0, "decision slot offered in the first cycle after core reset");
      finish_case(real'(case_slots) * 250.0);
-@@ -1681,6 +1751,11 @@
+@@ -1683,6 +1753,11 @@
      jd_push_slot(case_dec[0], 0, DEC_WORDS, DEC_WORDS - 1);
      wait_decisions_taken(50.0);
      dec_taken[0] = 1'b1;
@@ -209,7 +209,7 @@
      wait_refined_words(100, 200.0);
      fork
        begin
-@@ -1692,6 +1767,7 @@
+@@ -1694,6 +1769,7 @@
      repeat (2) @(posedge hclk);
      #(random_below(10000) * 0.001);
      hresetn = 1'b0;
@@ -217,7 +217,7 @@
      freeze_arms_before(1);
      offset_known = 1'b0;
      offset_lo = 0;
-@@ -1712,8 +1788,21 @@
+@@ -1714,8 +1790,21 @@
      reg_expect(SCRAMBLE_ADDR, 32'h0, 32'hFFFF_FFFF, "SCRAMBLE after the fabric reset");
      reg_expect(CTRL_ADDR, 32'h0, 32'hFFFF_FFFF, "CTRL after the fabric reset");
      reg_expect(IRQ_EN_ADDR, 32'h0, 32'hFFFF_FFFF, "IRQ_EN after the fabric reset");
@@ -240,7 +240,7 @@
      expect_status(STALE, 100.0, "decision slot offered in the first cycle after the fabric reset");
      if (verbose) begin
        logic [31:0] value;
-@@ -1862,9 +1951,11 @@
+@@ -2058,9 +2147,11 @@
      real watchdog;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
