@@ -77,10 +77,10 @@
       "+test=case +case=threshold,levels",
       "+test=case +case=dir_restart",
       "+test=framing",
-      "+test=ahb",
-      "+test=reset_link",
+      "+test=ahb,abandon_run,abandon_run_out",
+      "+test=reset_link,abandon_link,abandon_link_out",
       "+test=reset_core +case=freeze +slots=5",
-      "+test=reset_fabric",
+      "+test=reset_fabric,abandon_fabric",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5",
       "+test=ring_sweep"
     ]
