@@ -2020,6 +2020,14 @@ module sct_tb;
 
   // the core stays out for two slots at the link's rate: held decisions are dropped at once
   // with a link reset held, and decisions offered after CTRL.RUN is cleared are dropped too
+  task automatic abandon_stay_end();
+    link_run = 1'b0;
+    link_gate = 1 << 30;
+    core_wait(3000);
+    expect_clean_status("after the core stayed out");
+    check_slot_register(1, 0);
+  endtask
+
   task automatic test_abandon_link_out();
     abandon_setup();
     abandon_lead_in(1'b1);
@@ -2031,7 +2039,7 @@ module sct_tb;
         if (link_rst_n !== 1'b0) fail("the link reset ended before the drop was seen");
       end
     join
-    abandon_rejoin(1'b0);
+    abandon_stay_end();
   endtask
 
   task automatic test_abandon_run_out();
@@ -2047,9 +2055,7 @@ module sct_tb;
     expect_status(STALE, 50.0, "decisions of slot 1 offered after it was abandoned");
     #(2 * SLOT_CHIPS * link_spacing * link_period);
     if (dec_ready !== 1'b1) fail("dec_ready low while the core stays out");
-    expect_clean_status("while the core stays out");
-    reg_write(CTRL_ADDR, 32'h1);
-    abandon_rejoin(1'b1);
+    abandon_stay_end();
   endtask
 
   // top level
