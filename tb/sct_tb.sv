@@ -2084,6 +2084,7 @@ module sct_tb;
       if (value[6:0] !== '0) fail($sformatf("STATUS %h after a fabric reset across a transfer", value));
     end
     configure(1'b0);
+  endtask
 
   // leave in mid-slot: case slot 0 is refined, and the decisions of case slot 1 are taken as
   // soon as its midamble record has left, long before its chip 854. The link stops at chip
