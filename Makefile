@@ -19,10 +19,18 @@ route: part-route top-route top-check-grid
 gds: part-gds top-gds
 check-floorplan: part-check-floorplan top-check-floorplan
 
-# the RTL folder that synthesis, equivalence, the reset check and the benches
-# read; a revision's targets point it at its patched copy
-RTL_DIR ?= rtl
-RTL := $(wildcard $(RTL_DIR)/*.sv)
+# the released layouts' RTL: rtl/ as released in 1.2, before the mends that
+# came after it, which eco/base/rtl.patch takes out again (make base-patch
+# writes it); their layouts are built from it until they carry the mends
+BASE := eco/base
+BASE_SRC := build/base
+BASE_RTL_DIR := $(BASE_SRC)/rtl
+RELEASE_12 := a85974d
+
+# the RTL folder that synthesis, equivalence and the reset check read; a
+# revision's targets point it at its patched copy
+RTL_DIR ?= $(BASE_RTL_DIR)
+RTL := $(patsubst rtl/%,$(RTL_DIR)/%,$(wildcard rtl/*.sv))
 
 # revision 2: its patches and the patched copy (section "revision 2" below)
 REV2 := eco/rev2
@@ -586,9 +594,9 @@ $(foreach folder,$(PART) $(TOP) $(PART)_eco $(TOP)_eco $(TOP)_rev2,$(eval $(call
 # committed copies in views/; the ECO keeps every pin in place, so its views
 # must match them too
 VIEW_FILES := $(TOP)_jd_pins.txt $(TOP)_bb.v
-HANDOFF_RTL_$(TOP) := rtl
-HANDOFF_RTL_$(TOP)_eco := rtl
-HANDOFF_RTL_$(TOP)_rev2 := $(REV2_RTL_DIR)
+HANDOFF_RTL_$(TOP) := $(BASE_RTL_DIR)
+HANDOFF_RTL_$(TOP)_eco := $(BASE_RTL_DIR)
+HANDOFF_RTL_$(TOP)_rev2 := $(REV2_BASE_RTL_DIR)
 
 define handoff_views
 $(HANDOFF_DIR)/$(1)/$(TOP)_jd_pins.txt: $(call handoff_results,$(1))/6_final.def scripts/pin_order.py
@@ -800,6 +808,35 @@ antenna-probe: $(PART_ECO_DIR)/results/6_final.gds
 		grep '^antenna probe' $(METAL_CHECK_DIR)/antenna_probe/$${probe%%:*}.out; \
 	done
 
+# the released layouts' RTL
+
+# rtl/ with the mends after release 1.2 taken out, and revision 2's RTL patch
+# on that, for the released levels' synthesis and checks; the benches, the
+# revision-3 proofs and the register traces read the mended rtl/
+REV2_BASE_RTL_DIR := $(BASE_SRC)/rev2/rtl
+
+.PHONY: base-src base-patch
+base-src: $(BASE_SRC)/applied
+
+$(BASE_SRC)/stamps/src: $(BASE)/rtl.patch $(REV2)/rtl.patch $(wildcard rtl/*.sv) FORCE
+	$(call stamp)
+
+$(BASE_SRC)/applied: $(BASE_SRC)/stamps/src
+	rm -rf $(BASE_RTL_DIR) $(REV2_BASE_RTL_DIR)
+	mkdir -p $(BASE_SRC) $(dir $(REV2_BASE_RTL_DIR))
+	cp -r rtl $(BASE_SRC)/
+	patch -d $(BASE_SRC) -p1 --no-backup-if-mismatch --quiet < $(BASE)/rtl.patch
+	cp -r $(BASE_RTL_DIR) $(REV2_BASE_RTL_DIR)
+	patch -d $(dir $(REV2_BASE_RTL_DIR)) -p1 --no-backup-if-mismatch --quiet < $(REV2)/rtl.patch
+	touch $@
+
+$(BASE_RTL_DIR)/%.sv $(REV2_BASE_RTL_DIR)/%.sv: $(BASE_SRC)/applied ;
+
+# the patch is rtl/ back to release 1.2, written from the repository's history
+base-patch:
+	{ echo 'rtl/ as released in 1.2 (commit $(RELEASE_12)), from the mended rtl/; written by make base-patch'; \
+	  git diff -R $(RELEASE_12) -- rtl; } > $(BASE)/rtl.patch
+
 # revision 2
 
 # The revision's RTL, model and bench are the patches in eco/rev2 applied to
@@ -827,8 +864,8 @@ $(REV2_SRC)/applied: build/rev2/stamps/src
 # synthesis of the patched RTL against the frozen partition's views, as the
 # frozen top was synthesized, so that the two netlists differ by the change;
 # the views are made here from rtl/, and the call below takes them as they are
-rev2-synth: $(REV2_SRC)/applied $(PART_VIEWS)
-	$(MAKE) --no-print-directory top-synth RTL_DIR=$(REV2_RTL_DIR) TOP_DIR=$(TOP_REV2_DIR) \
+rev2-synth: $(BASE_SRC)/applied $(PART_VIEWS)
+	$(MAKE) --no-print-directory top-synth RTL_DIR=$(REV2_BASE_RTL_DIR) TOP_DIR=$(TOP_REV2_DIR) \
 		-o $(PART_DIR)/results/$(PART)_slow.lib
 
 # the revision-2 top: the patch of spare connections on the top after the
@@ -867,14 +904,14 @@ rev2-checks: rev2-equiv rev2-scan-check rev2-reset-check rev2-spare-check
 	$(MAKE) --no-print-directory flat-timing PART_DIR=$(PART_ECO_DIR) TOP_DIR=$(TOP_REV2_DIR) CHECK_DIR=$(REV2_CHECK_DIR)
 
 rev2-equiv: rev2-synth
-	$(MAKE) --no-print-directory top-equiv TOP_DIR=$(TOP_REV2_DIR) RTL_DIR=$(REV2_RTL_DIR)
+	$(MAKE) --no-print-directory top-equiv TOP_DIR=$(TOP_REV2_DIR) RTL_DIR=$(REV2_BASE_RTL_DIR)
 
 rev2-scan-check:
 	$(REV2_SCAN) --netlist $(TOP_REV2_DIR)/results/6_final.v $(PART_ECO_DIR)/results/6_final.v \
 		--patch $(REV2)/$(TOP).patch --work $(REV2_CHECK_DIR)/scan_shift --notes views/$(TOP)_rev2_figures.rst
 
 rev2-reset-check: rev2-synth
-	$(REV2_RESET) --rtl $(REV2_RTL_DIR) --work $(REV2_CHECK_DIR)/reset_rtl
+	$(REV2_RESET) --rtl $(REV2_BASE_RTL_DIR) --work $(REV2_CHECK_DIR)/reset_rtl
 	$(REV2_RESET) --netlist $(TOP_REV2_DIR)/synth/$(TOP).v $(PART_NETLIST) --work $(REV2_CHECK_DIR)/reset_synth
 	$(REV2_RESET) --netlist $(TOP_REV2_DIR)/results/6_final.v $(PART_ECO_DIR)/results/6_final.v \
 		--work $(REV2_CHECK_DIR)/reset_final
@@ -919,16 +956,16 @@ endef
 
 rev2-probes: rev2-synth $(REV2_PROBE_DIR)/swapped.patch $(REV2_PROBE_DIR)/scan_tied.patch
 	$(call rev2_probe_level,$(REV2_PROBE_DIR)/rev1_rtl,$(TOP_REV2_DIR)/results/6_final.v)
-	! $(MAKE) --no-print-directory top-equiv TOP_DIR=$(REV2_PROBE_DIR)/rev1_rtl RTL_DIR=rtl \
+	! $(MAKE) --no-print-directory top-equiv TOP_DIR=$(REV2_PROBE_DIR)/rev1_rtl RTL_DIR=$(BASE_RTL_DIR) \
 		> $(REV2_PROBE_DIR)/equiv_rtl.log 2>&1
 	grep -h '$(EQUIV_DIFFERS)' $(REV2_PROBE_DIR)/rev1_rtl/$(EQUIV_OUT)
-	! $(REV2_RESET) --rtl rtl --work $(REV2_PROBE_DIR)/reset_rtl > $(REV2_PROBE_DIR)/reset_rtl.log 2>&1
+	! $(REV2_RESET) --rtl $(BASE_RTL_DIR) --work $(REV2_PROBE_DIR)/reset_rtl > $(REV2_PROBE_DIR)/reset_rtl.log 2>&1
 	grep -h 'ID reads 53435401' $(REV2_PROBE_DIR)/reset_rtl.log
 	! $(REV2_SPARES) --patch /dev/null > $(REV2_PROBE_DIR)/spares_empty.log 2>&1
 	grep -h '^FAIL  spare outputs and diodes open' $(REV2_PROBE_DIR)/spares_empty.log
 	$(call metal_eco_stage,$(REV2_PROBE_DIR)/swapped_layout,$(TOP_CONFIG),$(TOP_ECO_DIR)/results,$(REV2_PROBE_DIR)/swapped.patch,$(PART_ECO_DIR)/results)
 	$(call rev2_probe_level,$(REV2_PROBE_DIR)/swapped,$(REV2_PROBE_DIR)/swapped_layout/results/6_final.v)
-	! $(MAKE) --no-print-directory top-equiv TOP_DIR=$(REV2_PROBE_DIR)/swapped RTL_DIR=$(REV2_RTL_DIR) \
+	! $(MAKE) --no-print-directory top-equiv TOP_DIR=$(REV2_PROBE_DIR)/swapped RTL_DIR=$(REV2_BASE_RTL_DIR) \
 		> $(REV2_PROBE_DIR)/equiv_swapped.log 2>&1
 	grep -h '$(EQUIV_DIFFERS)' $(REV2_PROBE_DIR)/swapped/$(EQUIV_OUT)
 	$(call metal_eco_stage,$(REV2_PROBE_DIR)/scan_tied,$(TOP_CONFIG),$(TOP_ECO_DIR)/results,$(REV2_PROBE_DIR)/scan_tied.patch,$(PART_ECO_DIR)/results)

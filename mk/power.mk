@@ -19,12 +19,12 @@ power-breakdown:
 		--module $(TOP) --level $(POWER_TOP_LEVEL) --partition-signoff $(POWER_PART_SIGNOFF) \
 		--table $(POWER_DIR)/$(POWER_TOP_LEVEL).txt --json $(POWER_DIR)/$(POWER_TOP_LEVEL).json
 
-# unit activity over the workload on revision 2's RTL and bench, with a
-# monitor bound into the bench; the monitor is generated from synthesis's
-# register records and committed
+# unit activity over the workload on the released revision 2's RTL with its
+# bench, with a monitor bound into the bench; the monitor is generated from
+# synthesis's register records and committed
 ACTIVITY_DIR := $(POWER_DIR)/activity
 ACTIVITY_MONITOR := verif/power/unit_activity.sv
-ACTIVITY_RTL_DIR ?= $(REV2_RTL_DIR)
+ACTIVITY_RTL_DIR ?= $(REV2_BASE_RTL_DIR)
 ACTIVITY_BENCH ?= $(REV2_SRC)/tb/sct_tb.sv
 ACTIVITY_CASES ?= $(REV2_SRC)/tests/cases
 ACTIVITY_PART_REGISTERS ?= $(PART_DIR)/synth/$(PART).registers
@@ -38,7 +38,7 @@ unit-activity-monitor:
 		--busy $$(cat verif/power/busy.txt) --output $(ACTIVITY_MONITOR)
 
 # one thread, so that it can run beside the others
-unit-activity: $(REV2_SRC)/applied
+unit-activity: $(REV2_SRC)/applied $(BASE_SRC)/applied
 	@mkdir -p $(ACTIVITY_DIR)
 	{ echo +define+FUNCTIONAL; \
 	  for macro in $(SRAMS); do echo $(ACTIVITY_SRAM_MODELS)/$$macro.v; done; \
