@@ -62,7 +62,9 @@ module sct_reg_bridge (
     .q    (fabric_up)
   );
 
-  assign clear_n = core_rst_n & fabric_up;
+  // In test mode the pin's reset stands alone, since fabric_up is then a scan flop whose shifted value
+  // would clear the handshake flops in the chains.
+  assign clear_n = core_rst_n & (fabric_up | test_mode);
 
   // handshake
   logic       req_sync;
