@@ -115,8 +115,8 @@ core range (the groups of sinks in the same tables). The joint detector's tree
 should be balanced to the mean arrival at the top's registers, which is also
 the reference of the hand-off constraints. That mean differs between the
 frozen, kit-update and revision-2 tops and between corners, so the tree is
-balanced to the figure of the view that the chip takes. In ``shift`` every
-clock has a period of 40 ns.
+balanced to the figure of the view that the chip takes. In ``shift`` and
+``capture`` every clock has a period of 40 ns.
 
 Resets
 ------
@@ -146,10 +146,11 @@ The resets can be asserted alone or together, in any order.
        slot start. Taps, covariances and direction vectors are kept.
    * - ``hresetn``
      - 16 ``hclk`` periods
-     - Clears the register file and the bridge's ``hclk`` half. The core side
-       clears its half of the handshake and then receives the reset values,
-       so with ``CTRL.RUN`` at 0 it leaves the sample stream until software
-       sets it again.
+     - Clears the register file and the bridge's ``hclk`` half. The core
+       leaves the sample stream within two core cycles of ``hresetn``
+       asserting. It receives
+       the reset values through the bridge after the release and, since
+       ``CTRL.RUN`` resets to 0, rejoins only once software sets it again.
 
 While the core domain is in reset, ``dec_ready`` and ``tap_valid`` are low.
 The AHB-Lite slave takes transfers from the third ``hclk`` cycle after
@@ -164,7 +165,7 @@ Port timing
 Budgets count from the mean clock arrival at the block's registers and are
 the same at every corner. Minimum input and output delays are 0 ns. The block
 expects its inputs driven by ``sg13g2_buf_4`` and its outputs loaded with
-20 fF.
+20 fF. In ``capture`` every pin has 10.0 ns, a quarter of the tester's period.
 
 .. list-table::
    :header-rows: 1
@@ -194,8 +195,13 @@ expects its inputs driven by ``sg13g2_buf_4`` and its outputs loaded with
      - ``hclk``
      - 4.5 ns input, 5.0 ns output
      - 10.0 ns
+   * - scan enable
+     - ``scan_en``
+     - all three
+     - held at 0
+     - held at 1
    * - scan
-     - ``scan_en``, ``scan_in[13:0]``, ``scan_out[13:0]``
+     - ``scan_in[13:0]``, ``scan_out[13:0]``
      - ``core_clk``
      - 1.953 ns (25% of the period)
      - 10.0 ns
@@ -209,6 +215,10 @@ expects its inputs driven by ``sg13g2_buf_4`` and its outputs loaded with
      - ``hclk``
      - 2.5 ns
      - 10.0 ns
+
+``scan_en`` is constant in ``func`` and ``shift`` and is timed only in
+``capture``, with 10.0 ns against the clock of each domain that it reaches
+(16 ns, 40% of the period, at the partition's pin).
 
 The hand-off constraints give the same budgets from the clock port, and
 Figures of the handed-off tops lists them for every mode and corner with the
@@ -392,9 +402,22 @@ Scan
 
 Full scan runs in mode ``shift``, with every clock at 40 ns (25 MHz) from the
 tester, ``scan_en`` and ``test_mode`` held at 1 and the resets held high.
-``test_mode`` opens every clock gate through its test enable and takes each
-synchronized reset straight from its pin. It must be 0 in functional use.
-Chains never mix clock domains, so no lockup latch is needed.
+``scan_en`` selects the chains and opens every clock gate through its test
+enable, and ``test_mode`` takes each synchronized reset straight from its pin.
+Both must be 0 in functional use. Chains never mix clock domains, so no
+lockup latch is needed.
+
+Mode ``capture`` is the tester's cycle in which ``scan_en`` falls for a
+capture or rises for the next shift, with the clocks, ``test_mode`` and the
+resets as in ``shift``. The tester may move ``scan_en`` up to 10.0 ns after a
+clock edge. The revision-3 levels meet that at both levels and flat, with
+2.408 ns to spare flat at the slow corner (``make rev3-flat-timing``, run
+record "Sign-off of revision 3"). The released frozen, kit-update and revision-2
+levels do not: their ``scan_en`` reaches the falling-edge SRAM input
+registers through chains of small buffers and misses by up to 4.076 ns at the
+slow corner (listed in ``signoff/pending``). With those levels the block
+relies on ``scan_en`` changing only while the tester holds the clocks. The
+hand-off constraints cover ``func`` and ``shift`` only.
 
 .. list-table::
    :header-rows: 1

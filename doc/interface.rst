@@ -125,7 +125,8 @@ Top-level ports
      - scan chains
 
 The direction words of a refined record leave at fixed intervals. While
-``tap_ready`` stays high over them, the two words of one user leave in
+``tap_ready`` stays high from the header of a refined record to its trailer,
+the two words of one user leave in
 consecutive ``core_clk`` cycles, and the first word of user u (1 to 15) leaves
 a fixed number of cycles after the second word of user u - 1: 82 when user u
 is marked invalid, 117 when its y passes the floor and 138 when it restarts
@@ -221,8 +222,10 @@ Register map
 ------------
 
 Registers are 32 bits wide at word addresses on ``ahb_haddr[11:0]``. Only word
-accesses (``ahb_hsize`` = 2) are supported; any other size gets an ERROR
-response. An unmapped address reads as zero and ignores writes, with an OKAY
+accesses (``ahb_hsize`` = 2) are supported; any other size, at any address,
+gets an ERROR response. A word access to an unmapped address reads as zero and
+ignores writes, with an OKAY response. Bits outside the listed fields read 0
+and ignore writes. A write to ``ID`` or ``SLOT`` is ignored, with an OKAY
 response. Configuration registers are read and written in the ``hclk`` domain
 with no wait state.
 
@@ -283,7 +286,7 @@ with no wait state.
      - ``SLOT``
      - core, RO
      - 0
-     - [15:0] slot of the last midamble record, [31:16] slot of the last refined record
+     - [15:0] slot of the last midamble record, [31:16] slot of the last refined record; each field takes the slot's number when its run starts
 
 The slave's own reset is released through a two-flop synchroniser, so it
 takes transfers from the third ``hclk`` cycle after ``hresetn`` rises. During
@@ -291,19 +294,29 @@ reset and idle ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. The
 fabric's reset controller releases the bus master no earlier.
 
 Configuration (``CTRL`` to ``MIDAMBLE3``) is copied to the core domain after
-every write, and all of it after either reset. The core takes ``THRESH`` at the
-start of each run, ``SCRAMBLE`` and the midamble at the start of each run, and
-``COV_SHIFT`` and ``DIR_FLOOR`` at the start of each covariance update. An
-access that writes a configuration register during a run therefore takes
-effect at the next run.
+every write, in turn from the word after the last one copied, so that each
+write reaches the core within 103 ``hclk`` cycles (144 if every synchroniser on
+the way resolves an edge late), and all of it after either reset. The core takes ``THRESH``,
+``SCRAMBLE`` and the midamble at the start of each run, ``COV_SHIFT`` at the
+start of each refined run, and ``DIR_FLOOR`` (and ``FREEZE`` in revisions 2 and
+3) at the start of each direction update, so a write during a run takes effect
+at the next run, or for ``DIR_FLOOR`` and ``FREEZE`` at the next direction
+update.
 
 Core-domain registers (``STATUS``, ``SLOT``) are reached through the bridge.
 The slave inserts wait states (``ahb_hreadyout`` low) until the core side
-answers. While the ``hclk`` domain's copy of the core reset is asserted, such
-an access gets a two-cycle ERROR response, and an access waiting when the core
-reset asserts ends with ERROR. A write of ones to ``STATUS`` [6:0] clears those
-bits. ``ahb_irq`` is high while any ``STATUS`` [6:0] bit is set whose
-``IRQ_EN`` bit is set, a few cycles after the event.
+answers, at most 6 wait states on an idle bridge. Configuration copies go
+first, and each one ahead of the access adds up to 10 ``hclk`` cycles, so an
+access right behind ten written configuration words waits at most 115 cycles.
+Each synchroniser that resolves an edge late adds a cycle. A read of
+``STATUS`` or ``SLOT`` returns the core's values of one core cycle during its
+wait states. While the ``hclk`` domain's copy of the core reset is asserted,
+such an access gets a two-cycle ERROR response. An access still waiting for
+the core's answer when the core reset asserts ends with ERROR, and one that
+the core answered before its reset ends with OKAY and that word. A write of
+ones to ``STATUS`` [6:0] clears those bits. ``ahb_irq`` is high while any
+``STATUS`` [6:0] bit is set whose ``IRQ_EN`` bit is set, and follows a change
+of those bits within 4 ``hclk`` cycles.
 
 Revision 2
 ~~~~~~~~~~

@@ -46,8 +46,8 @@ cyclic wrap of 7 chips, 135 reads. With ``LANES`` lanes per antenna a run takes
 ``PASSES = ceil(128 / LANES)`` passes. The lane count was set to 8 at the
 first synthesis (planned 16), so a refined run is 16 passes and 11,488 read
 cycles. The throughput goal is at most 780 cycles per pass, measured
-from the first decision word of a slot accepted to the last refined tap word of
-that slot on ``tap_``.
+from the first decision word of a slot accepted to the last tap word (word 256)
+of that slot's refined record on ``tap_``.
 
 Sizing
 ------
@@ -89,9 +89,14 @@ joins the stream at the first slot-start bit after the core domain leaves reset
 and the configuration has been copied (see Registers and resets), and while
 ``CTRL.RUN`` is set. Chips before that are discarded. The first slot joined
 after a core reset is slot number 0, and slot numbers count modulo 65,536. A
-link reset, or ``CTRL.RUN`` cleared, makes the core leave the stream at once
-and rejoin at a later slot start. The slot count then goes on, the partial
-slot is abandoned, and ring positions continue where they were.
+link reset, a fabric reset (which clears ``CTRL.RUN``) or ``CTRL.RUN`` cleared
+makes the core leave the stream at once and rejoin at a later slot start. The
+slot count then goes on over the slots joined, the partial slot is abandoned,
+and ring positions continue where they were. If its chip 854 has not arrived,
+it is never refined, and its decisions, whether already taken or offered
+later, are dropped with ``STATUS.STALE``. A slot whose chip 854 arrived before
+the leave can still be refined. A midamble window whose run has not started
+at the leave is discarded, without a record and without ``STATUS.MISSED``.
 
 Decisions
 ~~~~~~~~~
@@ -135,7 +140,7 @@ The code generator checks each slot and drops it, without refinement, when:
      - word 22 without ``dec_last``; the words up to and including the next ``dec_last`` are discarded
      - ``STATUS.LONG``
    * - stale
-     - the slot number is neither of the two slots whose midamble records were sent last, or that slot has already been refined or dropped
+     - the slot number is neither of the two slots whose midamble records were sent last, or that slot has already been refined, dropped or abandoned
      - ``STATUS.STALE``
    * - late
      - at the start of its refinement the ring could be overwritten before the run ends (see Scheduling)
@@ -144,7 +149,7 @@ The code generator checks each slot and drops it, without refinement, when:
 A dropped slot keeps its midamble record as its only record, and its
 covariances and direction vectors are not updated. A short or long slot whose
 header names a slot awaiting refinement closes that slot, so a later complete
-slot with the same number is stale. The stale and late checks are made when
+slot with the same number is stale. A stale slot closes none. The stale and late checks are made when
 the scheduler is next free, and ``dec_ready`` stays low until then. Every drop raises
 ``ahb_irq`` when enabled in ``IRQ_EN``. After a short or long slot the code
 generator resynchronises at the next ``dec_last``, so the word after it is read
@@ -292,8 +297,8 @@ power method:
    marked valid.
 4. Otherwise, with d the largest diagonal Re R_ii and i* the lowest antenna that
    has it: if d >= max(FLOOR, 1), y is recomputed from the unit vector, y_j = R_ji* x
-   2^14, normalised and marked valid. If d < FLOOR too, w is kept and the user
-   is marked invalid.
+   2^14, normalised and marked valid. Otherwise w is kept and the user is marked
+   invalid.
 5. Normalisation: with L the bit length of m, y' = y >>> (L - 16) (or y << (16 -
    L) when L < 16) and m' likewise, so 2^15 <= m' < 2^16. The reciprocal is
    r = floor(2^30 / m'), and w_i = (y'_i x r) >>> 16 for each part.
@@ -419,10 +424,14 @@ sent. Then, in this order:
    whose midamble has not been estimated. If chip 495 of the next slot arrives
    first, the older slot's midamble is skipped and ``STATUS.MISSED`` is set.
 
-A slot's refinement is never preempted, and the next midamble pass waits for
-it. ``dec_ready`` is low while the decision buffer holds a slot that is waiting
-for its refinement or being refined, and is high again after the run's last
-read.
+A run's first ring read is issued within 3 core cycles of the last of its
+conditions where that is the previous record's last word or the slot's last
+decision word being taken, and within 21 core cycles of the ``link_clk`` edge
+that takes the slot's chip 495 (midamble run) or chip 854 (refined run) at the
+port. A slot's refinement is never preempted, and the next midamble pass waits
+for it. ``dec_ready`` is low while the decision buffer holds a slot that is
+waiting for its refinement or being refined, and is high again from the cycle
+after the run's last read.
 
 Covariance and direction
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -514,7 +523,7 @@ the other domain, synchronised into its own.
      - Clears the core domain: partitions, code generator, covariance and vector memories (by sweep), configuration copy. The FIFO clears both pointers and drops samples without an overflow flag while its link side sees the core reset. Core-domain registers answer ERROR on AHB. The register file is then copied again before the first slot is joined.
      - 16 ``link_clk`` periods
    * - ``hresetn``
-     - Clears the register file to its reset values and the bridge's ``hclk`` half. The core side clears its half of the handshake, then receives the reset values through the bridge. Since ``CTRL.RUN`` resets to 0, the core then leaves the sample stream until software sets it again.
+     - Clears the register file to its reset values and the bridge's ``hclk`` half. The core leaves the sample stream within two core cycles of ``hresetn`` asserting. It receives the reset values through the bridge after the release and, since ``CTRL.RUN`` resets to 0, rejoins only once software sets it again.
      - 16 ``hclk`` periods
 
 While the core domain is in reset ``dec_ready`` and ``tap_valid`` are low. The
@@ -524,9 +533,12 @@ release takes, and a chip sent in the first cycle after release is kept. A
 reset is at least the minimum length for every clock that sees it, so every
 synchroniser and the input registers are flushed.
 
-There are two modes, ``func`` and ``shift``. In ``shift`` every clock runs at
-40 ns, ``scan_en`` and ``test_mode`` are 1, and every clock gate is open through
-its test enable. ``test_mode`` also takes each synchronised reset straight from
+There are three modes, ``func``, ``shift`` and ``capture``. In ``shift`` every
+clock runs at 40 ns, ``scan_en`` and ``test_mode`` are 1, and every clock gate is
+open through its test enable, which is ``scan_en``. ``capture`` is the tester's
+cycle around a capture, with the clocks and ``test_mode`` as in ``shift`` and
+``scan_en`` free, so that it is timed from its pin to every scan flip-flop and
+clock gate. ``test_mode`` also takes each synchronised reset straight from
 its pin, so the tester drives the resets directly. The tester holds
 ``core_rst_n``, ``link_rst_n`` and ``hresetn`` high throughout shift, because a
 reset would clear the pattern in the chains. The resets are therefore constant
@@ -543,7 +555,9 @@ Registers and resets
 The register file sits on ``hclk``. Configuration registers are copied into the
 core domain through the bridge, after every write and, in full, after either
 reset; the core joins the sample stream only once the copy is complete after
-its own reset. Status registers live in the core domain and are read through
+its own reset. After ``core_rst_n`` rises, the memories' clear sweep and the copy both end
+within 197 core cycles, and the core joins at the first slot start after them
+while ``CTRL.RUN`` is set. Status registers live in the core domain and are read through
 the bridge. The map, access rules and response timing are in the interface
 description.
 

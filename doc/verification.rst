@@ -59,6 +59,10 @@ These checks hold in every run once the resets have acted:
 - ``ahb_hrdata`` is zero outside a read data phase, and every ERROR response
   takes exactly two cycles.
 - No control output is unknown.
+- In the RTL's simulation-only checks of the bridge, ``core_done`` changes
+  only at a rising ``hclk`` edge and ``take`` only at a rising core edge, but
+  for their own domain's reset, and a written configuration word is sent
+  within 100 ``hclk`` cycles.
 
 Each run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
@@ -66,7 +70,8 @@ Runs
 ----
 
 The bench takes ``+test=NAME``, and ``+case=NAME`` and ``+seed=N`` where the
-run needs them. A case run may name several cases separated by commas. It runs
+run needs them. A run may chain tests separated by commas, with all three
+resets asserted between them, since sign-off takes at most twelve runs. A case run may name several cases separated by commas. It runs
 them in order, and between two cases it asserts all three resets together for
 their minimum length and starts the next case from the reset state on the next
 link slot. The core clock period comes from ``+period_ns``. The link clock
@@ -146,26 +151,45 @@ side).
      - Decisions, R4
      - 1.4
    * - ahb
-     - ``+test=ahb``
+     - ``+test=ahb,copy_order,reset_edges,abandon_run,abandon_run_out``
      - ID and every reset value (``DIR_FLOOR`` 0x100), read and write of each
        field with reserved bits reading zero, read-only and unmapped addresses,
        ERROR for byte, halfword and doubleword sizes, back-to-back transfers
        including a read right after a write and a core register behind a
        configuration copy, STATUS write-one-to-clear and ``ahb_irq`` against
        ``IRQ_EN``, ERROR for core registers during a core reset and for an
-       access that a core reset catches while it waits.
-     - Register map, Where requests meet
-     - 0.1
+       access that a core reset catches while it waits. ``copy_order``: link
+       slots 0 to 3 start from a wrong ``MIDAMBLE2``, and from chip 100 to 519
+       ``IRQ_EN`` or ``THRESH`` is rewritten back to back or with 4 or 8 idle
+       cycles while ``MIDAMBLE2`` is written correctly once at chip 160, so
+       each midamble record must carry the new midamble. It also times STATUS
+       reads on an idle bridge (at most 6 wait states) and behind ten
+       configuration writes (at most 115). ``reset_edges``: ``core_rst_n`` at
+       20 points and ``hresetn`` at 24, half a clock apart across a STATUS
+       read, which must end with ERROR or with OKAY and a clean word.
+       ``abandon_run``: slot 1's decisions are taken as soon as its midamble
+       record has left, ``CTRL.RUN`` is cleared at chip 600 to 800 of slot 1
+       and set again 500 to 20,000 core cycles later. ``dec_ready`` must rise,
+       ``STATUS`` must hold exactly ``STALE``, no refined record of slot 1 may
+       leave, and case slot 1 resent as slot 2 must give exactly the case's
+       refined record, so no covariance or direction update came from slot 1.
+       ``abandon_run_out``: the same leave with ``RUN`` left at 0 and the
+       decisions offered afterwards, held for two slots.
+     - Register map, Where requests meet, Slot framing
+     - 0.1 (ahb alone)
    * - reset_link
-     - ``+test=reset_link``
+     - ``+test=reset_link,abandon_link,abandon_link_out``
      - The first two slots of case ``workload``. ``link_rst_n`` alone at chip
        30 of slot 1 while chips flow. At release a STATUS read and the
        decisions of slot 0 are issued, and chip 0 of the resent slot is sent
        in the first ``link_clk`` cycle. Every later record must be exact. The
        number of the resent slot may be one or two above the last, since the
        specification does not fix whether the cut slot uses a number.
-     - Clocks, resets and modes, R3, C2
-     - 1.0
+       ``abandon_link`` and ``abandon_link_out`` leave slot 1 as
+       ``abandon_run`` does, by ``link_rst_n`` for 16 periods, and held for
+       two slots.
+     - Clocks, resets and modes, R3, C2, Slot framing
+     - 1.0 (reset_link alone)
    * - reset_core
      - ``+test=reset_core``
      - The first two slots of case ``workload``. ``core_rst_n`` alone during a
@@ -177,7 +201,7 @@ side).
      - Clocks, resets and modes, R3, C5
      - 1.3
    * - reset_fabric
-     - ``+test=reset_fabric``
+     - ``+test=reset_fabric,abandon_fabric``
      - The first two slots of case ``workload``. ``hresetn`` alone during the
        refined record of slot 0 and a STATUS read, with the link held inside
        slot 1. The first access that the slave can take after release, in the
@@ -188,8 +212,11 @@ side).
        configuration and ``RUN`` are written again, the next link slot
        carries case slot 1 again, and the core must rejoin there and give
        its records exactly, numbered one or two above slot 0.
-     - Clocks, resets and modes, R3, C5
-     - 1.0
+       ``abandon_fabric`` leaves slot 1 as ``abandon_run`` does, by
+       ``hresetn`` for 16 periods with the configuration and ``RUN`` written
+       again.
+     - Clocks, resets and modes, R3, C5, Slot framing
+     - 1.0 (reset_fabric alone)
    * - reset_min
      - ``+test=reset_min +verilator+rand+reset+2 +verilator+seed+5``
      - Starts with every register, memory and bench variable at random values
@@ -500,6 +527,22 @@ specification.
 Missing and weak checks
 -----------------------
 
+- No bench test reaches the close of a pending midamble window at a leave,
+  which needs a leave while a record is held past chip 495. The gate proof
+  of revision 3's code generator covers the register, and nothing else does.
+- The stay-out tests hold the core out for two slots at the bench's fast link
+  rate (56 us), not two slots in real time, and the link is silent meanwhile.
+- ``copy_order`` starves the copies with back-to-back rewrites and with 4
+  idle cycles. With 8 idle cycles the earlier RTL was not starved at the
+  bench's clock phases (nor with 6 or 7 in trials), so that slot passes on
+  both.
+- The bridge's edge checks find a change between edges in zero-delay
+  simulation, not metastability, and the copy check bounds a write to its
+  launch, not to the core. A reset asserted exactly at a rising edge of its
+  own domain's clock can still glitch the word gate's enable (``hresetn``) or
+  the read-data gate's (``core_rst_n``), and no check looks for it. After a
+  fabric reset every word is copied again before it is used, so the first is
+  not seen at a port. The second was not analysed further.
 - The covariance update never saturates. A slot adds at most 495,616 to an
   entry part, so saturation at 2^23 needs at least 17 slots at full scale,
   with ``COV_SHIFT`` 15, which is more than the bench's time allows.
