@@ -202,7 +202,7 @@ index 46dceb4..6338e24 100644
    end
  
 diff --git b/rtl/sct_reg_bridge.sv a/rtl/sct_reg_bridge.sv
-index 14f2610..4cf8d9b 100644
+index 25a4852..4cf8d9b 100644
 --- b/rtl/sct_reg_bridge.sv
 +++ a/rtl/sct_reg_bridge.sv
 @@ -42,7 +42,6 @@ module sct_reg_bridge (
@@ -213,7 +213,7 @@ index 14f2610..4cf8d9b 100644
    logic clear_n;
  
    sct_reset_sync u_fabric_rst (
-@@ -52,16 +51,7 @@ module sct_reg_bridge (
+@@ -52,18 +51,7 @@ module sct_reg_bridge (
      .rst_n_out(fabric_ok)
    );
  
@@ -226,12 +226,14 @@ index 14f2610..4cf8d9b 100644
 -    .q    (fabric_up)
 -  );
 -
--  assign clear_n = core_rst_n & fabric_up;
+-  // In test mode the pin's reset stands alone, since fabric_up is then a scan flop whose shifted value
+-  // would clear the handshake flops in the chains.
+-  assign clear_n = core_rst_n & (fabric_up | test_mode);
 +  assign clear_n = core_rst_n & fabric_ok;
  
    // handshake
    logic       req_sync;
-@@ -220,28 +210,4 @@ module sct_reg_bridge (
+@@ -222,28 +210,4 @@ module sct_reg_bridge (
      end
    end
  
