@@ -284,7 +284,7 @@ The static IR-drop limit of 3% per rail is shared between the levels, since
 their drops add. The table gives the drop and the power on the workload of
 each sign-off configuration from its run in the release 1.2 sign-off
 (run record "Release 1.2 sign-off from a clean checkout"), and of revision
-3's two levels from their sign-offs P24 and T24 (run record "Sign-off of
+3's two levels from their sign-offs P25 and T25 (run record "Sign-off of
 revision 3"), rounded. ``make signoff-figures``, the last step of ``make
 signoff``, holds revision 3's figures to the reports of the levels that it
 signs off and the released levels' figures to the release 1.2 record
@@ -326,15 +326,15 @@ fails on a missing report, figure or row.
      - 0.197%
      - 133.8 mW
    * - ``sct_partition_rev3``
-     - P24
+     - P25
      - 1.5%
-     - 0.0265%
-     - 7.8 mW
+     - 0.0335%
+     - 7.7 mW
    * - ``sct_top_rev3``
-     - T24
+     - T25
      - 1.5% (to the partitions' pins)
-     - 0.068%
-     - 38.8 mW
+     - 0.064%
+     - 38.6 mW
 
 A partition's power is that of one copy, and a top's includes its four
 partitions. The top's share runs from the ends of its TopMetal2 lines to the
@@ -612,7 +612,7 @@ Revision 2 (from T20E, over P22E)
 
 .. include:: ../views/sct_top_rev2_figures.rst
 
-Revision 3 (T24 over P24)
+Revision 3 (T25 over P25)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. include:: ../views/sct_top_rev3_figures.rst

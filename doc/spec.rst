@@ -1080,11 +1080,11 @@ must draw at least 15% less than revision 2 at both levels, every limit held.
    * - partition, one copy
      - 23.28 mW
      - 19.79 mW
-     - 7.76 mW
+     - 7.74 mW
    * - top with its four partitions
      - 133.83 mW
      - 113.76 mW
-     - 38.80 mW
+     - 38.56 mW
 
 In revision 2 the clock tree and the register clock pins take 18.77 mW of
 the partition's 23.28 mW, while the partition changes state in 20.3% of the

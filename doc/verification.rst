@@ -859,9 +859,10 @@ comparison runs in CI.
 Sign-off of revision 3
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The partition's figures come from its sign-off with ``--record`` on P24
-(2026-12-26, 10:18 to 10:33 UTC), which ends SIGNOFF OPEN on its mutant
-score alone.
+The partition's figures come from its sign-off with ``--record`` on P25
+(2026-12-27, 02:59 to 03:16 UTC), the layout with the mends after release
+1.2 and ``scan_en`` repaired for ``capture``, which ends SIGNOFF OPEN on its
+mutant score alone, with the same draw and survivors as P24.
 
 .. list-table::
    :header-rows: 1

@@ -688,6 +688,28 @@ of the partition's routed run of their time.
      - 3.79, 0.62 (flat)
      - 74,184
      - signoff_rev3
+   * - P25
+     - partition
+     - revision 3, mends and ``scan_en`` repair
+     - 0.083
+     - 0
+     - 0.101
+     - 2
+     - 0
+     - 1.91, 0.57
+     - 24,061
+     - signoff_rev3
+   * - T25
+     - top
+     - revision 3, mends and ``scan_en`` repair
+     - 0.076
+     - 0
+     - 0.084
+     - 4
+     - 0
+     - 3.85, 0.61 (flat)
+     - 74,284
+     - signoff_rev3
 
 Cells count placed instances without fill cells. The negative WNS of P14, T8
 and T9 are the scan inputs' paths into the falling-edge SRAM input registers
@@ -725,6 +747,8 @@ new chain link into the core copy of ``FREEZE``.
 
 P23 to T22 are revision 3's levels, built from synthesis on the updated kit
 (rev3_levels): P23 and T21 on the RTL before any gate was added, P24 and T22
-on the gated RTL of 67a80f2, T23 on that of 4651538 over P24. Their timing is from the flow's extraction at
+on the gated RTL of 67a80f2, T23 on that of 4651538 over P24, and P25 and
+T25 on that of 4a49c3b, with the mends after release 1.2 and ``scan_en``
+repaired for mode ``capture``, whose WNS and hold are sign-off's. Their timing is from the flow's extraction at
 each corner with the updated kit's rules for that corner, in place of the
 ±12% on one extraction above.

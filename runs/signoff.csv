@@ -43,18 +43,18 @@ sct_partition_metal,timed_endpoints,19634
 sct_partition_metal,wire_length_um,1.45941e+06
 sct_partition_rev3,bench_refine_cycles,11575
 sct_partition_rev3,bench_refine_passes,16
-sct_partition_rev3,cell_area_um2,493695
+sct_partition_rev3,cell_area_um2,491851
 sct_partition_rev3,core_area_um2,1.57849e+06
 sct_partition_rev3,die_area_um2,1.60015e+06
 sct_partition_rev3,excepted_endpoints,3
-sct_partition_rev3,exceptions,4
-sct_partition_rev3,hold_slack_ns,0.093899
+sct_partition_rev3,exceptions,5
+sct_partition_rev3,hold_slack_ns,0.100637
 sct_partition_rev3,period_ns,7.8125
-sct_partition_rev3,power_mw,7.75947
-sct_partition_rev3,setup_slack_ns,0.048986
+sct_partition_rev3,power_mw,7.74389
+sct_partition_rev3,setup_slack_ns,0.083475
 sct_partition_rev3,synth_cells,18636
-sct_partition_rev3,timed_endpoints,19694
-sct_partition_rev3,wire_length_um,1.41099e+06
+sct_partition_rev3,timed_endpoints,33871
+sct_partition_rev3,wire_length_um,1.41181e+06
 sct_top,bench_refine_cycles,11575
 sct_top,bench_refine_passes,16
 sct_top,cell_area_um2,1.36376e+06
@@ -121,17 +121,17 @@ sct_top_rev2,timed_endpoints,53618
 sct_top_rev2,wire_length_um,4.71653e+06
 sct_top_rev3,bench_refine_cycles,11575
 sct_top_rev3,bench_refine_passes,16
-sct_top_rev3,cell_area_um2,1.42854e+06
+sct_top_rev3,cell_area_um2,1.43176e+06
 sct_top_rev3,core_area_um2,9.05286e+06
 sct_top_rev3,die_area_um2,9.42952e+06
-sct_top_rev3,excepted_endpoints,1912
-sct_top_rev3,exceptions,16
-sct_top_rev3,hold_slack_ns,0.085118
+sct_top_rev3,excepted_endpoints,27713
+sct_top_rev3,exceptions,21
+sct_top_rev3,hold_slack_ns,0.083632
 sct_top_rev3,max_delays_ns,7.8
 sct_top_rev3,period_ns,7.8125
-sct_top_rev3,power_mw,38.8042
+sct_top_rev3,power_mw,38.564
 sct_top_rev3,refine_cycles_per_pass,723.438
-sct_top_rev3,setup_slack_ns,0.13124
-sct_top_rev3,synth_cells,58490
-sct_top_rev3,timed_endpoints,53723
-sct_top_rev3,wire_length_um,4.90105e+06
+sct_top_rev3,setup_slack_ns,0.076015
+sct_top_rev3,synth_cells,58545
+sct_top_rev3,timed_endpoints,92524
+sct_top_rev3,wire_length_um,4.82864e+06

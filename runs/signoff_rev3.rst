@@ -1,5 +1,5 @@
-Sign-off of revision 3 (P24, T23, T24)
-======================================
+Sign-off of revision 3 (P24, T23, T24, P25, T25)
+================================================
 
 Both revision-3 levels were signed off with ``--record`` in the working
 tree, one at a time, on 2026-12-26: P24, the partition of 67a80f2 with the
@@ -112,3 +112,101 @@ come from ``make rev3-checks`` on the same layouts (flat func setup 0.051 ns,
 hold 0.089 ns, shift setup 3.498 ns), and the strict antenna deck found no
 item on T23's GDS. Each DRC report notes "density was not checked", as for
 the released levels.
+
+After the mends (P25, T25)
+--------------------------
+
+Both levels were laid out again from the RTL of 4a49c3b, which carries the
+mends made after release 1.2 (the abandoned slot, the copy order, the reset
+crossings of the bridge) and ``scan_en`` repaired for mode ``capture``, and
+signed off with ``--record`` on 2026-12-27, one at a time: P25 from 02:59 to
+03:16 UTC and T25 over it from 03:16 to 04:52 UTC. Neither is a release
+run.
+
+::
+
+  SIGNOFF OPEN sct_partition_rev3 (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF OPEN sct_top_rev3 (not signed off): 30 passed; open: levels; not applicable: frozen, faults, record
+
+The partition is open on its listed mutant score alone, with P24's draw and
+survivors, and the top's levels check reads that as open::
+
+  fail sct_partition: build/signoff/sct_partition_rev3/report.json says OPEN [open: listed at the block's level]
+
+A first run of the partition without ``--record`` (02:38 to 02:58 UTC)
+failed only its record check, on the figures that mode ``capture`` adds::
+
+  fail exceptions: 5, recorded as 4 (within 0.02)
+  fail timed_endpoints: 33871, recorded as 19694 (within 394)
+
+A layout of the top before 4a49c3b failed the scan-shift check on chain 12,
+which gave no output: the bridge's new fabric synchroniser is a scan flop,
+and its shifted value cleared the handshake flops of that chain. In test
+mode the pin's reset now stands alone there, and the chain shifts through its
+5,059 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P24
+     - P25
+     - T24
+     - T25
+   * - placed cells
+     - 24,358
+     - 24,061
+     - 74,184
+     - 74,284
+   * - setup, hold slack (ns)
+     - 0.049, 0.094
+     - 0.083, 0.101
+     - 0.131, 0.085
+     - 0.076, 0.084
+   * - ``capture`` setup slack, slow corner (ns)
+     -
+     - 1.363
+     -
+     - 2.388
+   * - power on the workload (mW)
+     - 7.76
+     - 7.74
+     - 38.80
+     - 38.56
+   * - clock, sequential, combinational, macro (mW)
+     - 1.57, 3.34, 1.03, 1.82
+     - 1.56, 3.35, 1.02, 1.81
+     - 3.40, 2.76, 1.31, 31.33
+     - 3.34, 2.77, 1.18, 31.27
+   * - workload energy (nJ)
+     - 16,162
+     - 16,130
+     - 80,823
+     - 80,324
+   * - static IR drop
+     - 0.0265%
+     - 0.0335%
+     - 0.068%
+     - 0.064%
+   * - coverage, lines and branches
+     - 100%, 98.3%
+     - 100%, 98.3%
+     - 99.2%, 98.2%
+     - 99.2%, 98.2%
+   * - mutants, all and control
+     - 25 of 30, 17 of 20
+     - 25 of 30, 17 of 20
+     - 27 of 30, 16 of 20
+     - 27 of 30, 16 of 20
+   * - flat core clock skew, slow and fast (ns)
+     -
+     -
+     - 0.617, 0.245
+     - 0.614, 0.284
+
+T25's flat figures come from ``make rev3-flat-timing`` on the same layouts
+(func setup 0.045 ns and hold 0.089 ns, shift setup 3.379 ns, ``capture``
+setup 2.408 ns at the slow corner and ``scan_en`` hold 0.356 ns at the fast,
+every one of the 31,258 checks that ``scan_en`` reaches timed). DRC found no
+violation at either level (T25's deck ran 5,734 s), and LVS passed. The
+strict antenna deck was not run on T25.
