@@ -209,4 +209,5 @@ T25's flat figures come from ``make rev3-flat-timing`` on the same layouts
 setup 2.408 ns at the slow corner and ``scan_en`` hold 0.356 ns at the fast,
 every one of the 31,258 checks that ``scan_en`` reaches timed). DRC found no
 violation at either level (T25's deck ran 5,734 s), and LVS passed. The
-strict antenna deck was not run on T25.
+strict antenna deck (``make antenna-sct_top_rev3``, 04:57 to 05:54 UTC)
+found no item on T25's GDS in 31 rules.
