@@ -9,7 +9,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan place cts route gds check-floorplan FORCE
 .PHONY: part-synth part-floorplan part-place part-cts part-route part-gds part-abstract
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-gds
-all: gds
+all: rev3
 
 synth: part-synth top-synth
 floorplan: part-floorplan top-floorplan
@@ -295,22 +295,19 @@ top-check-floorplan: $(TOP_DIR)/results/3_place.odb
 
 FORCE:
 
-# the whole sign-off: every level built (the five released and revision
-# 3's two) with their hand-off views and the figures of the integration
-# notes, the project's own checks on every database beside the sign-off
-# runs, and last the notes' sign-off figures held to the reports. The
-# released levels stand signed off from the release 1.2 run, and their
-# layouts are held to it by digest, so only revision 3's two levels are
-# signed off again; SIGNOFF_ALL=1 signs off all seven.
-REV3_SIGNOFF_LEVELS := $(PART)_rev3 $(TOP)_rev3
-SIGNOFF_LEVELS := $(if $(SIGNOFF_ALL),$(PART) $(TOP) $(PART)_eco $(TOP)_eco $(TOP)_rev2) $(REV3_SIGNOFF_LEVELS)
+# the whole sign-off: revision 3's two levels built with their hand-off
+# views and the figures of the integration notes, the project's own checks
+# beside the sign-off runs, and last the notes' sign-off figures held to the
+# reports. The released levels (releases 1.0 to 1.2) are not handed over
+# again and stand outside this target; their rules below run as at commit
+# 00c4fd8.
+SIGNOFF_LEVELS := $(PART)_rev3 $(TOP)_rev3
+REV3_SIGNOFF_LEVELS := $(SIGNOFF_LEVELS)
 
 .PHONY: signoff signoff-runs signoff-checks frozen-checks
 signoff:
-	$(MAKE) --no-print-directory gds eco
-	$(MAKE) --no-print-directory rev2-synth rev2
 	$(MAKE) --no-print-directory rev3
-	$(MAKE) --no-print-directory views-$(TOP) views-$(TOP)_eco views-$(TOP)_rev2 $(FIGURE_FILES) handoff-rev3-levels
+	$(MAKE) --no-print-directory handoff
 	status=0; \
 	$(MAKE) --no-print-directory -j 2 signoff-runs signoff-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-figures || status=1; \
@@ -334,8 +331,7 @@ signoff-runs:
 	exit $$status
 
 signoff-checks:
-	$(MAKE) --no-print-directory -k released-layouts frozen-checks eco-checks antenna-strict rev2-checks rev2-probes power-sources \
-		rev3-checks rev3-macro-clocks rev3-macro-clock-probe rev3-tree-probe rev3-scan-enable-probe rev3-proofs rev3-rtl-equiv rev3-proof-probes \
+	$(MAKE) --no-print-directory -k rev3-checks rev3-macro-clocks rev3-macro-clock-probe rev3-tree-probe rev3-scan-enable-probe rev3-proofs rev3-rtl-equiv rev3-proof-probes \
 		proof-open-probe rev3-trace signoff-figure-probes
 
 # the released levels rebuild byte for byte: each routed DEF against its
@@ -477,7 +473,7 @@ include tools/equiv.mk
 HANDOFF_DIR := build/handoff
 HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift capture
 HANDOFF_RESULTS_$(PART) ?= $(PART_DIR)/results
 HANDOFF_RESULTS_$(TOP) ?= $(TOP_DIR)/results
 HANDOFF_RESULTS_$(PART)_eco ?= build/$(PART)_eco/results
@@ -612,15 +608,17 @@ $(HANDOFF_DIR)/$(1)/$(TOP)_bb.v: $(HANDOFF_RTL_$(1))/$(TOP).sv $(call handoff_re
 views-$(1): $(foreach file,$(VIEW_FILES),$(HANDOFF_DIR)/$(1)/$(file))
 	@for file in $(VIEW_FILES); do \
 		cmp $(HANDOFF_DIR)/$(1)/$$$$file views/$$$$file || \
-			{ echo "views/$$$$file differs from the one rebuilt from $(1) (make views-update copies the frozen one)"; exit 1; }; \
+			{ echo "views/$$$$file differs from the one rebuilt from $(1) (make views-update copies revision 3's)"; exit 1; }; \
 	done
 	@echo "views/ equal to the views rebuilt from $(1)"
 endef
 
 $(foreach folder,$(TOP) $(TOP)_eco $(TOP)_rev2,$(eval $(call handoff_views,$(folder))))
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-rev2 views views-update
-handoff: handoff-frozen handoff-eco handoff-rev2
+# make handoff, below with revision 3, hands over revision 3's two levels;
+# the released levels' views are made by handoff-released
+.PHONY: handoff handoff-released handoff-frozen handoff-eco handoff-rev2 views views-update
+handoff-released: handoff-frozen handoff-eco handoff-rev2
 
 handoff-frozen: $(HANDOFF_FILES_$(PART)) $(HANDOFF_FILES_$(TOP)) views-$(TOP)
 
@@ -629,9 +627,9 @@ handoff-eco: $(HANDOFF_FILES_$(PART)_eco) $(HANDOFF_FILES_$(TOP)_eco) views-$(TO
 # revision 2 is the top alone, over the partition views after the kit update
 handoff-rev2: $(HANDOFF_FILES_$(PART)_eco) $(HANDOFF_FILES_$(TOP)_rev2) views-$(TOP)_rev2
 
-views: views-$(TOP)
+views: views-$(TOP)_rev3
 
-views-update: $(foreach file,$(VIEW_FILES),$(HANDOFF_DIR)/$(TOP)/$(file))
+views-update: $(foreach file,$(VIEW_FILES),$(HANDOFF_DIR)/$(TOP)_rev3/$(file))
 	@mkdir -p views
 	cp $^ views/
 
@@ -1034,46 +1032,29 @@ $(foreach level,$(FIGURE_TOPS),$(eval $(call handoff_figures,$(level))))
 handoff-frozen: figures-$(TOP)
 handoff-eco: figures-$(TOP)_eco
 handoff-rev2: figures-$(TOP)_rev2
-figures: $(foreach level,$(FIGURE_TOPS),figures-$(level))
+figures: figures-$(TOP)_rev3
 
-figures-update: $(FIGURE_FILES)
-	@mkdir -p views
-	for level in $(FIGURE_TOPS); do cp $(HANDOFF_DIR)/$$level/$${level}_figures.rst views/ || exit 1; done
+figures-update: rev3-figures-update
 
 # the sign-off figures of the integration notes (static IR drop and power of
-# every level) held to the reports of the levels signed off in this run, and
-# the released levels' rows to the release 1.2 run's figures; a missing
-# report, figure or row fails
+# each handed-over level) held to the reports of this run's sign-offs; a
+# missing report, figure or row fails
 SIGNOFF_REPORT_DIR ?= build/signoff
-SIGNOFF_RELEASED := $(filter-out $(SIGNOFF_LEVELS),$(RELEASED_LEVELS))
 
 .PHONY: signoff-figures signoff-figure-probes
 signoff-figures:
-	python3 scripts/check_signoff_figures.py doc/integration.rst --reports $(SIGNOFF_REPORT_DIR) --level $(SIGNOFF_LEVELS) \
-		$(if $(SIGNOFF_RELEASED),--released $(RELEASE_RECORD) --released-level $(SIGNOFF_RELEASED))
+	python3 scripts/check_signoff_figures.py doc/integration.rst --reports $(SIGNOFF_REPORT_DIR) --level $(SIGNOFF_LEVELS)
 
-# the check seen to fail on a missing report and on a released figure that
-# differs from the release run's, and the layout check on a changed DEF
+# the check seen to fail on missing reports
 FIGURE_PROBE_DIR := $(CHECK_DIR)/figure_probes
 
 signoff-figure-probes:
 	rm -rf $(FIGURE_PROBE_DIR)
-	mkdir -p $(FIGURE_PROBE_DIR)/reports $(FIGURE_PROBE_DIR)/build/$(PART)/results
+	mkdir -p $(FIGURE_PROBE_DIR)/reports
 	! python3 scripts/check_signoff_figures.py doc/integration.rst --reports $(FIGURE_PROBE_DIR)/reports \
-		--level $(REV3_SIGNOFF_LEVELS) --released $(RELEASE_RECORD) --released-level $(RELEASED_LEVELS) \
-		> $(FIGURE_PROBE_DIR)/missing.log
+		--level $(SIGNOFF_LEVELS) > $(FIGURE_PROBE_DIR)/missing.log
 	grep -h "^FAIL $(PART)_rev3: no sign-off report" $(FIGURE_PROBE_DIR)/missing.log
-	sed -e '/"$(PART)_eco"/,/power_mw/s/"power_mw": \([0-9]*\)\./"power_mw": 1\1./' $(RELEASE_RECORD) > $(FIGURE_PROBE_DIR)/record.json
-	test "$$(diff $(RELEASE_RECORD) $(FIGURE_PROBE_DIR)/record.json | grep -c '^>')" = 1
-	! python3 scripts/check_signoff_figures.py doc/integration.rst --reports $(FIGURE_PROBE_DIR)/reports \
-		--level $(REV3_SIGNOFF_LEVELS) --released $(FIGURE_PROBE_DIR)/record.json --released-level $(RELEASED_LEVELS) \
-		> $(FIGURE_PROBE_DIR)/changed.log
-	grep -h "^FAIL $(PART)_eco: power on the workload .* stale" $(FIGURE_PROBE_DIR)/changed.log
-	sed -e '$$s/$$/ /' $(PART_DIR)/results/6_final.def > $(FIGURE_PROBE_DIR)/build/$(PART)/results/6_final.def
-	! python3 scripts/released.py check $(RELEASE_RECORD) --build $(FIGURE_PROBE_DIR)/build --level $(PART) \
-		> $(FIGURE_PROBE_DIR)/layout.log
-	grep -h "^FAIL $(PART): .* has SHA-256" $(FIGURE_PROBE_DIR)/layout.log
-	@echo "the figure and layout checks failed on each fault"
+	@echo "the figure check failed on the missing reports"
 
 # revision 3
 

@@ -253,7 +253,8 @@ $(foreach folder,$(PART)_rev3 $(TOP)_rev3,$(eval $(call handoff_level,$(folder))
 $(eval $(call handoff_views,$(TOP)_rev3))
 $(eval $(call handoff_figures,$(TOP)_rev3))
 
-.PHONY: handoff-rev3-levels
+.PHONY: handoff handoff-rev3-levels
+handoff: handoff-rev3-levels
 handoff-rev3-levels: $(HANDOFF_FILES_$(PART)_rev3) $(HANDOFF_FILES_$(TOP)_rev3) views-$(TOP)_rev3 figures-$(TOP)_rev3
 
 # The checks read the levels as they stand and never build them, so that a

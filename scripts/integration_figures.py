@@ -10,7 +10,7 @@ from reset_x import CELL_MODELS, CORE_PERIOD, CORE_RESET, FABRIC_PERIOD, FABRIC_
     SRAMS, TOP_PORTS
 
 CORNERS = ("slow", "typ", "fast")
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 CLOCKS = ("core_clk", "link_clk", "hclk")
 KINDS = {
     "sct_top": "frozen top",
@@ -177,12 +177,13 @@ def budget_rows(sdcs, design):
                 arrival = arrivals[(clock, bound)][0]
                 budget = value - arrival if direction == "input" else value + arrival
                 for port in ports:
-                    entry = per_port.setdefault((direction, bound, port), {"clock": clock, "values": {}})
-                    if entry["clock"] != clock or corner in entry["values"]:
-                        raise Unreadable(f"{sdcs[(mode, corner)]}: {port} takes more than one {bound} {direction} delay")
+                    entry = per_port.setdefault((direction, bound, port, clock), {"clock": clock, "values": {}})
+                    if corner in entry["values"]:
+                        raise Unreadable(f"{sdcs[(mode, corner)]}: {port} takes more than one {bound} {direction} "
+                                         f"delay against {clock}")
                     entry["values"][corner] = (value, budget)
         groups = {}
-        for (direction, bound, port), entry in per_port.items():
+        for (direction, bound, port, _), entry in per_port.items():
             if set(entry["values"]) != set(CORNERS):
                 raise Unreadable(f"{design} {mode}: {port} has no {bound} {direction} delay at every corner")
             budgets = {round(budget, 4) for _, budget in entry["values"].values()}
@@ -472,8 +473,8 @@ def main():
     parser.add_argument("--design", default="sct_top")
     parser.add_argument("--flat", nargs=3, required=True, metavar=("SLOW", "TYP", "FAST"),
                         help="flat timing reports of mode func")
-    parser.add_argument("--sdc", nargs=6, required=True,
-                        help="hand-off constraints, func then shift, slow, typ and fast")
+    parser.add_argument("--sdc", nargs=9, required=True,
+                        help="hand-off constraints, func, shift and capture, each slow, typ and fast")
     parser.add_argument("--netlist", nargs=2, required=True, metavar=("TOP", "PARTITION"),
                         help="handed-off netlists of the top and of its partition")
     parser.add_argument("--spare-prefix", required=True)
