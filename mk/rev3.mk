@@ -19,6 +19,7 @@ REV3_RULES := $(foreach rc,max nom min,$(KIT_UPDATE_DIR)/rcx_patterns.$(rc).rule
 REV3_SCRATCH := build/flow_rev3
 
 include tools/rev3.mk
+include tools/mend_size.mk
 
 # every stage reads the level's own settings and the shared revision-3 ones
 REV3_SETTINGS := flow/rev3.mk $(REV3_DONT_USE) $(REV3_RULES)
