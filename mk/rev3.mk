@@ -233,6 +233,7 @@ $(REV3_TREE_DIR)/flat/%.rpt: $(SRAM_VIEWS) FORCE
 	$(call rev3_flat_session,$(REV3_TREE_DIR)/results,$(REV3_PART_DIR)/results)
 
 .PHONY: rev3-top-tree-flat
+rev3-top-tree-flat: PART_DIR = $(REV3_PART_DIR)
 rev3-top-tree-flat: $(SRAM_VIEWS)
 	rm -rf $(REV3_TREE_DIR)
 	for pair in slow:max fast:min; do \
@@ -354,7 +355,8 @@ rev3-scan-enable-probe: $(SRAM_VIEWS)
 # the layouts are held to the released settings
 rev3-floorplan-check:
 	python3 scripts/check_floorplan.py --level $(PART) --build $(REV3_PART_DIR) --config $(PART_CONFIG)
-	python3 scripts/check_floorplan.py --level $(TOP) --build $(REV3_TOP_DIR) --config $(TOP_CONFIG)
+	python3 scripts/check_floorplan.py --level $(TOP) --build $(REV3_TOP_DIR) --config $(TOP_CONFIG) \
+		--partition-lef $(REV3_PART_DIR)/results/$(PART).lef
 
 rev3-spare-check:
 	python3 scripts/check_spares.py --level $(PART) --def $(REV3_PART_DIR)/results/6_final.def --config $(PART_CONFIG) \

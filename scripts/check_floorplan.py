@@ -350,6 +350,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--patch", help="metal-only patch whose spare flops count as scan flops")
+    parser.add_argument("--partition-lef", help="the partition's abstract, at the top; by default the one "
+                        "in sct_partition beside the build folder")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -358,7 +360,8 @@ def main():
     lefs = [os.path.join(KIT, "lef", "sg13g2_stdcell.lef")]
     lefs += [os.path.join(KIT, "lef", f"{m}.lef") for m in settings["MACROS"].split()]
     if args.level == "sct_top":
-        lefs.append(os.path.join(os.path.dirname(args.build), "sct_partition", "results", "sct_partition.lef"))
+        lefs.append(args.partition_lef or os.path.join(os.path.dirname(args.build), "sct_partition", "results",
+                                                       "sct_partition.lef"))
     sizes = read_sizes(lefs)
     design = read_def(def_file)
 
