@@ -2271,6 +2271,53 @@ module sct_tb;
     abandon_stay_end();
   endtask
 
+  // Slot 0's refined record is held on tap_ready in its direction words, so the record is
+  // still under way at chip 495 of slot 1 and slot 1's midamble window waits for its run.
+  // The core leaves while the window waits, by a link reset or with +leave=run by CTRL.RUN
+  // cleared: the window is discarded, with no record of slot 1 and no STATUS.MISSED, and
+  // decisions of slot 1 offered later are stale.
+  task automatic test_abandon_pending();
+    string leave;
+    logic [31:0] value;
+    leave = "link";
+    void'($value$plusargs("leave=%s", leave));
+    if (leave != "link" && leave != "run") fail($sformatf("unknown leave %s", leave));
+    abandon_setup();
+    arm_state[mid_arm[1]] = CANCELLED;
+    link_gate = 540;
+    start_case_traffic(1'b0);
+    wait_arm(mid_arm[0], 300.0, "midamble record of slot 0");
+    #(core_drive);
+    jd_push_slot(case_dec[0], 0, DEC_WORDS, DEC_WORDS - 1);
+    wait_decisions_taken(50.0);
+    link_gate = 860;
+    wait_refined_words(MID_WORDS, 250.0);
+    tap_force_low = 1'b1;
+
+    link_gate = SLOT_CHIPS + leave_chip;
+    wait_link(1, leave_chip - 1);
+    core_wait(200);
+    link_gate = SLOT_CHIPS + 540;
+    if (arm_state[ref_arm[0]] != PENDING) fail("refined record of slot 0 ended before the leave");
+    note($sformatf("the core leaves after chip %0d of slot 1 with slot 0's refined record held", leave_chip - 1));
+    if (leave == "run") begin
+      reg_write(CTRL_ADDR, 32'h0);
+      status_read(value);
+      if (value[16] !== 1'b0) fail($sformatf("STATUS %h: still joined after CTRL.RUN was cleared", value));
+    end else begin
+      link_leave(16);
+    end
+    tap_force_low = 1'b0;
+    wait_arm(ref_arm[0], 100.0, "refined record of slot 0 after the leave");
+
+    jd_push_slot(case_dec[1], 1, DEC_WORDS, DEC_WORDS - 1);
+    wait_decisions_taken(50.0);
+    expect_ready_after_leave("decisions of slot 1 offered after its window was discarded");
+    expect_status(STALE, 50.0, "slot 1 abandoned with its midamble window pending");
+    if (leave == "run") reg_write(CTRL_ADDR, 32'h1);
+    abandon_rejoin(leave == "run");
+  endtask
+
   // top level
 
   initial begin
@@ -2360,6 +2407,7 @@ module sct_tb;
         "abandon_fabric": test_abandon_fabric();
         "abandon_link_out": test_abandon_link_out();
         "abandon_run_out": test_abandon_run_out();
+        "abandon_pending": test_abandon_pending();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
