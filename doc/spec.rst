@@ -96,7 +96,9 @@ and ring positions continue where they were. If its chip 854 has not arrived,
 it is never refined, and its decisions, whether already taken or offered
 later, are dropped with ``STATUS.STALE``. A slot whose chip 854 arrived before
 the leave can still be refined. A midamble window whose run has not started
-at the leave is discarded, without a record and without ``STATUS.MISSED``.
+at the leave is discarded, without a record and without ``STATUS.MISSED``, if
+its slot's chip 854 has not arrived; otherwise its run starts later and the
+slot can still be refined.
 
 Decisions
 ~~~~~~~~~

@@ -151,7 +151,7 @@ side).
      - Decisions, R4
      - 1.4
    * - ahb
-     - ``+test=ahb,copy_order,reset_edges,abandon_run,abandon_run_out``
+     - ``+test=ahb,copy_order,reset_edges,abandon_run,abandon_run_out,abandon_pending +leave=run``
      - ID and every reset value (``DIR_FLOOR`` 0x100), read and write of each
        field with reserved bits reading zero, read-only and unmapped addresses,
        ERROR for byte, halfword and doubleword sizes, back-to-back transfers
@@ -175,10 +175,18 @@ side).
        refined record, so no covariance or direction update came from slot 1.
        ``abandon_run_out``: the same leave with ``RUN`` left at 0 and the
        decisions offered afterwards, held for two slots.
+       ``abandon_pending``: slot 0's refined record is held on ``tap_ready``
+       from its first direction word, so it is still under way at chip 495
+       of slot 1 and slot 1's midamble window waits for its run; ``CTRL.RUN``
+       is cleared at chip 600 to 800 of slot 1 while the window waits, and
+       the hold is then released. Slot 1 must give neither a midamble nor a
+       refined record, its decisions offered afterwards must be dropped with
+       exactly ``STALE``, and case slot 1 resent as slot 2 must give exactly
+       the case's refined record.
      - Register map, Where requests meet, Slot framing
      - 0.1 (ahb alone)
    * - reset_link
-     - ``+test=reset_link,abandon_link,abandon_link_out``
+     - ``+test=reset_link,abandon_link,abandon_link_out,abandon_pending``
      - The first two slots of case ``workload``. ``link_rst_n`` alone at chip
        30 of slot 1 while chips flow. At release a STATUS read and the
        decisions of slot 0 are issued, and chip 0 of the resent slot is sent
@@ -187,7 +195,8 @@ side).
        specification does not fix whether the cut slot uses a number.
        ``abandon_link`` and ``abandon_link_out`` leave slot 1 as
        ``abandon_run`` does, by ``link_rst_n`` for 16 periods, and held for
-       two slots.
+       two slots, and ``abandon_pending`` makes its leave by ``link_rst_n``
+       for 16 periods.
      - Clocks, resets and modes, R3, C2, Slot framing
      - 1.0 (reset_link alone)
    * - reset_core
@@ -283,6 +292,16 @@ side).
 The twelve runs took 32.2 s together, of which ``reset_min`` took 11.2 s and
 ``workload`` 6.5 s. Before the per-cycle reset sweep, the random start and the
 workload's fourth slot they took 26.3 s.
+
+The tests of the faults mended after release 1.2, ``copy_order``,
+``reset_edges`` and the ``abandon_`` tests, each fail on release 1.2's RTL of
+every revision and pass on the mended RTL, each revision with its own bench.
+On the earlier RTL ``abandon_pending`` ended with 8 errors on each revision,
+with either leave, in the four-state simulator and in Verilator:
+``dec_ready`` stayed low after slot 1's decisions, a midamble record and then
+a refined record of slot 1 built from the next slot's chips left, ``STALE``
+was not set, and the next slot's refined record differed from the case in
+113 words.
 
 The partition has a bench of its own, ``sct_partition_tb``
 (tb/sct_partition_tb.sv), which drives ``sct_partition`` alone as ``dut`` at
@@ -527,9 +546,13 @@ specification.
 Missing and weak checks
 -----------------------
 
-- No bench test reaches the close of a pending midamble window at a leave,
-  which needs a leave while a record is held past chip 495. The gate proof
-  of revision 3's code generator covers the register, and nothing else does.
+- ``abandon_pending`` reaches the close of a pending midamble window only
+  for a leave before the slot's chip 854. A window still waiting after its
+  slot's chip 854 is kept at a leave and its record leaves afterwards, as
+  the specification allows (Slot framing); no run checks that case. The
+  bench cannot see the window itself, so the test checks instead that slot
+  0's refined record is still under way at the leave. Each run draws one
+  leave point from the bench's random stream.
 - The stay-out tests hold the core out for two slots at the bench's fast link
   rate (56 us), not two slots in real time, and the link is silent meanwhile.
 - ``copy_order`` starves the copies with back-to-back rewrites and with 4
