@@ -211,3 +211,32 @@ every one of the 31,258 checks that ``scan_en`` reaches timed). DRC found no
 violation at either level (T25's deck ran 5,734 s), and LVS passed. The
 strict antenna deck (``make antenna-sct_top_rev3``, 04:57 to 05:54 UTC)
 found no item on T25's GDS in 31 rules.
+
+Again after the test of a waiting midamble window
+-------------------------------------------------
+
+The bench gained ``abandon_pending``, a leave while a slot's midamble window
+waits for its run, chained into its ``ahb`` and ``reset_link`` runs, and the
+top's hand-off figure table gained the port budgets of mode ``capture``. Both
+are inputs of sign-off (the bench at both levels), so P25 and T25 were
+signed off again with ``--record`` on the tree of commit 5562880, their
+layouts unchanged, one at a time on 2026-12-27: P25 from 08:25 to 08:42 UTC
+and T25 from 08:42 to 10:19 UTC. Neither is a release run.
+
+::
+
+  SIGNOFF OPEN sct_partition_rev3 (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF OPEN sct_top_rev3 (not signed off): 30 passed; open: levels; not applicable: frozen, faults, record
+
+Every figure of the table above stands: power 7.74 and 38.56 mW, static IR
+drop 0.0335% and 0.064%, setup and hold slack 0.083 and 0.101 ns (P25) and
+0.076 and 0.084 ns (T25), ``capture`` setup 1.363 and 2.388 ns, mutants 25
+and 27 of 30. The top's bench passed its 12 runs (17 items) and its branch
+coverage rose to 98.4% (671 of 682): the new test holds ``tap_ready`` low
+in the direction words, so the direction tracker waits in ``SEND`` with
+``dir_ready`` low, the ``else`` of ``if (dir_ready)``. DRC again found no violation (T25's deck ran 5,799 s), and
+LVS passed. The hand-off views were written again with mode ``capture``
+(``make handoff``), and each capture file read back within 0.1 ps of the
+level's own constraints, for example the top at the slow corner::
+
+  sct_top_rev3 capture slow: setup 2.8585 / 2.8586 ns, hold 0.2562 / 0.2562 ns (own / hand-off); largest port difference 0.0 ps setup (dec_data[62]), 0.0 ps hold (ahb_hwdata[9])
