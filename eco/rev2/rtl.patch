@@ -17,7 +17,7 @@
    localparam logic [15:0] CONFIG_WORDS = 16'h0F7E;
  
    localparam logic [1:0] OP_CONFIG = 2'd0;
-@@ -149,6 +150,7 @@
+@@ -159,6 +160,7 @@
  
    // register file
    logic        ctrl_run;
@@ -25,7 +25,7 @@
    logic [7:0]  thresh;
    logic [3:0]  cov_shift;
    logic [15:0] dir_floor;
-@@ -168,12 +170,14 @@
+@@ -178,12 +180,14 @@
    always_ff @(posedge hclk or negedge fabric_rst_n) begin
      if (!fabric_rst_n) begin
        ctrl_run <= 1'b0;
@@ -40,7 +40,7 @@
        end
        if (written[2]) begin
          thresh <= ahb_hwdata[7:0];
-@@ -247,7 +251,7 @@
+@@ -257,7 +261,7 @@
    function automatic logic [31:0] config_value(input logic [3:0] word_index);
      case (word_index)
        4'd0: config_value = BLOCK_ID;
@@ -49,7 +49,7 @@
        4'd2: config_value = {24'd0, thresh};
        4'd3: config_value = {28'd0, cov_shift};
        4'd4: config_value = {16'd0, dir_floor};
-@@ -416,6 +420,7 @@
+@@ -426,6 +430,7 @@
      .bridge_rdata (bridge_rdata),
      .irq_level    (irq_level),
      .cfg_run      (cfg_run),
@@ -121,7 +121,7 @@
    output logic [7:0]   cfg_thresh,
    output logic [3:0]   cfg_cov_shift,
    output logic [15:0]  cfg_dir_floor,
-@@ -100,12 +101,14 @@
+@@ -102,12 +103,14 @@
    always_ff @(posedge core_clk or negedge core_rst_n) begin
      if (!core_rst_n) begin
        cfg_run <= 1'b0;

@@ -79,6 +79,16 @@ module sct_ahb_slave (
     .q    (core_up)
   );
 
+  // The bridge opens on a copy that resets low: opened on the reset value, it could close again and drop a transfer that the core half has already taken.
+  logic core_open;
+
+  sct_sync u_core_open (
+    .clk  (hclk),
+    .rst_n(fabric_rst_n),
+    .d    (core_ok),
+    .q    (core_open)
+  );
+
   // address phase
   logic accept;
   logic size_ok;
@@ -314,7 +324,7 @@ module sct_ahb_slave (
     end
   end
 
-  // The core reset clears this half through core_up, at an hclk edge, so that core_done and the
+  // The core reset clears this half through core_open, at an hclk edge, so that core_done and the
   // launch never move between edges while ready and the response gate sample them.
   always_ff @(posedge hclk or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
@@ -325,14 +335,14 @@ module sct_ahb_slave (
       access_sent <= 1'b0;
       last_sent <= 4'd15;
     end else if (!bridge_open) begin
-      bridge_open <= core_up;
+      bridge_open <= core_open;
       bridge_req <= 1'b0;
       dirty <= CONFIG_WORDS;
       sync_pending <= 1'b1;
       access_sent <= 1'b0;
       last_sent <= 4'd15;
     end else begin
-      bridge_open <= core_up;
+      bridge_open <= core_open;
 
       if (launch) begin
         bridge_req <= 1'b1;
