@@ -19,9 +19,9 @@ route: part-route top-route top-check-grid
 gds: part-gds top-gds
 check-floorplan: part-check-floorplan top-check-floorplan
 
-# the released layouts' RTL: rtl/ as released in 1.2, before the mends that
-# came after it, which eco/base/rtl.patch takes out again (make base-patch
-# writes it); their layouts are built from it until they carry the mends
+# release 1.2's RTL: rtl/ with the mends after the release taken out again
+# by eco/base/rtl.patch (make base-patch writes it), which the comparison of
+# the mended units' size reads
 BASE := eco/base
 BASE_SRC := build/base
 BASE_RTL_DIR := $(BASE_SRC)/rtl
@@ -29,7 +29,7 @@ RELEASE_12 := a85974d
 
 # the RTL folder that synthesis, equivalence and the reset check read; a
 # revision's targets point it at its patched copy
-RTL_DIR ?= $(BASE_RTL_DIR)
+RTL_DIR ?= rtl
 RTL := $(patsubst rtl/%,$(RTL_DIR)/%,$(wildcard rtl/*.sv))
 
 # revision 2: its patches and the patched copy (section "revision 2" below)
@@ -590,8 +590,8 @@ $(foreach folder,$(PART) $(TOP) $(PART)_eco $(TOP)_eco $(TOP)_rev2,$(eval $(call
 # committed copies in views/; the ECO keeps every pin in place, so its views
 # must match them too
 VIEW_FILES := $(TOP)_jd_pins.txt $(TOP)_bb.v
-HANDOFF_RTL_$(TOP) := $(BASE_RTL_DIR)
-HANDOFF_RTL_$(TOP)_eco := $(BASE_RTL_DIR)
+HANDOFF_RTL_$(TOP) := rtl
+HANDOFF_RTL_$(TOP)_eco := rtl
 HANDOFF_RTL_$(TOP)_rev2 := $(REV2_BASE_RTL_DIR)
 
 define handoff_views

@@ -1,6 +1,6 @@
 rtl/ as released in 1.2 (commit a85974d), from the mended rtl/; written by make base-patch
 diff --git b/rtl/sct_ahb_slave.sv a/rtl/sct_ahb_slave.sv
-index 314643c..ac08174 100644
+index 378eb5e..ac08174 100644
 --- b/rtl/sct_ahb_slave.sv
 +++ a/rtl/sct_ahb_slave.sv
 @@ -55,6 +55,7 @@ module sct_ahb_slave (
@@ -26,7 +26,24 @@ index 314643c..ac08174 100644
    // The bus state machine samples the core reset as a level, so the reset copy passes one more synchroniser to lose its asynchronous assertion.
    sct_sync #(.RESET_VALUE(1'b1)) u_core_up (
      .clk  (hclk),
-@@ -273,29 +282,26 @@ module sct_ahb_slave (
+@@ -78,16 +87,6 @@ module sct_ahb_slave (
+     .q    (core_up)
+   );
+ 
+-  // The bridge opens on a copy that resets low: opened on the reset value, it could close again and drop a transfer that the core half has already taken.
+-  logic core_open;
+-
+-  sct_sync u_core_open (
+-    .clk  (hclk),
+-    .rst_n(fabric_rst_n),
+-    .d    (core_ok),
+-    .q    (core_open)
+-  );
+-
+   // address phase
+   logic accept;
+   logic size_ok;
+@@ -283,29 +282,26 @@ module sct_ahb_slave (
    logic [3:0]  pick;
    logic        sync_pending;
    logic        access_sent;
@@ -63,11 +80,11 @@ index 314643c..ac08174 100644
        end
      end
    end
-@@ -310,26 +316,13 @@ module sct_ahb_slave (
+@@ -320,26 +316,13 @@ module sct_ahb_slave (
      end
    end
  
--  // The core reset clears this half through core_up, at an hclk edge, so that core_done and the
+-  // The core reset clears this half through core_open, at an hclk edge, so that core_done and the
 -  // launch never move between edges while ready and the response gate sample them.
 -  always_ff @(posedge hclk or negedge fabric_rst_n) begin
 -    if (!fabric_rst_n) begin
@@ -80,19 +97,19 @@ index 314643c..ac08174 100644
        access_sent <= 1'b0;
 -      last_sent <= 4'd15;
 -    end else if (!bridge_open) begin
--      bridge_open <= core_up;
+-      bridge_open <= core_open;
 -      bridge_req <= 1'b0;
 -      dirty <= CONFIG_WORDS;
 -      sync_pending <= 1'b1;
 -      access_sent <= 1'b0;
 -      last_sent <= 4'd15;
      end else begin
--      bridge_open <= core_up;
+-      bridge_open <= core_open;
 -
        if (launch) begin
          bridge_req <= 1'b1;
        end else if (ack_sync) begin
-@@ -338,7 +331,6 @@ module sct_ahb_slave (
+@@ -348,7 +331,6 @@ module sct_ahb_slave (
  
        if (launch && |dirty) begin
          dirty <= (dirty & ~(16'd1 << pick)) | written;
@@ -100,7 +117,7 @@ index 314643c..ac08174 100644
        end else begin
          dirty <= dirty | written;
        end
-@@ -435,50 +427,4 @@ module sct_ahb_slave (
+@@ -445,50 +427,4 @@ module sct_ahb_slave (
      .slot_ref     (slot_ref)
    );
  
