@@ -305,9 +305,11 @@ update.
 
 Core-domain registers (``STATUS``, ``SLOT``) are reached through the bridge.
 The slave inserts wait states (``ahb_hreadyout`` low) until the core side
-answers, at most 6 wait states on an idle bridge. Configuration copies go
-first, and each one ahead of the access adds up to 10 ``hclk`` cycles, so an
-access right behind ten written configuration words waits at most 115 cycles.
+answers, at most 6 wait states on an idle bridge and 9 right after another
+``STATUS`` or ``SLOT`` access, whose handshake is still returning to idle.
+Configuration copies go first, and each one ahead of the access adds up to 10
+``hclk`` cycles, so an access right behind ten written configuration words
+waits at most 115 cycles.
 Each synchroniser that resolves an edge late adds a cycle. A read of
 ``STATUS`` or ``SLOT`` returns the core's values of one core cycle during its
 wait states. While the ``hclk`` domain's copy of the core reset is asserted,
