@@ -56,6 +56,9 @@ SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
 SRAM_VIEWS := $(foreach m,$(SRAMS),$(foreach c,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,\
 	$(MACRO_LIB_DIR)/$(m)_$(c).lib))
 
+.PHONY: sram-views
+sram-views: $(SRAM_VIEWS)
+
 $(MACRO_LIB_DIR)/%.lib: $(KIT)/lib/%.lib
 	@mkdir -p $(@D)
 	sed -e 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< > $@
@@ -295,17 +298,17 @@ top-check-floorplan: $(TOP_DIR)/results/3_place.odb
 
 FORCE:
 
-# the whole sign-off: revision 3's two levels built with their hand-off
-# views and the figures of the integration notes, the project's own checks
-# beside the sign-off runs, and last the notes' sign-off figures held to the
-# reports. The released levels (releases 1.0 to 1.2) are not handed over
-# again and stand outside this target; their rules below run as at commit
-# 00c4fd8.
-SIGNOFF_LEVELS := $(PART)_rev3 $(TOP)_rev3
-REV3_SIGNOFF_LEVELS := $(SIGNOFF_LEVELS)
+# the whole sign-off: the frozen levels, the kit update by ECO on them and
+# revision 3's two levels, built with their hand-off views and the figures
+# of the integration notes, the project's own checks beside the sign-off
+# runs, and last the notes' sign-off figures held to the reports. Revision 2
+# is not handed over; its metal-only stage runs as at commit 00c4fd8.
+SIGNOFF_LEVELS := $(PART) $(TOP) $(PART)_eco $(TOP)_eco $(PART)_rev3 $(TOP)_rev3
+REV3_SIGNOFF_LEVELS := $(PART)_rev3 $(TOP)_rev3
 
 .PHONY: signoff signoff-runs signoff-checks frozen-checks
 signoff:
+	$(MAKE) --no-print-directory gds eco
 	$(MAKE) --no-print-directory rev3
 	$(MAKE) --no-print-directory handoff
 	status=0; \
@@ -331,12 +334,13 @@ signoff-runs:
 	exit $$status
 
 signoff-checks:
-	$(MAKE) --no-print-directory -k rev3-checks rev3-macro-clocks rev3-macro-clock-probe rev3-tree-probe rev3-scan-enable-probe rev3-proofs rev3-rtl-equiv rev3-proof-probes \
+	$(MAKE) --no-print-directory -k released-layouts frozen-checks eco-checks antenna-strict power-sources rev3-checks rev3-macro-clocks rev3-macro-clock-probe rev3-tree-probe rev3-scan-enable-probe rev3-proofs rev3-rtl-equiv rev3-proof-probes \
 		proof-open-probe rev3-trace signoff-figure-probes
 
-# the released levels rebuild byte for byte: each routed DEF against its
-# SHA-256 from the release run, recorded with that run's sign-off figures
-RELEASED_LEVELS := $(PART) $(TOP) $(PART)_eco $(TOP)_eco $(TOP)_rev2
+# the partition's frozen and kit-update layouts rebuild byte for byte: each
+# routed DEF against its SHA-256 from the release 1.2 run, recorded with that
+# run's sign-off figures; no mend reached the partition's RTL
+RELEASED_LEVELS := $(PART) $(PART)_eco
 RELEASE_RECORD := runs/release12.json
 
 .PHONY: released-layouts
@@ -347,7 +351,7 @@ released-layouts:
 # TopMetal2 line ends of each layout
 .PHONY: power-sources
 power-sources:
-	for level in $(TOP) $(TOP)_eco $(TOP)_rev2; do \
+	for level in $(TOP) $(TOP)_eco; do \
 		python3 scripts/ir_sources.py build/$$level/results/6_final.def --config signoff/$$level.toml --check || exit 1; \
 	done
 
@@ -380,7 +384,7 @@ ANTENNA_THREADS ?= 4
 ANTENNA_DIR := build/checks/antenna
 
 .PHONY: antenna-strict antenna-$(TOP) antenna-$(TOP)_eco antenna-$(TOP)_rev2
-antenna-strict: antenna-$(TOP) antenna-$(TOP)_eco antenna-$(TOP)_rev2
+antenna-strict: antenna-$(TOP) antenna-$(TOP)_eco
 
 $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECK_DIR)/antenna.drc
 	mkdir -p $(@D)
@@ -615,10 +619,11 @@ endef
 
 $(foreach folder,$(TOP) $(TOP)_eco $(TOP)_rev2,$(eval $(call handoff_views,$(folder))))
 
-# make handoff, below with revision 3, hands over revision 3's two levels;
-# the released levels' views are made by handoff-released
-.PHONY: handoff handoff-released handoff-frozen handoff-eco handoff-rev2 views views-update
-handoff-released: handoff-frozen handoff-eco handoff-rev2
+# make handoff hands over the frozen levels, the kit update and, below with
+# revision 3, revision 3's two levels; revision 2's views are made by
+# handoff-rev2
+.PHONY: handoff handoff-frozen handoff-eco handoff-rev2 views views-update
+handoff: handoff-frozen handoff-eco
 
 handoff-frozen: $(HANDOFF_FILES_$(PART)) $(HANDOFF_FILES_$(TOP)) views-$(TOP)
 
@@ -1032,9 +1037,10 @@ $(foreach level,$(FIGURE_TOPS),$(eval $(call handoff_figures,$(level))))
 handoff-frozen: figures-$(TOP)
 handoff-eco: figures-$(TOP)_eco
 handoff-rev2: figures-$(TOP)_rev2
-figures: figures-$(TOP)_rev3
+figures: figures-$(TOP) figures-$(TOP)_eco figures-$(TOP)_rev3
 
-figures-update: rev3-figures-update
+figures-update: rev3-figures-update $(HANDOFF_DIR)/$(TOP)/$(TOP)_figures.rst $(HANDOFF_DIR)/$(TOP)_eco/$(TOP)_eco_figures.rst
+	cp $(filter %.rst,$^) views/
 
 # the sign-off figures of the integration notes (static IR drop and power of
 # each handed-over level) held to the reports of this run's sign-offs; a
@@ -1053,7 +1059,7 @@ signoff-figure-probes:
 	mkdir -p $(FIGURE_PROBE_DIR)/reports
 	! python3 scripts/check_signoff_figures.py doc/integration.rst --reports $(FIGURE_PROBE_DIR)/reports \
 		--level $(SIGNOFF_LEVELS) > $(FIGURE_PROBE_DIR)/missing.log
-	grep -h "^FAIL $(PART)_rev3: no sign-off report" $(FIGURE_PROBE_DIR)/missing.log
+	grep -h "^FAIL $(PART): no sign-off report" $(FIGURE_PROBE_DIR)/missing.log
 	@echo "the figure check failed on the missing reports"
 
 # revision 3

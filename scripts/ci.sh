@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# landing checks in four lanes side by side: the layouts with their checks
-# on eight threads, and the benches, mutants and proofs beside them; each step
-# runs even when an earlier one failed, and the last line counts them
+# landing checks in five lanes side by side: the layouts of revision 3 on
+# eight threads and those of the frozen levels and the kit update on six,
+# each with its checks, and the benches, mutants and proofs beside them; each
+# step runs even when an earlier one failed, and the last line counts them
 set -u
 cd "$(dirname "$0")/.."
 
@@ -42,6 +43,16 @@ layouts() {
   step layouts rev3-trace make rev3-trace -o build/rev2/src/applied -o build/rev3/src/applied
 }
 
+# the frozen levels and the kit update by ECO on them, their views and the
+# project's checks; the partition's two layouts must rebuild byte for byte
+# as released, since no mend reached its RTL
+released() {
+  step released frozen-layout make gds eco THREADS=6
+  step released frozen-views make views-sct_top views-sct_top_eco
+  step released frozen-checks make -k released-layouts frozen-checks eco-checks power-sources THREADS=6
+  step released frozen-early signoff run signoff/sct_top.toml --early build/sct_top/results/3_place.def --out "$out/signoff/sct_top.early"
+}
+
 # the model, and the benches, coverage and mutants of every revision on the
 # RTL: revision 3's in one lane, revisions 1 and 2 in another
 function_runs() {
@@ -66,10 +77,12 @@ proofs() {
   step proofs rev3-proof-probes make rev3-proof-probes proof-open-probe
 }
 
-# the revisions' sources are patched once, ahead of the lanes that read them
-step prepare sources make rev2-src rev3-src
+# the revisions' sources are patched, and the kit's views and the kit
+# update written, once ahead of the lanes that read them
+step prepare sources make rev2-src rev3-src sram-views kit-update
 
 layouts &
+released &
 function_runs &
 earlier_revisions &
 proofs &
@@ -81,7 +94,7 @@ step figures signoff-figure-probes make signoff-figure-probes
 passed=0
 failed=0
 failures=()
-for lane in prepare layouts function earlier proofs figures; do
+for lane in prepare layouts released function earlier proofs figures; do
   echo "== lane $lane"
   if [ ! -s "$out/lanes/$lane.status" ]; then
     echo "   FAILED: the lane recorded no step"
