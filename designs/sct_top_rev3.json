@@ -80,7 +80,7 @@
       "+test=ahb,copy_order,reset_edges,abandon_run,abandon_run_out,abandon_pending +leave=run",
       "+test=reset_link,abandon_link,abandon_link_out,abandon_pending",
       "+test=reset_core +case=freeze +slots=5",
-      "+test=reset_fabric,abandon_fabric",
+      "+test=reset_fabric,abandon_fabric,reset_release",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5",
       "+test=ring_sweep"
     ]

@@ -2318,6 +2318,166 @@ module sct_tb;
     abandon_rejoin(leave == "run");
   endtask
 
+  // All three resets are asserted together, and core_rst_n is released 1 to 2 hclk periods after
+  // hresetn, wherever the core edges fall. Every configuration register is written from the third
+  // hclk cycle after hresetn rises, one write every two cycles, so the copies start while the
+  // bridge opens. A copy that the bridge loses leaves its register at the reset value, which slot
+  // 0's records show. Cases dir_restart and levels alternate, and each of their words differs
+  // from its reset value, but a lost DIR_FLOOR changes a record of levels only.
+  localparam int RELEASE_RUNS = 25;
+
+  task automatic release_writes(logic [11:0] addresses [0:9], logic [31:0] values [0:9]);
+    ahb_acquire();
+    repeat (2) @(posedge hclk);
+    #(hclk_drive);
+    for (int i = 0; i < 10; i++) begin
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_hwrite = 1'b1;
+      ahb_hsize = 3'd2;
+      ahb_haddr = addresses[i];
+      @(posedge hclk);
+      if (ahb_hreadyout !== 1'b1) fail($sformatf("write of 0x%03h after the release not taken at once", addresses[i]));
+      #(hclk_drive);
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_haddr = 12'(random32());
+      ahb_hwdata = values[i];
+      @(posedge hclk);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        fail($sformatf("write of 0x%03h after the release not answered OKAY", addresses[i]));
+      end
+      #(hclk_drive);
+      ahb_hwdata = random32();
+    end
+    ahb_lock = 1'b0;
+  endtask
+
+  // distance of the core clock's phase at a time from the phase asked for, both within one period
+  function automatic real phase_gap(realtime core_edge, realtime at, real period, real target);
+    real phase;
+    real gap;
+    phase = period - (at - core_edge) + period * $floor((at - core_edge) / period);
+    if (phase >= period) phase -= period;
+    gap = phase > target ? phase - target : target - phase;
+    return gap < period - gap ? gap : period - gap;
+  endfunction
+
+  task automatic test_reset_release();
+    string names [0:1];
+    logic [11:0] addresses [0:9];
+    logic [31:0] values [0:9];
+    logic [31:0] value;
+    real offset;
+    realtime released;
+    realtime edge_at;
+    realtime core_edge_at;
+    real core_measured;
+    real target;
+    int best;
+    realtime core_phase;
+    realtime link_phase;
+    int tries;
+    int midamble_arm;
+    int refined_arm;
+    names = '{"dir_restart", "levels"};
+    addresses = '{THRESH_ADDR, COV_SHIFT_ADDR, DIR_FLOOR_ADDR, SCRAMBLE_ADDR, MIDAMBLE_ADDR, MIDAMBLE_ADDR + 12'h4,
+                  MIDAMBLE_ADDR + 12'h8, MIDAMBLE_ADDR + 12'hC, IRQ_EN_ADDR, CTRL_ADDR};
+    case_limit = 1;
+    link_repeat = 1'b0;
+    link_spacing = link_fast_spacing;
+    link_spacing_hi = 0;
+    link_hold = 1'b0;
+    tap_ready_percent = 100;
+    jd_gap_max = 0;
+    for (int k = 0; k < RELEASE_RUNS; k++) begin
+      case_name = names[k % 2];
+      load_case(case_name);
+      values = '{cfg_mem[0], cfg_mem[1], cfg_mem[2], cfg_mem[3], cfg_mem[4], cfg_mem[5], cfg_mem[6], cfg_mem[7],
+                 irq_enable, 32'h1};
+
+      // all resets together
+      link_run = 1'b0;
+      core_wait(200);
+      jd_epoch++;
+      jd_flush();
+      core_rst_n = 1'b0;
+      link_rst_n = 1'b0;
+      hresetn = 1'b0;
+      smp_valid = 1'b0;
+      #(16 * link_period);
+      arm_count = 0;
+      offset_known = 1'b1;
+      slot_offset = 0;
+      link_gate = 1 << 30;
+      link_slot_base = link_slot;
+      midamble_arm = arm_record(case_mid_rec[0], 0, 1'b0, 0, 0, FULL, 1'b0);
+      refined_arm = arm_record(case_ref_rec[0], 0, 1'b0, 0, 0, FULL, 1'b0);
+
+      // The offset steps from one hclk period to two, and the release takes the hclk edge whose
+      // next core edge comes nearest the phase asked for, so that the 25 iterations meet each of
+      // the 25 core phases that hclk can see once. The link clock's phase drifts freely.
+      offset = hclk_period * (1.0 + real'(k) / real'(RELEASE_RUNS - 1));
+      @(posedge hclk);
+      edge_at = $realtime;
+      @(posedge core_clk);
+      core_edge_at = $realtime;
+      @(posedge core_clk);
+      core_measured = $realtime - core_edge_at;
+      target = core_measured * (real'((7 * k) % RELEASE_RUNS) + 0.5) / real'(RELEASE_RUNS);
+      best = 2;
+      for (int n = 2; n < 2 + 25; n++) begin
+        if (phase_gap(core_edge_at, edge_at + n * hclk_period + 0.4, core_measured, target) <
+            phase_gap(core_edge_at, edge_at + best * hclk_period + 0.4, core_measured, target)) best = n;
+      end
+      while ($realtime < edge_at + best * hclk_period - 0.001) @(posedge hclk);
+      #(0.4);
+      hresetn = 1'b1;
+      released = $realtime;
+      fork
+        begin
+          #(offset);
+          core_rst_n = 1'b1;
+        end
+        begin
+          @(posedge core_clk);
+          core_phase = $realtime - released;
+        end
+        begin
+          @(posedge link_clk);
+          link_phase = $realtime - released;
+        end
+        release_writes(addresses, values);
+      join
+      note($sformatf("case %s: core_rst_n released %0.1f ns after hresetn, next core edge after %0.3f ns, link edge after %0.3f ns",
+                     case_name, offset, core_phase, link_phase));
+
+      // the copy, then the link and one slot
+      value = '0;
+      tries = 0;
+      while (value[17] !== 1'b1 && tries < 20) begin
+        status_read(value);
+        tries++;
+      end
+      if (value[17] !== 1'b1) fail($sformatf("STATUS %h: configuration not copied after the release", value));
+      @(posedge link_clk);
+      #(0.4);
+      link_rst_n = 1'b1;
+      #(4000.0);
+      link_gate = 540;
+      link_run = 1'b1;
+      wait_arm(midamble_arm, 300.0, "midamble record of slot 0 after the release");
+      #(core_drive);
+      jd_push_slot(case_dec[0], 0, DEC_WORDS, DEC_WORDS - 1);
+      wait_decisions_taken(50.0);
+      link_gate = 860;
+      wait_arm(refined_arm, 250.0, "refined record of slot 0 after the release");
+      link_run = 1'b0;
+      link_gate = 1 << 30;
+      expect_clean_status("after slot 0 of a release");
+    end
+  endtask
+
   // top level
 
   initial begin
@@ -2356,6 +2516,7 @@ module sct_tb;
         "case": watchdog = 1200.0 * case_list.size();
         "copy_order": watchdog = 600.0;
         "reset_edges": watchdog = 600.0;
+        "reset_release": watchdog = 5000.0;
         default: watchdog = 1200.0;
       endcase
       watchdog_total += watchdog;
@@ -2408,6 +2569,7 @@ module sct_tb;
         "abandon_link_out": test_abandon_link_out();
         "abandon_run_out": test_abandon_run_out();
         "abandon_pending": test_abandon_pending();
+        "reset_release": test_reset_release();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end

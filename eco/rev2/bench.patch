@@ -240,7 +240,7 @@
      expect_status(STALE, 100.0, "decision slot offered in the first cycle after the fabric reset");
      if (verbose) begin
        logic [31:0] value;
-@@ -2325,9 +2414,11 @@
+@@ -2485,9 +2574,11 @@
      real watchdog;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
