@@ -210,7 +210,7 @@ side).
      - Clocks, resets and modes, R3, C5
      - 1.3
    * - reset_fabric
-     - ``+test=reset_fabric,abandon_fabric``
+     - ``+test=reset_fabric,abandon_fabric,reset_release``
      - The first two slots of case ``workload``. ``hresetn`` alone during the
        refined record of slot 0 and a STATUS read, with the link held inside
        slot 1. The first access that the slave can take after release, in the
@@ -223,8 +223,23 @@ side).
        its records exactly, numbered one or two above slot 0.
        ``abandon_fabric`` leaves slot 1 as ``abandon_run`` does, by
        ``hresetn`` for 16 periods with the configuration and ``RUN`` written
-       again.
-     - Clocks, resets and modes, R3, C5, Slot framing
+       again. ``reset_release``: 25 times, all three resets are asserted
+       together for at least their minimum lengths, ``hresetn`` is released
+       just after an ``hclk`` edge and ``core_rst_n`` 10 to 20 ns later, in
+       equal steps.
+       The release takes the ``hclk`` edge that brings the next core edge
+       nearest a given phase, so the 25 releases meet each of the 25 core
+       phases that ``hclk`` edges can see once, and the link clock's phase
+       drifts freely. From the third ``hclk`` cycle after ``hresetn`` rises,
+       ``THRESH``, ``COV_SHIFT``, ``DIR_FLOOR``, ``SCRAMBLE``, ``MIDAMBLE0``
+       to ``MIDAMBLE3``, ``IRQ_EN`` and ``CTRL`` (``RUN`` 1) are written, one
+       write every two cycles, each taken at once. Once STATUS shows the
+       configuration copied, ``link_rst_n`` is released and slot 0 of case
+       ``dir_restart`` or ``levels``, in turn, is sent fast and refined. Its
+       midamble and refined records must equal the case's, so a copy that the
+       bridge loses, and that leaves its register at the reset value, fails
+       the iteration.
+     - Clocks, resets and modes, R3, C5, Slot framing, Register map
      - 1.0 (reset_fabric alone)
    * - reset_min
      - ``+test=reset_min +verilator+rand+reset+2 +verilator+seed+5``
@@ -302,6 +317,23 @@ with either leave, in the four-state simulator and in Verilator:
 a refined record of slot 1 built from the next slot's chips left, ``STALE``
 was not set, and the next slot's refined record differed from the case in
 113 words.
+
+``reset_release`` fails on the RTL in which the bridge opened on ``core_up``,
+whose reset value is 1, and passes on the mended RTL, in which it opens on a
+copy of the core reset that resets low, each revision with its own bench. Run
+alone in the four-state simulator on the earlier RTL of every revision, it
+ended with 8 errors, in the same two of its 25 iterations. With ``core_rst_n``
+released 11.25 ns after ``hresetn`` (case ``levels``) the refined record of
+slot 0 differed from the case in 268 words, since ``SCRAMBLE`` kept its reset
+value, and at 17.08 ns (case ``levels``) the midamble record differed in 256
+words, since ``MIDAMBLE3`` kept its reset value. In sign-off's runs in
+Verilator, where it follows ``reset_fabric`` and ``abandon_fabric``, it ended
+with 8 errors on each revision, at 13.75 and 17.08 ns (both case ``levels``),
+each time with a midamble record that differed in 256 words, and every other
+run passed. The test was also seen to fail on revision 1's mended RTL with a
+bench that writes one register's reset value in place of the case's. Slot 0
+shows a lost ``MIDAMBLE0``, ``MIDAMBLE3`` or ``SCRAMBLE`` in either case and a
+lost ``DIR_FLOOR`` in case ``levels`` (13 words of the refined record).
 
 The partition has a bench of its own, ``sct_partition_tb``
 (tb/sct_partition_tb.sv), which drives ``sct_partition`` alone as ``dut`` at
@@ -555,6 +587,18 @@ Missing and weak checks
   leave point from the bench's random stream.
 - The stay-out tests hold the core out for two slots at the bench's fast link
   rate (56 us), not two slots in real time, and the link is silent meanwhile.
+- ``reset_release`` sees a lost copy only where slot 0's records depend on
+  it. ``THRESH`` and ``COV_SHIFT`` act only from slot 1 (the noise estimate
+  and the covariances start at zero), case ``dir_restart`` does not show a
+  lost ``DIR_FLOOR`` in slot 0, and a lost ``IRQ_EN`` is not looked for. On
+  the earlier RTL a copy was lost at only some phases. In a sweep of 525
+  releases on revision 1's earlier RTL (offsets in 0.5 ns steps, each with
+  the 25 core phases), with a copy of the bench that read the core's
+  configuration directly, a copy was lost in 94, and two of the test's 25
+  iterations meet such a point. Each iteration refines a slot, so the
+  ``reset_fabric`` run took 22.6 s of CPU time with the test in sign-off's
+  bench run of revision 1 (20.5 s on revision 2, 29.9 s on revision 3), the
+  longest of the twelve, and the twelve runs took 84 s together.
 - ``copy_order`` starves the copies with back-to-back rewrites and with 4
   idle cycles. With 8 idle cycles the earlier RTL was not starved at the
   bench's clock phases (nor with 6 or 7 in trials), so that slot passes on
