@@ -868,10 +868,10 @@ before the clock tree is built.
      - 2.9%
      - at most 225 um
    * - ``sct_top``
-     - 36
-     - 900
-     - 1.3%
-     - 0.95%
+     - 35
+     - 875
+     - 1.2%
+     - 0.91%
      - at most 250 um
 
 The partition gets the denser grid because it holds the datapath, which is
@@ -897,12 +897,16 @@ starts from. The figure of a changed layout is recorded for each revision.
      - largest register-to-cluster distance
    * - top, revision 1 (frozen and after the kit update)
      - none
-     - 36
-     - 241.0 um
-   * - top, revision 2
+     - 35
+     - 231.8 um
+   * - top, revision 2 (release 1.2, not handed over again)
      - c17, c20, c23, c27
      - 32
      - 461.8 um, over the base layers' 250 um (listed)
+   * - top, revision 3
+     - none
+     - 35
+     - 243.4 um
 
 The spares raise the partition's placed utilization by about 1% and the top's
 by about 0.2%. They carry no timing path and draw only leakage, and their
