@@ -331,10 +331,10 @@ Liberty and LEF files.
        sign-off report, which a run that does not sign it off again never
        makes.
      - medium
-     - The notes give the rows of the levels handed over, revision 3's, each
-       held to its own report. The released levels' rows, held to the
-       release 1.2 run's figures and DEF digests in ``runs/release12.json``,
-       stand at commit 00c4fd8, whose CI last ran them.
-     - ``make signoff-figure-probes``: the check fails on missing revision-3
-       reports. At commit 00c4fd8 it also failed on a released figure
-       changed from release 1.2's, and the layout check on a changed DEF.
+     - The notes give the rows of the six levels handed over, each held to
+       its own report from the same run. The partition's frozen and
+       kit-update layouts are held to release 1.2's DEF digests in
+       ``runs/release12.json``.
+     - ``make signoff-figure-probes``: the check fails on missing reports.
+       At commit 00c4fd8 it also failed on a released figure changed from
+       release 1.2's, and the layout check on a changed DEF.

@@ -710,8 +710,43 @@ of the partition's routed run of their time.
      - 3.85, 0.61 (flat)
      - 74,284
      - signoff_rev3
+   * - T26
+     - top
+     - frozen, mends
+     - 0.085
+     - 0
+     - 0.063
+     - not read
+     - 0
+     - 3.20, 0.56 (flat)
+     - 73,046
+     - mends_frozen
+   * - T26E
+     - top
+     - kit update, mends
+     - 0.187
+     - 0
+     - 0.096
+     - not read
+     - 0
+     - 3.36, 0.62 (flat)
+     - 75,807
+     - mends_frozen
+   * - T27
+     - top
+     - revision 3, bridge mend
+     - 0.060
+     - 0
+     - 0.091
+     - not read
+     - 0
+     - 3.86, 0.63 (flat)
+     - 75,012
+     - mends_frozen
 
-Cells count placed instances without fill cells. The negative WNS of P14, T8
+Cells count placed instances without fill cells. T26, T26E and T27 give the
+flow's last report (the kit-update ECO's for T26E) and were not routed at the
+uniform adjustment, so their overflow is not read. The negative WNS of P14, T8
 and T9 are the scan inputs' paths into the falling-edge SRAM input registers
 (see part_place_final).
 
