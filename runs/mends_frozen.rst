@@ -127,3 +127,65 @@ routed netlist with its RTL, scan shift through every chain (after the figure
 tables were renewed with the new chain lengths), the four-state reset check,
 spares, banned cells, feed points, hand-off views and figure tables
 (``make handoff``), and revision 3's macro clocks.
+
+Sign-off
+--------
+
+Each level was signed off with ``--record`` in the working tree, one at a
+time, each partition before its top, on the tree of commit 34997b8 with the
+bench test above (2026-12-27). P22E ran from 14:01 to 14:23 UTC and T26E from
+14:23 to 15:44 UTC, partly beside a CI trial::
+
+  SIGNOFF OPEN sct_partition_eco (not signed off): 29 passed; open: slack; not applicable: rebuilt, levels, faults, record
+  SIGNOFF OPEN sct_top_eco (not signed off): 30 passed; open: mutants, levels; not applicable: faults, record
+
+P22E is open on its listed ``scan_en`` miss in mode ``capture`` alone::
+
+  OPEN  slack        50 of 51 items passed, 237 s
+        fail setup/capture/slow_1p08V_125C: -1.9025 ns (at least 0), scan_en to u_tapstore.wdata_fall[0]$_DFF_N_/SCE; 75 of 14074 endpoints miss
+
+T26E is open on its listed mutant score and on its levels check, which reads
+P22E's open report::
+
+  OPEN  mutants      1 of 2 items passed, 1380 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+  PASS  coverage     3 of 3 items passed, 441 s
+  PASS  ir           2 of 2 items passed, 1472 s
+  PASS  lvs          12 of 12 items passed, 1607 s
+  PASS  drc          3 of 3 items passed, 4832 s
+  OPEN  levels       0 of 1 items passed, 0 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P22E
+     - T26E
+     - T20E (release 1.2)
+   * - setup, hold (ns)
+     - 0.057, 0.073 (func); capture -1.902 (listed)
+     - 0.232, 0.091
+     - 0.326, not read here
+   * - static IR drop
+     - 0.101%
+     - 0.212%
+     - 0.197%
+   * - power on the workload
+     - 23.28 mW
+     - 134.67 mW
+     - 133.83 mW
+   * - lines, branches
+     - 100%, 100%
+     - 99.2%, 98.9%
+     - not read here
+   * - mutants, all and control
+     - 29 of 30, 18 of 20
+     - 25 of 30, 17 of 20
+     - 25 of 30
+   * - DRC, LVS
+     - 0, pass
+     - 0, pass
+     - 0, pass
+
+The strict antenna deck (``make antenna-sct_top_eco``) found no item in 31
+rules on T26E's GDS.

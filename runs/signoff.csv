@@ -19,13 +19,13 @@ sct_partition_eco,cell_area_um2,494818
 sct_partition_eco,core_area_um2,1.57849e+06
 sct_partition_eco,die_area_um2,1.60015e+06
 sct_partition_eco,excepted_endpoints,3
-sct_partition_eco,exceptions,4
+sct_partition_eco,exceptions,5
 sct_partition_eco,hold_slack_ns,0.072616
 sct_partition_eco,period_ns,7.8125
 sct_partition_eco,power_mw,23.2775
-sct_partition_eco,setup_slack_ns,0.056571
+sct_partition_eco,setup_slack_ns,-1.90248
 sct_partition_eco,synth_cells,18500
-sct_partition_eco,timed_endpoints,19634
+sct_partition_eco,timed_endpoints,33763
 sct_partition_eco,wire_length_um,1.45935e+06
 sct_partition_metal,bench_refine_cycles,11575
 sct_partition_metal,bench_refine_passes,16
@@ -73,20 +73,20 @@ sct_top,timed_endpoints,53603
 sct_top,wire_length_um,4.67368e+06
 sct_top_eco,bench_refine_cycles,11575
 sct_top_eco,bench_refine_passes,16
-sct_top_eco,cell_area_um2,1.39259e+06
+sct_top_eco,cell_area_um2,1.43319e+06
 sct_top_eco,core_area_um2,9.05286e+06
 sct_top_eco,die_area_um2,9.42952e+06
-sct_top_eco,excepted_endpoints,1908
-sct_top_eco,exceptions,16
-sct_top_eco,hold_slack_ns,0.093322
+sct_top_eco,excepted_endpoints,27644
+sct_top_eco,exceptions,21
+sct_top_eco,hold_slack_ns,0.090752
 sct_top_eco,max_delays_ns,7.8
 sct_top_eco,period_ns,7.8125
-sct_top_eco,power_mw,133.794
+sct_top_eco,power_mw,134.67
 sct_top_eco,refine_cycles_per_pass,723.438
-sct_top_eco,setup_slack_ns,0.325648
-sct_top_eco,synth_cells,56917
-sct_top_eco,timed_endpoints,53603
-sct_top_eco,wire_length_um,4.71306e+06
+sct_top_eco,setup_slack_ns,0.231895
+sct_top_eco,synth_cells,57181
+sct_top_eco,timed_endpoints,92334
+sct_top_eco,wire_length_um,4.81716e+06
 sct_top_metal,bench_refine_cycles,11575
 sct_top_metal,bench_refine_passes,16
 sct_top_metal,cell_area_um2,1.39259e+06
