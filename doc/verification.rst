@@ -463,13 +463,15 @@ and each of its three refined slots took exactly 11,575 cycles.
 Sign-off results
 ----------------
 
-The figures come from the whole sign-off of both levels in one ``make
-signoff`` on a clean checkout, on the present bench and RTL with the default
-draw of mutants (run record "Sign-off of P21, T19 and their kit update from a
-clean checkout", 2026-12-25). The top ends SIGNOFF OPEN on its mutant score
-alone, and the ECO top gives the same figures. The partition's sign-off, with
-its own bench, ends SIGNOFF PASS at 100% of lines and branches and 29 of 30
-mutants (18 of 20 in control logic).
+The figures come from the sign-offs of the frozen top and of its kit update
+(T26 and T26E, with their partitions P22 and P22E) with ``--record`` in the
+working tree on 2026-12-27, on the present bench and RTL with the default
+draw of mutants (run record "Mends in the frozen and kit-update tops"). The
+tops end SIGNOFF OPEN on their mutant score and on the levels check, which
+reads the partition's open report. Each partition's sign-off, with its own
+bench, ends SIGNOFF OPEN on its listed ``scan_en`` miss in mode ``capture``
+alone, at 100% of lines and branches and 29 of 30 mutants (18 of 20 in
+control logic).
 
 .. list-table::
    :header-rows: 1
@@ -483,7 +485,7 @@ mutants (18 of 20 in control logic).
        instances, and by its own bench (2 runs)
    * - coverage
      - sct_top
-     - lines 99.1% (1,615 of 1,629), branches 98.7% (628 of 636)
+     - lines 99.2% (1,660 of 1,674), branches 98.9% (645 of 652)
    * - mutants, all
      - sct_top
      - 25 of 30 caught (83%), under the bar of 26

@@ -132,14 +132,18 @@ Sign-off
 --------
 
 Each level was signed off with ``--record`` in the working tree, one at a
-time, each partition before its top, on the tree of commit 34997b8 with the
-bench test above (2026-12-27). P22E ran from 14:01 to 14:23 UTC and T26E from
-14:23 to 15:44 UTC, partly beside a CI trial::
+time, each partition before its top, with the bench test above
+(2026-12-27): P22E from 14:01 to 14:23 UTC and T26E from 14:23 to 15:44 UTC
+(tree of commit 34997b8, partly beside a CI trial), P22 from 15:44 to 15:54
+UTC and T26 from 15:54 to 17:06 UTC (tree of db09290, beside a CI trial)::
 
   SIGNOFF OPEN sct_partition_eco (not signed off): 29 passed; open: slack; not applicable: rebuilt, levels, faults, record
   SIGNOFF OPEN sct_top_eco (not signed off): 30 passed; open: mutants, levels; not applicable: faults, record
+  SIGNOFF OPEN sct_partition (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF FAIL sct_top (not signed off): 28 passed; failed: slack; open: mutants, levels; not applicable: frozen, faults, record
 
-P22E is open on its listed ``scan_en`` miss in mode ``capture`` alone::
+Each partition is open on its listed ``scan_en`` miss in mode ``capture``
+alone, as released::
 
   OPEN  slack        50 of 51 items passed, 237 s
         fail setup/capture/slow_1p08V_125C: -1.9025 ns (at least 0), scan_en to u_tapstore.wdata_fall[0]$_DFF_N_/SCE; 75 of 14074 endpoints miss
@@ -155,30 +159,59 @@ P22E's open report::
   PASS  drc          3 of 3 items passed, 4832 s
   OPEN  levels       0 of 1 items passed, 0 s
 
+T26 failed on a ``scan_en`` miss of its own in mode ``capture``::
+
+  FAIL  slack        59 of 60 items passed, 310 s
+        fail setup/capture/slow_1p08V_125C: -0.33208 ns (at least 0), scan_en to u_dir_track.u_dirvec.wdata_fall[45]$_DFF_N_/SCE; 8 of 38514 endpoints miss, by 2.417 ns in all
+
+The path runs from ``scan_en`` through a chain of about thirty drive-1 load
+buffers to the falling-edge input registers of the direction memory, which
+take it half a tester period after the edge. The frozen flow repairs no path
+under the capture constraints, since it was written before mode ``capture``
+existed; T20 met it by its placement, and in T26E the kit update's swap of
+every drive-1 buffer for a drive-2 one closes it. The miss is listed in
+``signoff/pending``. Mending it takes the capture repair of revision 3's tree
+stage in the frozen top's flow, a new T26 and a new kit update on it, and both
+tops signed off again; that has not been done.
+The slack group alone (``--only slack``, 17:06 to 17:09 UTC) then read the
+item as open against the listed row, with the same figure.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
+     - P22
+     - T26
      - P22E
      - T26E
      - T20E (release 1.2)
    * - setup, hold (ns)
-     - 0.057, 0.073 (func); capture -1.902 (listed)
+     - 0.074, 0.090; capture -2.908 (listed)
+     - 0.094, 0.060; capture -0.332 (listed)
+     - 0.057, 0.073; capture -1.902 (listed)
      - 0.232, 0.091
      - 0.326, not read here
    * - static IR drop
+     - 0.099%
+     - 0.197%
      - 0.101%
      - 0.212%
      - 0.197%
    * - power on the workload
+     - 22.90 mW
+     - 132.09 mW
      - 23.28 mW
      - 134.67 mW
      - 133.83 mW
    * - lines, branches
      - 100%, 100%
      - 99.2%, 98.9%
+     - 100%, 100%
+     - 99.2%, 98.9%
      - not read here
    * - mutants, all and control
+     - 29 of 30, 18 of 20
+     - 25 of 30, 17 of 20
      - 29 of 30, 18 of 20
      - 25 of 30, 17 of 20
      - 25 of 30
@@ -186,6 +219,10 @@ P22E's open report::
      - 0, pass
      - 0, pass
      - 0, pass
+     - 0, pass
+     - 0, pass
 
-The strict antenna deck (``make antenna-sct_top_eco``) found no item in 31
-rules on T26E's GDS.
+The tops' five surviving mutants are those listed for revision 1
+(``doc/verification.rst``, Sign-off results). The strict antenna deck
+(``make antenna-strict``) found no item in 31 rules on the GDS of T26 and
+of T26E.

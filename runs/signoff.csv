@@ -5,13 +5,13 @@ sct_partition,cell_area_um2,486225
 sct_partition,core_area_um2,1.57849e+06
 sct_partition,die_area_um2,1.60015e+06
 sct_partition,excepted_endpoints,3
-sct_partition,exceptions,4
+sct_partition,exceptions,5
 sct_partition,hold_slack_ns,0.089764
 sct_partition,period_ns,7.8125
-sct_partition,power_mw,22.905
-sct_partition,setup_slack_ns,0.074279
+sct_partition,power_mw,22.9049
+sct_partition,setup_slack_ns,-2.90803
 sct_partition,synth_cells,18500
-sct_partition,timed_endpoints,19634
+sct_partition,timed_endpoints,33763
 sct_partition,wire_length_um,1.44834e+06
 sct_partition_eco,bench_refine_cycles,11575
 sct_partition_eco,bench_refine_passes,16
@@ -57,20 +57,20 @@ sct_partition_rev3,timed_endpoints,33871
 sct_partition_rev3,wire_length_um,1.41181e+06
 sct_top,bench_refine_cycles,11575
 sct_top,bench_refine_passes,16
-sct_top,cell_area_um2,1.36376e+06
+sct_top,cell_area_um2,1.38872e+06
 sct_top,core_area_um2,9.05286e+06
 sct_top,die_area_um2,9.42952e+06
-sct_top,excepted_endpoints,1908
-sct_top,exceptions,16
-sct_top,hold_slack_ns,0.08646
+sct_top,excepted_endpoints,27644
+sct_top,exceptions,21
+sct_top,hold_slack_ns,0.060119
 sct_top,max_delays_ns,7.8
 sct_top,period_ns,7.8125
-sct_top,power_mw,131.494
+sct_top,power_mw,132.087
 sct_top,refine_cycles_per_pass,723.438
-sct_top,setup_slack_ns,0.480763
-sct_top,synth_cells,56917
-sct_top,timed_endpoints,53603
-sct_top,wire_length_um,4.67368e+06
+sct_top,setup_slack_ns,-0.332076
+sct_top,synth_cells,57181
+sct_top,timed_endpoints,92334
+sct_top,wire_length_um,4.74078e+06
 sct_top_eco,bench_refine_cycles,11575
 sct_top_eco,bench_refine_passes,16
 sct_top_eco,cell_area_um2,1.43319e+06
