@@ -933,8 +933,9 @@ The partition's figures come from its sign-off with ``--record`` on P25
 (2026-12-27, 02:59 to 03:16 UTC), the layout with the mends after release
 1.2 and ``scan_en`` repaired for ``capture``, which ends SIGNOFF OPEN on its
 mutant score alone, with the same draw and survivors as P24. Its sign-off
-again after the bench gained ``abandon_pending`` (08:25 to 08:42 UTC) gave
-the same verdict and figures.
+again after the bench gained ``abandon_pending`` (08:25 to 08:42 UTC) and
+after it gained ``reset_release`` (17:06 to 17:17 UTC) gave the same verdict
+and figures.
 
 .. list-table::
    :header-rows: 1

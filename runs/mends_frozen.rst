@@ -226,3 +226,46 @@ The tops' five surviving mutants are those listed for revision 1
 (``doc/verification.rst``, Sign-off results). The strict antenna deck
 (``make antenna-strict``) found no item in 31 rules on the GDS of T26 and
 of T26E.
+
+Revision 3's two levels followed: P25 from 17:06 to 17:17 UTC and T27 from
+17:17 to 18:17 UTC (tree of 8855f68)::
+
+  SIGNOFF OPEN sct_partition_rev3 (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF OPEN sct_top_rev3 (not signed off): 30 passed; open: levels; not applicable: frozen, faults, record
+
+P25's layout is unchanged, and its verdict and figures are those of its
+earlier sign-offs (run record "Sign-off of revision 3"). T27 is open on its
+levels check alone, which reads P25's open report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T25
+     - T27
+   * - setup, hold (ns)
+     - 0.076, 0.084
+     - 0.128, 0.087
+   * - capture setup (ns)
+     - 2.388
+     - 2.393
+   * - static IR drop
+     - 0.064%
+     - 0.067%
+   * - power on the workload
+     - 38.56 mW
+     - 38.58 mW
+   * - lines, branches
+     - 99.2%, 98.4%
+     - 99.2%, 98.4%
+   * - mutants, all and control
+     - 27 of 30, 16 of 20
+     - 27 of 30, 16 of 20
+   * - DRC, LVS
+     - 0, pass
+     - 0, pass
+
+The strict antenna deck (``make antenna-sct_top_rev3``) found no item in 31
+rules on T27's GDS. ``make signoff-figures`` then held the integration notes'
+IR-drop and power figures of all six levels to these reports.
+

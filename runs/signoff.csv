@@ -121,17 +121,17 @@ sct_top_rev2,timed_endpoints,53618
 sct_top_rev2,wire_length_um,4.71653e+06
 sct_top_rev3,bench_refine_cycles,11575
 sct_top_rev3,bench_refine_passes,16
-sct_top_rev3,cell_area_um2,1.43176e+06
+sct_top_rev3,cell_area_um2,1.42759e+06
 sct_top_rev3,core_area_um2,9.05286e+06
 sct_top_rev3,die_area_um2,9.42952e+06
-sct_top_rev3,excepted_endpoints,27713
+sct_top_rev3,excepted_endpoints,27715
 sct_top_rev3,exceptions,21
-sct_top_rev3,hold_slack_ns,0.083632
+sct_top_rev3,hold_slack_ns,0.08709
 sct_top_rev3,max_delays_ns,7.8
 sct_top_rev3,period_ns,7.8125
-sct_top_rev3,power_mw,38.564
+sct_top_rev3,power_mw,38.5756
 sct_top_rev3,refine_cycles_per_pass,723.438
-sct_top_rev3,setup_slack_ns,0.076015
-sct_top_rev3,synth_cells,58545
-sct_top_rev3,timed_endpoints,92524
-sct_top_rev3,wire_length_um,4.82864e+06
+sct_top_rev3,setup_slack_ns,0.128064
+sct_top_rev3,synth_cells,58770
+sct_top_rev3,timed_endpoints,92537
+sct_top_rev3,wire_length_um,4.97431e+06
