@@ -98,11 +98,14 @@ endef
 
 # clock tree, timing repair behind it in both modes, and the report on the
 # tree and the macro pins; $(1) level folder, $(2) configuration, $(3) functional
-# and $(4) shift constraints
+# and $(4) shift constraints, and $(5), where given, the capture constraints,
+# under which scan_en's setup is repaired as in revision 3's tree stage
 define cts_stage
 	$(call flow_call,$(1),$(2)) FLOW_SDC=$(abspath $(3)) do-4_1_cts
 	$(call flow_call,$(1),$(2)) SHIFT_SDC=$(abspath $(4)) run \
 		RUN_SCRIPT=$(abspath flow/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold
+	$(if $(5),$(call flow_call,$(1),$(2)) CAPTURE_SDC=$(abspath $(5)) CAPTURE_SETUP_MARGIN=$(CAPTURE_SETUP_MARGIN) run \
+		RUN_SCRIPT=$(abspath flow/capture_setup_rev3.tcl) RUN_LOG_NAME_STEM=4_3_capture_setup)
 	$(call flow_call,$(1),$(2)) run RUN_SCRIPT=$(abspath flow/report_clock.tcl) RUN_LOG_NAME_STEM=4_report
 	cat $(1)/reports/cts_macros.txt
 endef
@@ -202,14 +205,19 @@ PART_VIEWS := $(PART_DIR)/results/$(PART).lef $(foreach c,slow fast typ,$(PART_D
 
 part-abstract: $(PART_VIEWS)
 
-$(PART_DIR)/stamps/abstract: $(PART_DIR)/results/$(PART_VIEW_STAGE).odb flow/abstract.tcl $(PART_SDC) \
+# The views are written with scan_en free, so that they carry its checks at
+# the partition's pin for the top's mode capture; in func the top holds the
+# pin at 0 as this level does.
+PART_VIEW_SDC := constraints/$(PART).views.sdc
+
+$(PART_DIR)/stamps/abstract: $(PART_DIR)/results/$(PART_VIEW_STAGE).odb flow/abstract.tcl $(PART_SDC) $(PART_VIEW_SDC) \
 		$(wildcard $(PART_DIR)/results/$(PART_VIEW_STAGE)_*.spef) FORCE
 	$(call stamp,$(PART_VIEW_STAGE))
 
 $(PART_VIEWS) &: $(PART_DIR)/stamps/abstract
 	for corner in slow fast typ; do \
 		$(call flow_call,$(PART_DIR),$(PART_CONFIG)) SDC_FILE=$(abspath $(PART_SDC)) \
-			VIEW_SDC=$(abspath $(PART_SDC)) ABSTRACT_SOURCE=$(PART_VIEW_STAGE) CORNERS=$$corner \
+			VIEW_SDC=$(abspath $(PART_VIEW_SDC)) ABSTRACT_SOURCE=$(PART_VIEW_STAGE) CORNERS=$$corner \
 			run RUN_SCRIPT=$(abspath flow/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
@@ -246,7 +254,7 @@ $(TOP_DIR)/results/2_floorplan.odb: $(TOP_DIR)/stamps/floorplan
 	$(call floorplan_stage,$(TOP_DIR),$(TOP_CONFIG),$(TOP_NETLIST),$(TOP_SDC))
 
 $(TOP_DIR)/stamps/place: $(TOP_DIR)/results/2_floorplan.odb flow/$(TOP)/place.mk \
-		$(PLACE_SCRIPTS) FORCE
+		$(PLACE_SCRIPTS) $(PART_VIEWS) FORCE
 	$(call stamp)
 
 $(TOP_DIR)/results/3_place.odb: $(TOP_DIR)/stamps/place
@@ -257,14 +265,22 @@ top-cts: $(TOP_DIR)/results/4_cts.odb
 top-route: $(TOP_DIR)/results/6_final.odb
 top-gds: $(TOP_DIR)/results/6_final.gds
 
+# The top's tree stage also repairs scan_en's setup under the capture
+# constraints, which the functional and shift ones hold at a constant; the
+# partition's stage does not, so that the released partition stays as it was.
+TOP_FROZEN_CAPTURE_SDC := constraints/$(TOP).capture.sdc
+CAPTURE_SETUP_MARGIN := 1.0
+
 $(TOP_DIR)/stamps/cts: $(TOP_DIR)/results/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) constraints/$(TOP).crossings.sdc \
-		$(TOP_CONFIG) flow/platform.mk $(CTS_SCRIPTS) $(wildcard flow/$(TOP)/clock_*.tcl) FORCE
-	$(call stamp,$(CLOCK_SKEW_LIMIT))
+		$(TOP_FROZEN_CAPTURE_SDC) flow/capture_setup_rev3.tcl \
+		$(TOP_CONFIG) flow/platform.mk $(CTS_SCRIPTS) $(wildcard flow/$(TOP)/clock_*.tcl) $(PART_VIEWS) FORCE
+	$(call stamp,$(CLOCK_SKEW_LIMIT) $(CAPTURE_SETUP_MARGIN))
 
 $(TOP_DIR)/results/4_cts.odb: $(TOP_DIR)/stamps/cts
-	$(call cts_stage,$(TOP_DIR),$(TOP_CONFIG),$(TOP_SDC),$(TOP_SHIFT_SDC))
+	$(call cts_stage,$(TOP_DIR),$(TOP_CONFIG),$(TOP_SDC),$(TOP_SHIFT_SDC),$(TOP_FROZEN_CAPTURE_SDC))
 
-$(TOP_DIR)/stamps/route: $(TOP_DIR)/results/4_cts.odb $(TOP_CONFIG) flow/platform.mk $(ROUTE_SCRIPTS) $(wildcard flow/$(TOP)/route_*.tcl) FORCE
+$(TOP_DIR)/stamps/route: $(TOP_DIR)/results/4_cts.odb $(TOP_CONFIG) flow/platform.mk $(ROUTE_SCRIPTS) $(wildcard flow/$(TOP)/route_*.tcl) \
+		$(PART_VIEWS) FORCE
 	$(call stamp)
 
 $(TOP_DIR)/results/6_final.odb: $(TOP_DIR)/stamps/route
@@ -693,10 +709,10 @@ $(PART_ECO_DIR)/results/6_final.gds: $(PART_ECO_DIR)/stamps/eco
 # the ECO partition's views, one session a corner, as for the frozen one
 PART_ECO_VIEWS := $(PART_ECO_DIR)/results/$(PART).lef $(foreach c,slow fast typ,$(PART_ECO_DIR)/results/$(PART)_$(c).lib)
 
-$(PART_ECO_VIEWS) &: $(PART_ECO_DIR)/results/6_final.gds flow/abstract.tcl $(PART_SDC)
+$(PART_ECO_VIEWS) &: $(PART_ECO_DIR)/results/6_final.gds flow/abstract.tcl $(PART_SDC) $(PART_VIEW_SDC)
 	for corner in slow fast typ; do \
 		$(call flow_call,$(PART_ECO_DIR),$(PART_CONFIG)) SDC_FILE=$(abspath $(PART_SDC)) \
-			VIEW_SDC=$(abspath $(PART_SDC)) ABSTRACT_SOURCE=6_final CORNERS=$$corner \
+			VIEW_SDC=$(abspath $(PART_VIEW_SDC)) ABSTRACT_SOURCE=6_final CORNERS=$$corner \
 			run RUN_SCRIPT=$(abspath flow/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 

@@ -188,21 +188,22 @@ $(REV3_TOP_DIR)/stamps/floorplan: $(REV3_TOP_NETLIST) $(TOP_SDC) $(REV3_TOP_SETT
 $(REV3_TOP_DIR)/results/2_floorplan.odb: $(REV3_TOP_DIR)/stamps/floorplan
 	$(call floorplan_stage,$(REV3_TOP_DIR),$(REV3_TOP_CONFIG),$(REV3_TOP_NETLIST),$(TOP_SDC))
 
-$(REV3_TOP_DIR)/stamps/place: $(REV3_TOP_DIR)/results/2_floorplan.odb $(REV3_TOP_SETTINGS) $(REV3_PLACE_SCRIPTS) FORCE
+$(REV3_TOP_DIR)/stamps/place: $(REV3_TOP_DIR)/results/2_floorplan.odb $(REV3_TOP_SETTINGS) $(REV3_PLACE_SCRIPTS) \
+		$(REV3_PART_VIEWS) FORCE
 	$(call stamp)
 
 $(REV3_TOP_DIR)/results/3_place.odb: $(REV3_TOP_DIR)/stamps/place
 	$(call place_stage,$(REV3_TOP_DIR),$(REV3_TOP_CONFIG),$(TOP_SDC),$(REV3_TOP_LEFS))
 
 $(REV3_TOP_DIR)/stamps/cts: $(REV3_TOP_DIR)/results/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CAPTURE_SDC) $(REV3_TOP_SETTINGS) \
-		flow/platform.mk $(REV3_CTS_SCRIPTS) $(REV3_PART_DIR)/reports/route_clock_slow.txt FORCE
+		flow/platform.mk $(REV3_CTS_SCRIPTS) $(REV3_PART_DIR)/reports/route_clock_slow.txt $(REV3_PART_VIEWS) FORCE
 	$(call stamp,$(CLOCK_SKEW_LIMIT))
 
 $(REV3_TOP_DIR)/results/4_cts.odb: $(REV3_TOP_DIR)/stamps/cts
 	$(call rev3_cts_stage,$(REV3_TOP_DIR),$(REV3_TOP_CONFIG),$(TOP_SDC),$(TOP_SHIFT_SDC),$(TOP_CAPTURE_SDC))
 
 $(REV3_TOP_DIR)/stamps/route: $(REV3_TOP_DIR)/results/4_cts.odb $(REV3_TOP_SETTINGS) flow/platform.mk \
-		$(REV3_ROUTE_SCRIPTS) $(REV3_PART_DIR)/reports/route_clock_slow.txt FORCE
+		$(REV3_ROUTE_SCRIPTS) $(REV3_PART_DIR)/reports/route_clock_slow.txt $(REV3_PART_VIEWS) FORCE
 	$(call stamp)
 
 $(REV3_TOP_DIR)/results/6_final.odb: $(REV3_TOP_DIR)/stamps/route
