@@ -898,7 +898,7 @@ starts from. The figure of a changed layout is recorded for each revision.
    * - top, revision 1 (frozen and after the kit update)
      - none
      - 35
-     - 231.8 um
+     - 229.6 um
    * - top, revision 2 (release 1.2, not handed over again)
      - c17, c20, c23, c27
      - 32
