@@ -709,7 +709,10 @@ $(PART_ECO_DIR)/results/6_final.gds: $(PART_ECO_DIR)/stamps/eco
 # the ECO partition's views, one session a corner, as for the frozen one
 PART_ECO_VIEWS := $(PART_ECO_DIR)/results/$(PART).lef $(foreach c,slow fast typ,$(PART_ECO_DIR)/results/$(PART)_$(c).lib)
 
-$(PART_ECO_VIEWS) &: $(PART_ECO_DIR)/results/6_final.gds flow/abstract.tcl $(PART_SDC) $(PART_VIEW_SDC)
+$(PART_ECO_DIR)/stamps/abstract: $(PART_ECO_DIR)/results/6_final.gds flow/abstract.tcl $(PART_SDC) $(PART_VIEW_SDC) FORCE
+	$(call stamp)
+
+$(PART_ECO_VIEWS) &: $(PART_ECO_DIR)/stamps/abstract
 	for corner in slow fast typ; do \
 		$(call flow_call,$(PART_ECO_DIR),$(PART_CONFIG)) SDC_FILE=$(abspath $(PART_SDC)) \
 			VIEW_SDC=$(abspath $(PART_VIEW_SDC)) ABSTRACT_SOURCE=6_final CORNERS=$$corner \
