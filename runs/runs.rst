@@ -743,10 +743,57 @@ of the partition's routed run of their time.
      - 3.86, 0.63 (flat)
      - 75,012
      - mends_frozen
+   * - T28
+     - top
+     - frozen, mends, ``scan_en`` repair
+     - 0.152
+     - 0
+     - 0.089
+     - not read
+     - 0
+     - 3.12, 0.57 (flat)
+     - 73,749
+     - capture_frozen
+   * - T28E
+     - top
+     - kit update of T28
+     - 0.080
+     - 0
+     - 0.104
+     - not read
+     - 0
+     - 3.27, 0.62 (flat)
+     - 75,938
+     - capture_frozen
+   * - T29
+     - top
+     - frozen, mends, ``scan_en`` repair over views with its checks
+     - 0.053
+     - 0
+     - 0.078
+     - not read
+     - 0
+     - 3.26, 0.60 (flat)
+     - 72,016
+     - capture_frozen
+   * - T29E
+     - top
+     - kit update of T29
+     - 0.055
+     - 0
+     - 0.099
+     - not read
+     - 0
+     - 3.38, 0.62 (flat)
+     - 73,988
+     - capture_frozen
 
-Cells count placed instances without fill cells. T26, T26E and T27 give the
-flow's last report (the kit-update ECO's for T26E) and were not routed at the
-uniform adjustment, so their overflow is not read. The negative WNS of P14, T8
+Cells count placed instances without fill cells. T26 to T29E give the
+flow's last report (the kit-update ECO's for T26E, T28E and T29E) and were
+not routed at the uniform adjustment, so their overflow is not read. T28 and
+T29 add revision 3's ``scan_en`` repair in mode ``capture`` to the frozen
+top's tree stage, T29 over partition views that carry ``scan_en``'s checks;
+T29 and T29E are the frozen and kit-update tops handed over. The negative WNS of P14, T8
 and T9 are the scan inputs' paths into the falling-edge SRAM input registers
 (see part_place_final).
 

@@ -57,36 +57,36 @@ sct_partition_rev3,timed_endpoints,33871
 sct_partition_rev3,wire_length_um,1.41181e+06
 sct_top,bench_refine_cycles,11575
 sct_top,bench_refine_passes,16
-sct_top,cell_area_um2,1.38872e+06
+sct_top,cell_area_um2,1.37684e+06
 sct_top,core_area_um2,9.05286e+06
 sct_top,die_area_um2,9.42952e+06
-sct_top,excepted_endpoints,27644
+sct_top,excepted_endpoints,27652
 sct_top,exceptions,21
-sct_top,hold_slack_ns,0.060119
+sct_top,hold_slack_ns,0.078825
 sct_top,max_delays_ns,7.8
 sct_top,period_ns,7.8125
-sct_top,power_mw,132.087
+sct_top,power_mw,132.192
 sct_top,refine_cycles_per_pass,723.438
-sct_top,setup_slack_ns,-0.332076
+sct_top,setup_slack_ns,0.078371
 sct_top,synth_cells,57181
-sct_top,timed_endpoints,92334
-sct_top,wire_length_um,4.74078e+06
+sct_top,timed_endpoints,92338
+sct_top,wire_length_um,4.71389e+06
 sct_top_eco,bench_refine_cycles,11575
 sct_top_eco,bench_refine_passes,16
-sct_top_eco,cell_area_um2,1.43319e+06
+sct_top_eco,cell_area_um2,1.41765e+06
 sct_top_eco,core_area_um2,9.05286e+06
 sct_top_eco,die_area_um2,9.42952e+06
-sct_top_eco,excepted_endpoints,27644
+sct_top_eco,excepted_endpoints,27652
 sct_top_eco,exceptions,21
-sct_top_eco,hold_slack_ns,0.090752
+sct_top_eco,hold_slack_ns,0.096428
 sct_top_eco,max_delays_ns,7.8
 sct_top_eco,period_ns,7.8125
-sct_top_eco,power_mw,134.67
+sct_top_eco,power_mw,134.442
 sct_top_eco,refine_cycles_per_pass,723.438
-sct_top_eco,setup_slack_ns,0.231895
+sct_top_eco,setup_slack_ns,0.13007
 sct_top_eco,synth_cells,57181
-sct_top_eco,timed_endpoints,92334
-sct_top_eco,wire_length_um,4.81716e+06
+sct_top_eco,timed_endpoints,92338
+sct_top_eco,wire_length_um,4.77297e+06
 sct_top_metal,bench_refine_cycles,11575
 sct_top_metal,bench_refine_passes,16
 sct_top_metal,cell_area_um2,1.39259e+06
