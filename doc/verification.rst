@@ -464,12 +464,12 @@ Sign-off results
 ----------------
 
 The figures come from the sign-offs of the frozen top and of its kit update
-(T26 and T26E, with their partitions P22 and P22E) with ``--record`` in the
+(T29 and T29E, with their partitions P22 and P22E) with ``--record`` in the
 working tree on 2026-12-27, on the present bench and RTL with the default
-draw of mutants (run record "Mends in the frozen and kit-update tops"). Both
-tops are open on their mutant score and on the levels check, which reads the
-partition's open report, and T26 failed besides on a ``scan_en`` miss in mode
-``capture``, listed since. Each partition's sign-off, with its own
+draw of mutants (run records "Mends in the frozen and kit-update tops" and
+"``scan_en`` in mode capture at the frozen top"). Both tops are open on
+their listed mutant score and on the levels check, which reads the
+partition's open report, and on nothing else. Each partition's sign-off, with its own
 bench, ends SIGNOFF OPEN on its listed ``scan_en`` miss in mode ``capture``
 alone, at 100% of lines and branches and 29 of 30 mutants (18 of 20 in
 control logic).
