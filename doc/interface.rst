@@ -317,8 +317,9 @@ such an access gets a two-cycle ERROR response. An access still waiting for
 the core's answer when the core reset asserts ends with ERROR, and one that
 the core answered before its reset ends with OKAY and that word. A write of
 ones to ``STATUS`` [6:0] clears those bits. ``ahb_irq`` is high while any
-``STATUS`` [6:0] bit is set whose ``IRQ_EN`` bit is set, and follows a change
-of those bits within 4 ``hclk`` cycles.
+``STATUS`` [6:0] bit is set whose bit is set in the core's copy of ``IRQ_EN``,
+and follows a change of either within 4 ``hclk`` cycles. After either reset it
+stays low until the configuration copy is complete (``STATUS`` [17]).
 
 Revision 2
 ~~~~~~~~~~
