@@ -167,10 +167,14 @@ views, so its capture figure, 0.869 ns at the slow corner, is the flat one.
 That run started before the figure tables in ``views/`` were renewed for
 T29, so its ``rebuilt`` group compared T26's table with itself and passed;
 ``signoff run --only rebuilt`` passed on the renewed tables at 22:47 UTC. A
-second run of T29's sign-off, started at 22:27 UTC and stopped at once,
-emptied the level's sign-off folder, so T29's report is no longer in the
-build; its figures stand in ``runs/signoff.csv``, written by the run's
-``--record``, and in the run's log, from which the excerpt above is taken.
+second run, started at 22:27 UTC and stopped at once, emptied the level's
+sign-off folder. After ``make handoff``, T29 was signed off again with
+``--record`` from 03:36 to 05:00 UTC on 2026-12-28 (tree of c929730, the same
+layout and views): ``rebuilt`` passed on the renewed tables, the verdict was
+the same (SIGNOFF OPEN, 29 passed; open on mutants and levels), the 16
+figures in ``runs/signoff.csv`` came out unchanged, and DRC took 5080 s.
+``make signoff-figures`` then held the notes' figures of all six
+configurations equal to their reports.
 
 The first sign-off of T29E (21:01 to 22:27 UTC) read partition views after
 the kit update that had not been remade with ``scan_en``'s checks, since
